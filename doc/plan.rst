@@ -1,0 +1,418 @@
+Psammite-Deskew specification
+=============================
+
+Psammite-Deskew removes the skew and the IQ imbalance between the four ADC tributaries (XI, XQ, YI, YQ) of the
+coherent PON ONU receiver. It sits between the ADC deserializers on its west side and the dispersion equalizer on
+its east side. In every cycle of the 1.0625 GHz core clock each tributary brings 12 eight-bit samples (12.75 GS/s),
+and the block returns 12 corrected samples per tributary, all four aligned, without stalls. A background estimator
+measures the skew and the IQ correlation from the traffic and programs the corrections. Firmware reads the amplitude
+imbalance and trims the analog gain.
+
+The ports, the configuration link and the register map are in the interface document. This document gives the
+function, the numbers that verification needs, the timing of every internal event that shows at the ports, and the
+physical plan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+     - SRAMs
+     - metal
+   * - partition
+     - ``tributary``
+     - ``u_xi``, ``u_xq``, ``u_yi``, ``u_yq``
+     - 26,000
+     - 2 x ``fakeregfile_64x64`` behind ``sram_2p_64x64``
+     - M1 to M5
+   * - top
+     - ``deskew``
+     - 1
+     - 12,000
+     - 2 x ``fakeram_256x64`` behind ``sram_sp_256x64``
+     - M1 to M7 signal, M8 and M9 power
+
+The parameter ``ESTIMATOR_TAPS`` (``T`` below) sets the estimator taps per cycle. It is a parameter of both modules,
+set once in ``deskew`` and passed down. Its value is chosen from the first synthesis (see the size record in
+``runs/``) within 1 to 4.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, with no generated clocks and no asynchronous inputs, so there are no clock-domain
+crossings. Mode ``func`` runs ``clk`` at 0.941 ns with ``scan_en`` held at 0. Mode ``shift`` runs it at 10 ns with
+``scan_en`` as a timed input.
+
+``rst_n`` is active low and synchronous. It reaches every control register through exactly three register stages:
+
+1. ``rst_n`` is registered beside its pin in the north band.
+2. A second stage in the top drives one copy to each partition and one to the top's own logic.
+3. Each partition registers its ``rst_n`` port at its boundary, and the top registers its own copy once more.
+
+Every control register of both levels takes reset from a third-stage register, so both levels leave reset on the
+same edge. Only control state is reset: valids, counters, state machines, configuration registers, flags and
+accumulators. Datapath pipeline registers and SRAM contents are not reset.
+
+Number the rising edges of ``clk`` so that edge 0 is the first edge at which ``rst_n`` is sampled high after a reset.
+Then:
+
+- The sample inputs are taken from edge 3 on (``sample_in_valid`` is ignored at edges 0 to 2).
+- ``cfg_req_ready`` rises after edge 3, so the first request word can be taken at edge 4.
+- The minimum reset length is 4 cycles: ``rst_n`` must be sampled low at 4 consecutive edges. Three of them carry the
+  reset through the stages and the fourth applies it. No pipeline flush is needed, because every valid is reset.
+- Beats and request words taken in the three cycles after ``rst_n`` is first sampled low are lost without a response,
+  because the reset reaches the logic behind the ports three edges later. A response that was pending is dropped.
+- ``sample_out_valid`` is 0 from the edge at which the reset reaches the output register until the first new beat
+  comes out.
+
+Data path
+---------
+
+Samples are 8-bit two's complement. Lane 0 (bits 7:0) is the earliest sample of a beat. In beat ``n`` input lane
+``l`` is sample ``12 n + l`` of its tributary.
+
+Each tributary has a 7-bit delay setting ``s`` (2 integer bits ``D = s[6:5]``, 5 fractional bits ``m = s[4:0]``),
+reset to 64 (2 + 0/32), and a signed 10-bit orthogonalization coefficient ``k`` (value ``k / 1024``), reset to 0.
+
+Window and integer delay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window holds 24 samples, ``w[0..11]`` from the previous valid beat and ``w[12..23]`` from the current one. Output
+lane ``i`` (0 to 11) interpolates at window position ``p = i + 11 - s / 32``. Its four taps are ``w[j-1]``, ``w[j]``,
+``w[j+1]`` and ``w[j+2]`` with ``j = i + 10 - D``, so each lane selects one of four tap groups. The interpolation
+point lies ``mu = (32 - m) / 32`` past ``w[j]``, with ``mu`` from 1/32 to 32/32. The window uses ``w[6..23]`` only.
+
+A larger setting means more delay. At ``s = 0`` output lane 0 is the previous beat's lane 11 and lane ``i`` is input
+lane ``i - 1``, which is the window's base offset of one sample.
+
+Farrow filter
+~~~~~~~~~~~~~
+
+With ``x(-1) = w[j-1]``, ``x0 = w[j]``, ``x1 = w[j+1]`` and ``x2 = w[j+2]``, the branch filters (Lagrange cubic,
+scaled by 6) give integers:
+
+.. code-block:: none
+
+   C0 = 6 x0
+   C1 = -2 x(-1) - 3 x0 + 6 x1 - x2
+   C2 =  3 x(-1) - 6 x0 + 3 x1
+   C3 =   -x(-1) + 3 x0 - 3 x1 + x2
+
+The Horner steps use the 6-bit ``mu_code = 32 - m`` (1 to 32), and ``>>>`` is an arithmetic shift (floor):
+
+.. code-block:: none
+
+   h2 = C2 + ((C3 * mu_code) >>> 5)
+   h1 = C1 + ((h2 * mu_code) >>> 5)
+   h0 = C0 + ((h1 * mu_code) >>> 5)
+   y  = sat8((h0 * 683 + 2048) >>> 12)
+
+``sat8`` clamps to -128 to 127. The factor 683/4096 stands for 1/6, and its error is under 0.07 of a step, so at
+``mu_code = 32`` (``m = 0``) the output equals ``x1`` exactly. ``y`` is the corrected sample. Widths that hold every
+value: ``C`` 12 bits, ``h2`` and ``h1`` 14 bits, ``h0`` 15 bits.
+
+Orthogonalization
+~~~~~~~~~~~~~~~~~
+
+XI and XQ are partners, and so are YI and YQ. Each partition sends its corrected samples to its partner on
+``partner_out`` and receives the partner's on ``partner_in``. With ``q`` the partner's corrected sample of the same
+lane and beat:
+
+.. code-block:: none
+
+   out = sat8((y * 1024 - k * q + 512) >>> 10)
+
+Both partners of a pair hold the same ``k``, which the top writes to both at once.
+
+Settings along the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay and ``k`` registers of a partition are copied into the pipeline beside the beat that the partition's input
+register takes, and carried one copy per stage. So a beat is computed entirely with the settings that were in the
+registers at the edge at which the partition's input register took it, and a change applies on one beat boundary to
+all 12 lanes. Taken from the ports, a setting written by a request whose last word is taken at edge ``A`` applies to
+the beats taken at the sample inputs from edge ``A + 3`` on, provided the write is not delayed by an automatic update
+(interface document).
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - level
+   * - 1
+     - input register beside the pins
+     - top, west column
+   * - 2
+     - partition input register, settings copied
+     - partition
+   * - 3
+     - window select (integer delay)
+     - partition
+   * - 4
+     - branch filters ``C0`` to ``C3``
+     - partition
+   * - 5, 6
+     - Horner steps ``h2``, ``h1``
+     - partition
+   * - 7
+     - ``h0``, scale, round, saturate, ``partner_out`` register
+     - partition
+   * - 8
+     - ``partner_in`` register, own sample delayed beside it
+     - partition
+   * - 9
+     - ``k * q`` product
+     - partition
+   * - 10
+     - subtract, round, saturate, ``samples_out`` register
+     - partition
+   * - 11
+     - output register beside the pins
+     - top, east column
+
+A beat taken at the inputs at edge ``E`` leaves the output register at edge ``E + 10`` and is taken by the equalizer
+at edge ``E + 11``. We count latency as the number of edges from the block taking an input sample to the equalizer
+taking the output sample that carries it (the output sample with the largest weight on it). That is 11 cycles for
+most samples and 12 for the samples that the window takes from the previous beat (input lane 11 at ``s = 0``, lanes 7
+to 11 at ``s = 127``). The latency of the block is the worst case, 12 cycles, against the limit of 13, and it is the
+same for every tributary because the partitions are identical. The spare cycle is kept for placed timing.
+
+``sample_out_valid`` is the input valid delayed by the same 11 stages. Only valid beats move the window: the
+previous beat of the window is the last valid beat.
+
+Estimator in the partition
+--------------------------
+
+Taps and squares
+~~~~~~~~~~~~~~~~
+
+The estimator reads the corrected samples ``y`` of stage 8 (after the Farrow, before orthogonalization), so the skew
+loop is closed. It takes ``T`` taps per valid beat from fixed lanes ``l = t * 12 / T`` for ``t = 0 .. T-1`` (lanes 0
+and 6 at ``T = 2``). Each tap is squared, ``sq = y * y`` (0 to 16384).
+
+Sweeps and bins
+~~~~~~~~~~~~~~~
+
+A sweep records 64 bins, one after the other. Each bin gathers ``DWELL`` tap samples, that is ``DWELL / T`` valid
+beats. Bin ``b`` (0 to 63) uses the tone frequency, in units of 2^-24 cycles per sample,
+
+.. code-block:: none
+
+   f(b) = (TONE_CENTER + (b - 32) * TONE_STEP) mod 2^24
+
+For the tap of lane ``l`` in the ``n``-th valid beat of the bin (``n`` from 0), the phase and the products are
+
+.. code-block:: none
+
+   theta = (f(b) * (12 n + l)) mod 2^24
+   index = theta[23:16]
+   re   += sq * COS[index]
+   im   += -sq * SIN[index]
+
+with ``COS[i] = round(127 cos(2 pi i / 256))`` and ``SIN[i] = round(127 sin(2 pi i / 256))``, rounded to nearest
+(no value lies at a half). ``re`` and ``im`` start at 0 for every bin and are 32-bit signed. They cannot overflow,
+because ``1024 * 16384 * 127`` is below 2^31. At the end of the bin the word ``{im, re}`` (``re`` in bits 31:0) is
+written to address ``b`` of the current bank.
+
+``DWELL``, ``TONE_CENTER``, ``TONE_STEP`` and ``MOMENT_LOG2`` are taken into the estimator at each ``sweep_start``,
+so a write to them applies from the next sweep on.
+
+Sweep timing and banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``S`` be the edge at which the partition's boundary register takes ``sweep_start``. At that edge the banks swap:
+the bank just recorded becomes the previous bank, which ``csr`` reads, and the other becomes the current bank.
+Bin 0 starts with the first valid beat that stage 8 takes at edge ``S + 1`` or later, and the bins follow one another
+with no gap. Let ``L`` be the edge at which stage 8 takes the last beat of bin 63. The partition raises
+``sweep_done`` for one cycle from edge ``L + 3``. After bin 63 the estimator stops until the next ``sweep_start``.
+
+A ``sweep_start`` during a sweep abandons it: the banks swap and a new sweep starts. The previous bank is marked
+valid only if the sweep that filled it completed. Reads of an invalid previous bank return 0, so no read shows the
+SRAM's power-up contents.
+
+Zero-lag moments
+~~~~~~~~~~~~~~~~
+
+From the same taps and beats, starting with the first beat of bin 0, the partition accumulates for the first
+``2^MOMENT_LOG2`` valid beats of the sweep, or until the sweep ends:
+
+.. code-block:: none
+
+   own   += y * y
+   cross += y * q
+
+where ``q`` is the partner's corrected sample of the same lane and beat (``partner_in``). The accumulators are 40 bits,
+read as signed 64-bit values. At each ``sweep_start`` they are copied to the result registers and cleared, so the
+results always belong to the sweep in the previous bank. The result registers reset to 0.
+
+Estimator in the top
+--------------------
+
+Sweep sequencer
+~~~~~~~~~~~~~~~
+
+The top drives ``sweep_start`` to the four partitions from one register, so they sweep in lockstep and bin ``b``
+covers the same beats in every tributary. Let ``E_s`` be the edge at which the top's ``sweep_start`` register
+rises, and ``E_d`` the edge at which the top's boundary registers take ``sweep_done`` (all four partitions raise it
+together). While ``EST_CONTROL.ENABLE`` is 1:
+
+- After reset, the first ``E_s`` is edge 19.
+- After ``ENABLE`` is written from 0 to 1 by a request whose data word is taken at edge ``A``, ``E_s = A + 16``.
+- After a sweep completes, ``E_s = E_d + 16``.
+
+So ``S = E_s + 1``. The gap of 16 cycles lets an automatic update, written at ``E_d + 1``, pass the pipeline down to
+stage 8 before the next sweep starts (it reaches stage 8 by ``E_d + 9``). Writing ``ENABLE`` to 0 stops the sequencer
+at once: no further ``sweep_start``, the processing in progress is abandoned, and a pending update is dropped.
+
+Processing
+~~~~~~~~~~
+
+The top processes the sweep in the previous bank while the next sweep is recorded, starting after the swap. The
+processing takes at most 2,900 cycles. ``DWELL`` is at least
+``DWELL_MIN = 48 T``, so the shortest sweep is 3,072 cycles and processing ends before the next ``sweep_done``. This
+is why the sweep start never waits for the processing and no bank swaps under a read. A ``DWELL`` below the minimum
+is rejected.
+
+For each bin ``b`` from 0 to 63 the top reads the four bins ``B_t[b]`` (``t`` = XI, XQ, YI, YQ) and computes, with
+``sat16`` a clamp to 16-bit signed and ``SH = SPECTRUM_SHIFT``:
+
+.. code-block:: none
+
+   a_t    = (sat16(re_t >>> SH), sat16(im_t >>> SH))
+   P_t    = (a_re^2 + a_im^2) >>> 1
+   X_re   = (a_re b_re + a_im b_im) >>> 1          for each pair (a, b)
+   X_im   = (a_im b_re - a_re b_im) >>> 1
+
+The pairs are 0 = (XI, XQ), 1 = (YI, YQ), 2 = (XI, YI) and 3 = (XQ, YQ). ``P`` and ``X`` are averaged into the SRAMs
+by read-modify-write, component by component, with ``AVG = EST_CONTROL.AVG_SHIFT``:
+
+.. code-block:: none
+
+   A = replace ? V : A + ((V - A) >>> AVG)
+
+The auto-spectrum SRAM holds ``{32'd0, P}`` at address ``64 t + b``, the cross-spectrum SRAM ``{X_im, X_re}`` at
+``64 p + b``. ``replace`` is the first-sweep flag of the SRAM. It is set by reset, by ``ENABLE`` rising and by every
+automatic update, and cleared when a sweep's processing ends. A second flag per SRAM, ``written``, is cleared by
+reset and set when the first processing ends. While it is clear, firmware reads of that SRAM return 0.
+
+For ``b`` from 1 to 63 and each pair, the differential product of the new averages ``u = A[b]`` and ``v = A[b-1]``
+is normalized and its phase taken:
+
+.. code-block:: none
+
+   n    = min over u_re, u_im, v_re, v_im of (redundant sign bits of the 32-bit value)
+   u16  = (u << n) >>> 16,  v16 = (v << n) >>> 16
+   D_re = u16_re v16_re + u16_im v16_im
+   D_im = u16_im v16_re - u16_re v16_im
+   phi  = cordic(D_re >>> 8, D_im >>> 8)
+
+The redundant sign bits of a 32-bit value are the leading bits equal to bit 31, less one (31 for 0 and -1). The
+CORDIC works in vectoring mode on 28-bit ``x``, ``y`` and a 20-bit angle ``z`` in units of 2^-20 turn:
+
+.. code-block:: none
+
+   z = 0
+   if x < 0:  z = (y >= 0) ? 2^19 : -2^19;  x = -x;  y = -y
+   for i in 0 .. 19:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A(i)
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A(i)
+   phi = z, wrapped to 20-bit signed
+
+with ``A(i) = round(2^20 atan(2^-i) / (2 pi))`` (``A(0) = 131072``). The slope sum of a pair is
+``Q_p = sum of phi over b = 1 .. 63``. Taking the phase of ``C[b] * conj(C[b-1])`` keeps a pair near 180 degrees from
+wrapping. The mean of the differential phases is the least-squares slope of the unwrapped phase when its increments
+are taken as independent.
+
+At the end of the sweep the residual delay of each pair, in 1/32 sample, is
+
+.. code-block:: none
+
+   r_p = clamp(rdiv(512 Q_p, 63 TONE_STEP), -128, 127)
+
+where ``rdiv(n, d) = sign(n) floor((2 |n| + d) / (2 d))`` for ``d > 0`` (rounded, halves away from zero). A positive
+``r_p`` means that the second tributary of the pair lags the first. From the moments of the same sweep:
+
+.. code-block:: none
+
+   k_X   = clamp(rdiv(1024 cross_XI, own_XI + own_XQ), -512, 511)
+   imb_X = clamp(rdiv(32768 (own_XI - own_XQ), own_XI + own_XQ), -32768, 32767)
+
+and the same for Y with YI and YQ. A zero denominator gives 0. ``r_p``, ``k`` and ``imb`` are readable as
+``RESIDUAL_p``, and as ``K_EST_X``, ``K_EST_Y``, ``IMBALANCE_X`` and ``IMBALANCE_Y``.
+
+Automatic updates
+~~~~~~~~~~~~~~~~~
+
+XI is the reference and keeps its setting unless firmware writes it. The residuals of the other tributaries are
+
+.. code-block:: none
+
+   r_XQ = r_0
+   r_YI = r_2
+   r_YQ = (r_2 + r_1 + r_0 + r_3) >>> 1
+
+and an update sets ``s_t = clamp(s_t - trunc(r_t / 2^LOOP_SHIFT), 0, 127)``, with ``trunc`` rounding toward zero.
+The range 0 to 127 is two samples either side of the reset value, less one step at the top.
+
+A sweep is stale if a delay write reaches a partition while it is recorded. Updates and averaging follow these rules:
+
+- A stale sweep is not processed.
+- Each processed sweep adds one to ``RUN_COUNT``. When ``RUN_COUNT`` reaches ``EST_CONTROL.SETTLE`` and
+  ``AUTO_DELAY`` is 1, the delays above become a pending update, ``RUN_COUNT`` returns to 0 and ``replace`` is set
+  on both SRAMs. So a correction is made only from sweeps recorded at one setting.
+- A pending update is written at ``E_d + 1`` of the sweep that was in flight, which is then stale, because it was
+  recorded before the correction.
+- If ``AUTO_K`` is 1, each processed sweep writes ``k_X`` and ``k_Y`` to both partitions of each pair at the next
+  ``E_d + 2``. ``k`` acts after the taps, so it never makes a sweep stale.
+- A firmware write of a delay makes the sweep in flight stale (or the next one, if written between ``sweep_done`` and
+  ``sweep_start``), drops a pending update, sets ``replace`` and clears ``RUN_COUNT``.
+
+With ``SETTLE = 1`` an update follows every second sweep. The interface document gives the outcome where a firmware
+write meets an automatic one.
+
+Size, scan and physical plan
+----------------------------
+
+Scan
+~~~~
+
+Every flip-flop is a mux-D scan flop. The chains are stitched by placement inside each level: 8 per partition (about
+650 flops each) and 8 in the top, on ``scan_in[7:0]`` and ``scan_out[7:0]`` of the partitions and bits 39:32 of the
+top's scan ports. Bits 31:0 of the top's ports connect straight to the four partitions' chains (bits ``8 t + c``). No
+chain crosses a level, so no lock-up latch is needed. The scan ports stand in the RTL with outputs tied low and are
+listed as inserted. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``SE`` from ``scan_en`` and the
+reset ORed into the enable of every gate in front of reset registers.
+
+Floorplan
+~~~~~~~~~
+
+The outline is about 2.2:1, first estimated at 335 x 152 um and fixed from the first synthesis. The partitions form a
+2 x 2 array, X west and Y east, I over Q. The Q instances are mirrored about the x axis, so each pair's ``partner_*``
+pins face each other across the horizontal channel, with ``partner_out[i]`` and ``partner_in[i]`` interleaved
+bit by bit. Channels between partitions are at most 10 um.
+
+- The west column holds the input registers, the east column the output registers, the estimator and its two SRAMs.
+- The reset stages, the configuration link and the register file sit at the north end of the east column, south of
+  the north strip, and the ``rst_n`` and ``cfg_*`` pins sit on the north edge directly above them. The north 10% strip
+  holds no cells, only top routing, so the reduced revision gives it up without moving any logic and every north pin
+  still has its registers a few microns away.
+- Every west and east pin lies in the south 90% of its edge. Every partition and SRAM lies south of the north strip.
+- ``clk`` enters on the south edge below the vertical channel, and the scan ports sit on the south edge.
+- Inside a partition the data flows west to east. The register files sit on its north edge, pins facing the logic.
+
+Power
+~~~~~
+
+The partition grid has M1 and M2 follow-pins and M5 straps, which are its supply pins. The top has M6 and M7 straps
+over the whole core, landing on the partitions' M5, and M8 and M9 for power only. The M9 straps are the block's
+supply pins, with pin shapes over the south 90% of the outline only. Static IR drop is 3% per rail in total: 1% inside
+a partition, fed only at the top's M6 crossings, and 2% in the top. The SRAMs count 2 mW (64x64) and 4 mW (256x64).
