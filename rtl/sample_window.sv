@@ -1,0 +1,39 @@
+// Integer delay: picks the 15 window samples that feed the Farrow taps of all lanes.
+module sample_window (
+  input  logic         clk,
+  input  logic [95:0]  beat,
+  input  logic         beat_valid,
+  input  logic [6:0]   delay,
+  output logic [119:0] span,        // window samples 9-D to 23-D
+  output logic [5:0]   mu_code      // 32 - delay fraction
+);
+
+  logic [47:0]  last_beat;        // lanes 6 to 11 of the previous valid beat
+  logic [143:0] window;           // window samples 6 to 23
+  logic [119:0] span_next;
+
+  // PREVIOUS VALID BEAT
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      last_beat <= beat[95:48];
+    end
+  end
+
+  assign window = {beat, last_beat};
+
+  // INTEGER DELAY SELECT
+  always_comb begin
+    case (delay[6:5])
+      2'd0:    span_next = window[3*8 +: 120];
+      2'd1:    span_next = window[2*8 +: 120];
+      2'd2:    span_next = window[1*8 +: 120];
+      default: span_next = window[0*8 +: 120];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    span    <= span_next;
+    mu_code <= 6'd32 - {1'b0, delay[4:0]};
+  end
+
+endmodule
