@@ -275,6 +275,8 @@ module deskew_tb;
   // DELAY SETTINGS AND IMPULSES
   // The settings follow the script's writes of DELAY_XI to DELAY_YQ, which apply to beats taken
   // from three edges after the data word, and the reset value 64. They only group the impulses.
+  // An impulse counts only when its tributary is silent for 20 valid beats on either side, so
+  // that no other input can reach the outputs searched for it.
   int beat_cycle [MAX_CYCLES];
   int beat_segment [MAX_CYCLES];
   logic [27:0] beat_setting [MAX_CYCLES];
@@ -352,8 +354,8 @@ module deskew_tb;
     end
 
     impulse_count = 0;
-    for (int n = 2; n + 2 < beat_total; n++) begin
-      if (beat_segment[n - 2] == beat_segment[n + 2]) begin
+    for (int n = IMPULSE_SPAN; n + IMPULSE_SPAN < beat_total; n++) begin
+      if (beat_segment[n - IMPULSE_SPAN] == beat_segment[n + IMPULSE_SPAN]) begin
         for (int t = 0; t < 4; t++) begin
           beat = stim[beat_cycle[n]][383:0];
           nonzero = 0;
@@ -365,7 +367,7 @@ module deskew_tb;
             end
           end
           quiet = 1'b1;
-          for (int d = -2; d <= 2; d++) begin
+          for (int d = -IMPULSE_SPAN; d <= IMPULSE_SPAN; d++) begin
             if (d != 0 && stim[beat_cycle[n + d]][96 * t +: 96] != 96'd0) quiet = 1'b0;
           end
           if (nonzero == 1 && quiet) begin
@@ -746,11 +748,12 @@ module deskew_tb;
                          end_cycle, IMPULSE_SPAN, impulse_cycle[impulse_first_open]));
     end
 
+    if (test_name == "workload" && beat_count == 0) fail_run("workload gives no valid output beat");
+    if (test_name == "delay" && impulse_count == 0) fail_run("delay stimulus holds no isolated impulse");
     if (failed) return;
 
     $display("FIGURE cycles %0d", end_cycle + 1);
     if (test_name == "workload") begin
-      if (beat_count == 0) fail_run("workload gives no valid output beat");
       span = last_beat_cycle - first_beat_cycle + 1;
       if ((48 * beat_count) % span == 0) begin
         $display("FIGURE samples_per_cycle %0d", (48 * beat_count) / span);
@@ -759,10 +762,8 @@ module deskew_tb;
       end
     end
     if (test_name == "delay") begin
-      if (impulse_count == 0) fail_run("delay stimulus holds no isolated impulse");
       $display("FIGURE latency_cycles %0d", latency_worst);
     end
-    if (failed) return;
     $display("test %s: %0d cycles, %0d output beats, %0d responses, %0d impulses",
              test_name, end_cycle + 1, beat_count, response_count, impulse_count);
     passed = 1'b1;
