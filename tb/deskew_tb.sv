@@ -95,18 +95,18 @@ module deskew_tb;
   bit passed = 1'b0;
   bit failed = 1'b0;
 
-  // CLOCK
+  // CLOCK AND WATCHDOG
   real period_ns;
   int period_ps;
   int watchdog_cycles;
 
+  // REPORTING
   final begin
     if (!passed && !failed) begin
       $display("BENCH FAIL simulation stopped before END of test %s", test_name);
     end
   end
 
-  // REPORTING
   task automatic fail_run(input string reason);
     if (!failed && !passed) begin
       failed = 1'b1;
