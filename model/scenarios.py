@@ -1,0 +1,553 @@
+import numpy as np
+
+import deskew_model as dm
+import signals
+
+WRITE, READ, RAW, RSP_HOLD, RESET, END = 1, 2, 3, 4, 5, 6
+TOP_READ_GAP = 24          # top registers answer within a few cycles
+SLOW_READ_GAP = 72         # partition reads and averages may wait 40 cycles behind the estimator
+WRITE_GAP = 3
+READ_AFTER_WRITE = 12
+
+EST_CONTROL_MANUAL = 0x4211     # enabled, automatic delay and k off
+
+
+def control_word(enable=1, auto_delay=1, auto_k=1, loop_shift=1, avg_shift=2, settle=4):
+    return (enable | auto_delay << 1 | auto_k << 2 | loop_shift << 4 | avg_shift << 8
+            | settle << 12)
+
+
+def slow_address(address):
+    return (dm.A_DELAY <= address < dm.A_DELAY + 6 or dm.A_WINDOW <= address < dm.A_WINDOW + 0x400
+            or dm.A_AUTO <= address < dm.A_CROSS + 512)
+
+
+def window(t, offset):
+    return dm.A_WINDOW + 0x100 * t + offset
+
+
+class Builder:
+    """Schedules link actions while the model runs, so each one lands where the link is ready."""
+
+    def __init__(self, valid, samples, resets=(), taps=2, first=4):
+        self.model = dm.DeskewModel(valid, samples, resets, taps)
+        self.taps = taps
+        self.resets = list(resets)
+        self.actions = []
+        self.reads = []
+        self.cursor = first
+        self.earliest_read = first
+
+    # TIME
+
+    def at(self, cycle):
+        self.cursor = max(self.cursor, cycle)
+
+    def wait(self, cycles):
+        self.cursor += cycles
+
+    def _prepare(self, cycle):
+        if cycle >= self.model.cycles - 16:
+            raise RuntimeError("schedule runs past the stimulus at cycle %d" % cycle)
+        self.model.run_until(cycle - dm.READ_WINDOW_BEFORE - 2)
+
+    def events(self):
+        """Known sweep_done and sweep_start edges of the top."""
+        model = self.model
+        done = model.in_flight.done_edge if model.in_flight is not None else None
+        start = model.next_start
+        if start is None and done is not None and model.control("enable"):
+            start = done + dm.SWEEP_GAP
+        return done, start
+
+    def _safe(self, a, kind):
+        done, start = self.events()
+        if kind in ("partition", "delay", "copy", "control") and done is not None:
+            if done - 2 <= a <= done + 4:
+                return False
+        if kind in ("copy",) and start is not None and start - 7 <= a <= start + 2:
+            return False
+        if kind in ("delay", "control") and start is not None and start - 3 <= a <= start + 3:
+            return False
+        return True
+
+    def next_sweep_done(self):
+        self._prepare(self.cursor)
+        return self.events()[0]
+
+    def run_to_processing_end(self, margin=8):
+        """Advance past the end of the processing now running, if any."""
+        self._prepare(self.cursor)
+        if self.model.processing is not None:
+            self.at(self.model.processing["end"] + dm.READ_WINDOW_BEFORE + margin)
+
+    def run_to_pending(self):
+        """Advance until the model holds a pending automatic delay update."""
+        while True:
+            self._prepare(self.cursor)
+            if self.model.estimate.pending_delay is not None:
+                return
+            self.wait(32)
+
+    def run_through_processing(self, margin=8):
+        """Advance until a processing has started, then past its end."""
+        while True:
+            self._prepare(self.cursor)
+            if self.model.processing is not None:
+                self.at(self.model.processing["end"] + dm.READ_WINDOW_BEFORE + margin)
+                return
+            self.wait(32)
+
+    def run_to_update(self, offset):
+        self.run_to_pending()
+        return self.run_to_event("done", offset)
+
+    def run_to_event(self, name, offset=0):
+        """Advance the cursor to an edge relative to the next sweep_done or sweep_start."""
+        while True:
+            self._prepare(self.cursor)
+            done, start = self.events()
+            edge = done if name == "done" else start
+            if edge is not None:
+                self.at(edge + offset)
+                return edge
+            self.wait(64)
+
+    # ACTIONS
+
+    def write(self, address, data, exact=False, gap=WRITE_GAP):
+        kind = "other"
+        if dm.A_DELAY <= address < dm.A_DELAY + 4:
+            kind = "delay"
+        elif dm.A_K <= address < dm.A_K + 2:
+            kind = "partition"
+        elif address in (dm.A_DWELL, dm.A_TONE_CENTER, dm.A_TONE_STEP, dm.A_MOMENT_LOG2):
+            kind = "copy"
+        elif address == dm.A_EST_CONTROL:
+            kind = "control"
+        while True:
+            self._prepare(self.cursor)
+            if exact or self._safe(self.cursor + 1, kind):
+                break
+            self.cursor += 1
+        header = self.cursor
+        self.model.add_word(header, (1 << 28) | address)
+        self.model.add_word(header + 1, data)
+        self.actions.append([header, WRITE, address, data & dm.MASK32, 0])
+        self.cursor = header + 2 + gap
+        self.earliest_read = header + 1 + READ_AFTER_WRITE
+        return header + 1
+
+    def read(self, address, hold=0, gap=None):
+        self.at(self.earliest_read)
+        header = self.cursor
+        self._prepare(header)
+        self.model.add_word(header, (2 << 28) | address)
+        record = self.model.add_read(header, address)
+        action = [header, READ, address, 0, 0]
+        self.actions.append(action)
+        self.reads.append((action, record))
+        if hold:
+            self.actions.append([header, RSP_HOLD, 0, 0, hold])
+        if gap is None:
+            gap = SLOW_READ_GAP if slow_address(address) else TOP_READ_GAP
+        gap = max(gap, hold + 8)
+        self.cursor = header + gap
+        self.earliest_read = self.cursor
+        return record
+
+    def raw(self, word, gap=2):
+        self._prepare(self.cursor)
+        self.model.add_word(self.cursor, word)
+        self.actions.append([self.cursor, RAW, 0, word & dm.MASK32, 0])
+        self.earliest_read = self.cursor + READ_AFTER_WRITE
+        self.cursor += gap
+
+    def read64(self, address):
+        self.read(address)
+        self.read(address + 1)
+
+    # END
+
+    def finish(self, end=None):
+        self.at(self.earliest_read + dm.READ_WINDOW_AFTER)
+        end = self.cursor + 16 if end is None else max(end, self.cursor + 16)
+        end = min(end, self.model.cycles - 1)
+        self.model.end = end
+        self.model.run_until(end)
+        for action, record in self.reads:
+            if not record["done"]:
+                raise RuntimeError("read at %d not finished by the end" % action[0])
+            action[3], action[4] = record["result"]
+        for start, length in self.resets:
+            self.actions.append([start, RESET, 0, 0, length])
+        self.actions.sort(key=lambda action: action[0])
+        self.actions.append([end, END, 0, 0, 0])
+        self.end = end
+        return self
+
+
+# SCENARIOS
+
+def _stimulus(cycles, data=None):
+    valid = np.ones(cycles, dtype=np.int64)
+    valid[:3] = 0
+    if data is None:
+        data = np.zeros((cycles, 4, 12), dtype=np.int64)
+    data[:3] = 0
+    return valid, data
+
+
+def workload(p, taps):
+    rng = np.random.default_rng(p["seed"])
+    cycles = p["cycles"]
+    valid, data = _stimulus(cycles, signals.random_traffic(rng, cycles, -p["amplitude"], p["amplitude"] - 1))
+    b = Builder(valid, data, taps=taps)
+    b.read(dm.A_BLOCK_ID)
+    for cycle, address, value in p["writes"]:
+        b.at(cycle)
+        b.write(address, value)
+    return b.finish(cycles - 8)
+
+
+def delay(p, taps):
+    rng = np.random.default_rng(p["seed"])
+    cycles = p["cycles"]
+    valid, data = _stimulus(cycles, signals.random_traffic(rng, cycles))
+    sweep_start = p["sweep_start"]
+    impulse_start = p["impulse_start"]
+    saturate_start = p["saturate_start"]
+
+    # Impulse section: quiet beats with a single lane set, and silent partners.
+    data[impulse_start - 40:saturate_start] = 0
+    events = []
+    cursor = impulse_start
+    for setting in (0, 127):
+        for group in ((0, 2), (1, 3)):
+            events.append((cursor - 24, setting))
+            for lane, value in ((0, 100), (11, -100), (5, 77)):
+                data[cursor] = signals.impulse_beat(lane, value, group)
+                cursor += 6
+            cursor += 30
+    # Full-scale section: alternating extremes and random extremes.
+    section = data[saturate_start:]
+    section[:] = rng.choice(np.array([-128, 127]), size=section.shape)
+    section[:200, :, 0::2] = 127
+    section[:200, :, 1::2] = -128
+
+    b = Builder(valid, data, taps=taps)
+    b.write(dm.A_EST_CONTROL, EST_CONTROL_MANUAL)
+
+    # Every setting on every tributary, each tributary in its own order.
+    b.at(sweep_start)
+    orders = [rng.permutation(128) for _ in range(4)]
+    for i in range(128):
+        for t in range(4):
+            b.write(dm.A_DELAY + t, int(orders[t][i]), gap=1)
+    for t in range(4):
+        b.read(dm.A_DELAY + t)
+
+    # Impulses at settings 0 and 127, k = 0.
+    for edge, setting in events:
+        b.at(edge - 12)
+        for t in range(4):
+            b.write(dm.A_DELAY + t, setting, gap=0)
+
+    # Saturation of the Farrow and of the orthogonalization.
+    b.at(saturate_start - 12)
+    for t in range(4):
+        b.write(dm.A_DELAY + t, 16 + 37 * t % 128, gap=0)
+    step = (cycles - saturate_start - 64) // (len(p["k_values"]) + 1)
+    for i, (kx, ky) in enumerate(p["k_values"]):
+        b.at(saturate_start + 100 + i * step)
+        b.write(dm.A_K, kx & 0x3FF)
+        b.write(dm.A_K + 1, ky & 0x3FF)
+        if i == 2:
+            for t in range(4):
+                b.write(dm.A_DELAY + t, int(rng.integers(0, 128)), gap=1)
+    b.read(dm.A_K)
+    b.read(dm.A_K + 1)
+    return b.finish(cycles - 8)
+
+
+def gaps(p, taps):
+    rng = np.random.default_rng(p["seed"])
+    cycles = p["cycles"]
+    valid, data = _stimulus(cycles, signals.random_traffic(rng, cycles, -100, 100))
+    state = 1
+    for c in range(3, cycles):
+        if rng.random() < (p["stop"] if state else p["go"]):
+            state ^= 1
+        valid[c] = state
+    b = Builder(valid, data, taps=taps)
+    b.write(dm.A_DWELL, 48 * taps)
+    b.write(dm.A_EST_CONTROL, control_word(auto_delay=0, auto_k=0, settle=1))
+    for i in range(p["setting_changes"]):
+        b.at(200 + i * p["change_spacing"])
+        t = int(rng.integers(0, 4))
+        b.write(dm.A_DELAY + t, int(rng.integers(0, 128)))
+        if i % 3 == 0:
+            b.write(dm.A_K + int(rng.integers(0, 2)), int(rng.integers(-512, 512)) & 0x3FF)
+    b.run_to_event("done", 40)
+    for t in range(4):
+        b.read64(window(t, dm.W_BIN + 2 * (7 + 19 * t)))
+        b.read64(window(t, dm.W_MOMENT_OWN))
+    b.read64(window(0, dm.W_MOMENT_CROSS))
+    b.read(window(2, dm.W_STATUS))
+    return b.finish()
+
+
+def _estimator_signal(p, taps, cycles):
+    rng = np.random.default_rng(p["seed"])
+    rotations = np.radians(p["rotations"])
+    data = signals.tone_band_tributaries(rng, cycles, p["delays"], rotations, p["mixing"],
+                                          p["gains"], rms=p["rms"], noise=p.get("noise", 0.0))
+    return _stimulus(cycles, data)
+
+
+def _update_reads(b, averages=True):
+    b.read(dm.A_EST_STATUS)
+    b.read(dm.A_UPDATE_COUNT)
+    for p in range(4):
+        b.read(dm.A_RESIDUAL + p)
+    b.read(dm.A_K_EST)
+    b.read(dm.A_K_EST + 1)
+    b.read(dm.A_IMBALANCE)
+    for t in (1, 2, 3):
+        b.read(dm.A_DELAY + t)
+    b.read(dm.A_K)
+    if averages:
+        b.read64(dm.A_AUTO + 2 * (64 * 1 + 32))
+        b.read64(dm.A_CROSS + 2 * (64 * 0 + 40))
+
+
+def estimator(p, taps):
+    cycles = p["cycles"]
+    valid, data = _estimator_signal(p, taps, cycles)
+    b = Builder(valid, data, taps=taps)
+    b.write(dm.A_DWELL, 48 * taps)
+    b.write(dm.A_EST_CONTROL, control_word(settle=1, avg_shift=p["avg_shift"], loop_shift=p["loop_shift"]))
+    b.write(dm.A_SPECTRUM_SHIFT, p["spectrum_shift"])
+
+    # Averages read 0 until the first processing ends.
+    b.read64(dm.A_AUTO + 2 * 5)
+    b.read(dm.A_EST_STATUS)
+    b.run_to_event("done", -3 * SLOW_READ_GAP)
+    b.read64(dm.A_CROSS + 2 * 3)
+    done = b.run_to_event("done", 40)
+    for t in range(4):
+        b.read64(window(t, dm.W_BIN + 2 * 33))
+    b.read64(window(1, dm.W_MOMENT_CROSS))
+    b.run_to_processing_end()
+    b.read64(dm.A_CROSS + 2 * 3)
+    b.read(dm.A_EST_STATUS)
+    b.read(dm.A_RESIDUAL)
+    b.read(dm.A_K_EST)
+
+    # After each update the next sweep is not processed, so its recording time is quiet.
+    while b.cursor < cycles - 7000:
+        b.run_to_update(60)
+        _update_reads(b)
+        b.read64(window(3, dm.W_BIN + 2 * 62))
+        b.read64(window(0, dm.W_MOMENT_OWN))
+    return b.finish(cycles - 8)
+
+
+def phase180(p, taps):
+    cycles = p["cycles"]
+    valid, data = _estimator_signal(p, taps, cycles)
+    b = Builder(valid, data, taps=taps)
+    b.write(dm.A_DWELL, 48 * taps)
+    b.write(dm.A_EST_CONTROL, control_word(settle=1, auto_k=0, avg_shift=0))
+    while b.cursor < cycles - 7000:
+        b.run_to_update(60)
+        b.read(dm.A_RESIDUAL)
+        b.read(dm.A_RESIDUAL + 1)
+        b.read(dm.A_DELAY + 1)
+        for bin_ in (0, 31, 63):
+            b.read64(dm.A_CROSS + 2 * bin_)
+    return b.finish(cycles - 8)
+
+
+def k_loop(p, taps):
+    cycles = p["cycles"]
+    valid, data = _estimator_signal(p, taps, cycles)
+    b = Builder(valid, data, taps=taps)
+    b.write(dm.A_DWELL, 48 * taps)
+    b.write(dm.A_EST_CONTROL, control_word(settle=1, auto_delay=0, auto_k=1))
+    b.write(dm.A_MOMENT_LOG2, p["moment_log2"])
+    while b.cursor < cycles - 3400:
+        b.run_through_processing(2)
+        for address in (dm.A_K_EST, dm.A_K_EST + 1, dm.A_IMBALANCE, dm.A_IMBALANCE + 1):
+            b.read(address, gap=20)
+        b.run_to_event("done", 12)
+        b.read(dm.A_K)
+        b.read(dm.A_K + 1)
+        b.read(window(1, dm.W_K))
+    return b.finish(cycles - 8)
+
+
+def link(p, taps):
+    rng = np.random.default_rng(p["seed"])
+    cycles = p["cycles"]
+    valid, data = _stimulus(cycles, signals.random_traffic(rng, cycles, -90, 90))
+    b = Builder(valid, data, taps=taps)
+    dwell = 48 * taps
+    b.write(dm.A_DWELL, dwell)
+    b.write(dm.A_EST_CONTROL, control_word(auto_k=0, settle=1))
+
+    # Identification and reset values
+    for address in (dm.A_BLOCK_ID, dm.A_BUILD, dm.A_ERROR, dm.A_EST_CONTROL, dm.A_SPECTRUM_SHIFT,
+                    dm.A_DWELL, dm.A_TONE_CENTER, dm.A_TONE_STEP, dm.A_MOMENT_LOG2, dm.A_K_EST,
+                    dm.A_IMBALANCE + 1, dm.A_RESIDUAL + 3, dm.A_UPDATE_COUNT):
+        b.read(address)
+    b.read(window(2, dm.W_DWELL))
+    b.read(window(3, dm.W_TONE_STEP))
+
+    # Malformed headers
+    for word in (0x00000003, 0x30000003, 0xF0000000, 0x20010000, 0x18000010, 0x2FFF0001):
+        b.raw(word)
+    b.read(dm.A_BLOCK_ID)
+    b.read(dm.A_ERROR)
+    b.write(dm.A_ERROR, 0x1)
+    b.read(dm.A_ERROR)
+
+    # Unmapped addresses
+    for address in (0x0007, 0x000C, 0x001A, 0x0020, 0x00FF, 0x0107, 0x0114, 0x017F, 0x0500,
+                    0x1400, 0xFFFF):
+        b.read(address)
+    b.read(dm.A_ERROR)
+    b.write(dm.A_ERROR, 0xF)
+    b.read(dm.A_ERROR)
+    b.write(0x000C, 0x1234)
+    b.write(0x0250, 0x1)
+    b.read(dm.A_ERROR)
+    b.write(dm.A_ERROR, 0x2)
+
+    # Read-only registers
+    for address in (dm.A_BLOCK_ID, dm.A_EST_STATUS, dm.A_RESIDUAL, dm.A_K_EST + 1,
+                    window(1, dm.W_DELAY), dm.A_AUTO + 4, dm.A_CROSS + 7):
+        b.write(address, 0x55)
+    b.read(dm.A_ERROR)
+    b.read(dm.A_BLOCK_ID)
+    b.read(dm.A_RESIDUAL)
+    b.read(window(1, dm.W_DELAY))
+    b.write(dm.A_ERROR, 0x4)
+    b.read(dm.A_ERROR)
+
+    # Rejected and accepted values
+    rejected = [(dm.A_DWELL, dwell - taps), (dm.A_DWELL, 1024 + taps), (dm.A_DWELL, 0),
+                (dm.A_TONE_STEP, 0), (dm.A_TONE_STEP, 0xFF000000), (dm.A_EST_CONTROL, 0x0217),
+                (dm.A_MOMENT_LOG2, 3), (dm.A_MOMENT_LOG2, 17), (dm.A_MOMENT_LOG2, 0x1F)]
+    if taps > 1:
+        rejected.append((dm.A_DWELL, dwell + 1))
+    for address, value in rejected:
+        b.write(address, value)
+        b.read(address)
+        b.read(dm.A_ERROR)
+        b.write(dm.A_ERROR, 0x8)
+    for address, value in ((dm.A_MOMENT_LOG2, 4), (dm.A_MOMENT_LOG2, 16), (dm.A_TONE_CENTER, 0xFF123456),
+                           (dm.A_SPECTRUM_SHIFT, 0xFFFFFFE7), (dm.A_SPECTRUM_SHIFT, 10),
+                           (dm.A_MOMENT_LOG2, 12), (dm.A_TONE_CENTER, dm.TONE_CENTER_RESET)):
+        b.write(address, value)
+        b.read(address)
+    b.write(dm.A_DELAY + 3, 0xFFFFFF80 | 77)
+    b.write(dm.A_K + 1, 0x7FFFFE00)
+    b.read(dm.A_DELAY + 3)
+    b.read(dm.A_K + 1)
+    b.read(window(3, dm.W_K))
+    b.read(window(2, dm.W_K))
+    b.read(dm.A_ERROR)
+
+    # Response backpressure
+    b.read(dm.A_BLOCK_ID, hold=p["hold"])
+    b.read(dm.A_DELAY + 3, hold=p["hold"] // 3)
+    b.read64(window(0, dm.W_MOMENT_OWN))
+
+    # A LO read of a bin before a bank swap, a delay write at E_d that drops the pending
+    # update, and the HI read after the swap.
+    b.run_to_pending()
+    b.read(dm.A_EST_STATUS)
+    b.read(dm.A_UPDATE_COUNT)
+    done = b.run_to_event("done", -160)
+    b.read(window(2, dm.W_BIN + 2 * 20))
+    b.at(done - 1)
+    b.write(dm.A_DELAY + 1, p["firmware_delay"][0], exact=True)
+    b.at(done + 17 + 12)
+    b.read(window(2, dm.W_BIN + 2 * 20 + 1))
+    b.read64(window(2, dm.W_BIN + 2 * 20))
+    b.read(dm.A_DELAY + 1)
+    b.read(dm.A_UPDATE_COUNT)
+    b.read(dm.A_EST_STATUS)
+
+    # A LO read of an average before an update, its HI read after it, and a delay write
+    # just after E_d that stands over the automatic update.
+    b.at(done + 400)
+    b.read(dm.A_CROSS + 2 * (64 * 2 + 17))
+    b.run_to_pending()
+    b.read(dm.A_CROSS + 2 * (64 * 2 + 17) + 1)
+    done = b.run_to_event("done", 0)
+    b.write(dm.A_DELAY + 2, p["firmware_delay"][1], exact=True)
+    b.at(done + 12)
+    for t in (1, 2, 3):
+        b.read(dm.A_DELAY + t)
+    b.read(dm.A_UPDATE_COUNT)
+    b.read(dm.A_EST_STATUS)
+    b.read64(dm.A_CROSS + 2 * (64 * 2 + 17))
+    return b.finish(cycles - 8)
+
+
+def reset(p, taps):
+    rng = np.random.default_rng(p["seed"])
+    cycles = p["cycles"]
+    first, length = p["first_reset"], p["reset_length"]
+    base = first + length
+    # The first sweep after the first reset ends at base + 3096 at continuous traffic and at
+    # the shortest dwell, and its processing runs from base + 3113.
+    second = base + 3113 + p["second_reset_into_processing"]
+    resets = [(first, length), (second, length)]
+    valid, data = _stimulus(cycles, signals.random_traffic(rng, cycles, -110, 110))
+    for start, size in resets:
+        data[start - 1:start + size + 3] = 0
+        valid[start - 1:start + size + 4] = 1
+    b = Builder(valid, data, resets=resets, taps=taps)
+
+    b.write(dm.A_DELAY + 1, 20)
+    b.write(dm.A_K, 0x3FF & -77)
+    b.at(first - 400)
+    b.write(dm.A_DELAY + 2, 100)
+    b.write(dm.A_K + 1, 150)
+
+    # Minimum reset with a lost read header, then a write in the first accepted cycle.
+    b.at(first + 1)
+    b.raw(0x20000000 | dm.A_BLOCK_ID)
+    b.at(base + 4)
+    b.write(dm.A_DWELL, 48 * taps)
+    b.write(dm.A_EST_CONTROL, control_word(settle=1))
+    b.write(dm.A_K + 1, 99)
+    b.read(dm.A_DWELL)
+    b.read(dm.A_DELAY + 3)
+    b.read(dm.A_DELAY + 2)
+    b.read(dm.A_K)
+    b.read(dm.A_ERROR)
+
+    # Second reset while the first sweep is processed, in the middle of a write packet.
+    b.at(second - 200)
+    b.read(dm.A_K + 1)
+    b.at(second - 1)
+    b.raw(0x10000000 | dm.A_DELAY)
+    base = second + length
+    b.at(base + 4)
+    b.read(dm.A_BLOCK_ID)
+    b.read(dm.A_DELAY)
+    b.read(dm.A_K + 1)
+    b.read(dm.A_EST_STATUS)
+    b.read(dm.A_DWELL)
+    b.read64(dm.A_AUTO)
+    b.read(window(1, dm.W_STATUS))
+    b.read64(window(1, dm.W_MOMENT_OWN))
+    return b.finish(cycles - 8)
+
+
+SCENARIOS = {"workload": workload, "delay": delay, "gaps": gaps, "estimator": estimator,
+             "phase180": phase180, "k_loop": k_loop, "link": link, "reset": reset}
