@@ -187,7 +187,8 @@ to 11 at ``s = 127``). The latency of the block is the worst case, 12 cycles, ag
 same for every tributary because the partitions are identical. The spare cycle is kept for placed timing.
 
 ``sample_out_valid`` is the input valid delayed by the same 11 stages. Only valid beats move the window: the
-previous beat of the window is the last valid beat.
+previous beat of the window is the last valid beat. Until the first valid beat after a reset, the previous half of
+the window reads as zero, so the first output beat does not depend on the power-up state.
 
 Estimator in the partition
 --------------------------

@@ -1,0 +1,36 @@
+include = "signoff/deskew.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/deskew/1_synth.v"
+odb = "build/deskew/6_final.odb"
+gds = "build/deskew/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/deskew.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/deskew.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "tributary"
+lef = "build/tributary/views/tributary.lef"
+gds = "build/tributary/6_final.gds"
+lib = { slow = "build/tributary/views/tributary_slow.lib", typical = "build/tributary/views/tributary_typical.lib", fast = "build/tributary/views/tributary_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan chains are swapped in and stitched by placement after synthesis"
