@@ -9,18 +9,20 @@ module farrow_branch (
   output logic signed [11:0] c3
 );
 
-  logic signed [11:0] a;
-  logic signed [11:0] b;
-  logic signed [11:0] c;
-  logic signed [11:0] d;
+  // SHARED DIFFERENCES
+  logic signed [11:0] early_step;     // x(-1) - x0
+  logic signed [11:0] late_step;      // x0 - x1
+  logic signed [11:0] far_step;       // x0 - x2
+  logic signed [11:0] curvature;      // x(-1) - 2 x0 + x1
 
-  assign a = 12'(tap_early);
-  assign b = 12'(tap_0);
-  assign c = 12'(tap_1);
-  assign d = 12'(tap_2);
+  assign early_step = 12'(tap_early) - 12'(tap_0);
+  assign late_step  = 12'(tap_0) - 12'(tap_1);
+  assign far_step   = 12'(tap_0) - 12'(tap_2);
+  assign curvature  = early_step - late_step;
 
-  assign c1 = -(a <<< 1) - (b <<< 1) - b + (c <<< 2) + (c <<< 1) - d;
-  assign c2 = a + (a <<< 1) - (b <<< 2) - (b <<< 1) + c + (c <<< 1);
-  assign c3 = -a + b + (b <<< 1) - c - (c <<< 1) + d;
+  // BRANCHES
+  assign c1 = far_step - (early_step <<< 1) - (late_step <<< 2) - (late_step <<< 1);
+  assign c2 = curvature + (curvature <<< 1);
+  assign c3 = late_step + (late_step <<< 1) - early_step - far_step;
 
 endmodule

@@ -10,9 +10,19 @@ module horner_step #(
   output logic signed [RESULT_WIDTH-1:0]      result
 );
 
-  logic signed [VALUE_WIDTH+6:0] product;
+  localparam int SUM_WIDTH = RESULT_WIDTH + 5;
 
-  assign product = value * $signed({1'b0, mu_code});
-  assign result  = RESULT_WIDTH'(coefficient + (product >>> 5));
+  // The coefficient enters the partial-product sum shifted by 5, which leaves the floor exact and
+  // saves the carry-propagate adder of a separate addition.
+  logic signed [SUM_WIDTH-1:0] sum;
+
+  always_comb begin
+    sum = SUM_WIDTH'(coefficient) <<< 5;
+    for (int b = 0; b < 6; b++) begin
+      sum = sum + ((SUM_WIDTH'(value) <<< b) & {SUM_WIDTH{mu_code[b]}});
+    end
+  end
+
+  assign result = RESULT_WIDTH'(sum >>> 5);
 
 endmodule

@@ -1,16 +1,14 @@
-// Integer delay: picks the 15 window samples that feed the Farrow taps of all lanes.
+// Integer delay: selects the 15 window samples that feed the Farrow taps of all lanes.
 module sample_window (
   input  logic         clk,
   input  logic [95:0]  beat,
   input  logic         beat_valid,
-  input  logic [6:0]   delay,
-  output logic [119:0] span,        // window samples 9-D to 23-D
-  output logic [5:0]   mu_code      // 32 - delay fraction
+  input  logic [1:0]   integer_delay,
+  output logic [119:0] span          // window samples 9-D to 23-D
 );
 
-  logic [47:0]  last_beat;        // lanes 6 to 11 of the previous valid beat
-  logic [143:0] window;           // window samples 6 to 23
-  logic [119:0] span_next;
+  logic [47:0]  last_beat;           // lanes 6 to 11 of the previous valid beat
+  logic [143:0] window;              // window samples 6 to 23
 
   // PREVIOUS VALID BEAT
   always_ff @(posedge clk) begin
@@ -23,17 +21,12 @@ module sample_window (
 
   // INTEGER DELAY SELECT
   always_comb begin
-    case (delay[6:5])
-      2'd0:    span_next = window[3*8 +: 120];
-      2'd1:    span_next = window[2*8 +: 120];
-      2'd2:    span_next = window[1*8 +: 120];
-      default: span_next = window[0*8 +: 120];
+    case (integer_delay)
+      2'd0:    span = window[3*8 +: 120];
+      2'd1:    span = window[2*8 +: 120];
+      2'd2:    span = window[1*8 +: 120];
+      default: span = window[0*8 +: 120];
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    span    <= span_next;
-    mu_code <= 6'd32 - {1'b0, delay[4:0]};
   end
 
 endmodule

@@ -92,17 +92,16 @@ module tone_estimator #(
     endcase
   endfunction
 
-  function automatic logic signed [7:0] sine(input logic [7:0] index);
+  // Sine as sign and magnitude, so that the mixer multiplies unsigned values and the sign is
+  // applied in the accumulator.
+  function automatic logic [7:0] sine(input logic [7:0] index);
     logic [6:0] magnitude;
     if (index[6]) begin
       magnitude = quarter_sine(7'd64 - {1'b0, index[5:0]});
     end else begin
       magnitude = quarter_sine({1'b0, index[5:0]});
     end
-    if (index[7]) begin
-      return -$signed({1'b0, magnitude});
-    end
-    return $signed({1'b0, magnitude});
+    return {index[7], magnitude};
   endfunction
 
   // SWEEP CONTROL
@@ -187,11 +186,22 @@ module tone_estimator #(
   end
 
   for (genvar t = 0; t < TAPS; t++) begin : g_tap_1
-    localparam logic [23:0] LANE = 24'(t * 12 / TAPS);
+    localparam int LANE = t * 12 / TAPS;
+    logic [23:0]       lane_phase;
     logic [7:0]        index;
     logic signed [7:0] sample;
 
-    assign index  = 8'((phase + LANE * frequency) >> 16);
+    // Lane offset LANE * f as a sum of shifted copies of f
+    always_comb begin
+      lane_phase = phase;
+      for (int b = 0; b < 4; b++) begin
+        if (LANE[b]) begin
+          lane_phase = lane_phase + (frequency << b);
+        end
+      end
+    end
+
+    assign index  = lane_phase[23:16];
     assign sample = taps[t*8 +: 8];
 
     always_ff @(posedge clk) begin
@@ -201,15 +211,15 @@ module tone_estimator #(
   end
 
   // STAGE E2: COSINE AND NEGATED SINE
-  logic              mix_valid_2;
-  logic              bin_first_2;
-  logic              bin_last_2;
-  logic              sweep_last_2;
-  logic [5:0]        bin_2;
-  logic              bank_2;
-  logic [14:0]       square_2 [TAPS];
-  logic signed [7:0] cosine_2 [TAPS];
-  logic signed [7:0] sine_negated_2 [TAPS];
+  logic        mix_valid_2;
+  logic        bin_first_2;
+  logic        bin_last_2;
+  logic        sweep_last_2;
+  logic [5:0]  bin_2;
+  logic        bank_2;
+  logic [14:0] square_2 [TAPS];
+  logic [7:0]  cosine_2 [TAPS];          // sign and magnitude
+  logic [7:0]  sine_negated_2 [TAPS];    // sign and magnitude
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -246,13 +256,15 @@ module tone_estimator #(
   end
 
   // STAGE E3: MIXER PRODUCTS
-  logic               mix_valid_3;
-  logic               bin_first_3;
-  logic               bin_last_3;
-  logic [5:0]         bin_3;
-  logic               bank_3;
-  logic signed [22:0] real_3 [TAPS];
-  logic signed [22:0] imaginary_3 [TAPS];
+  logic        mix_valid_3;
+  logic        bin_first_3;
+  logic        bin_last_3;
+  logic [5:0]  bin_3;
+  logic        bank_3;
+  logic [21:0] real_3 [TAPS];            // magnitude
+  logic [21:0] imaginary_3 [TAPS];       // magnitude
+  logic        real_negative_3 [TAPS];
+  logic        imaginary_negative_3 [TAPS];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -270,27 +282,44 @@ module tone_estimator #(
   end
 
   for (genvar t = 0; t < TAPS; t++) begin : g_tap_3
+    logic [21:0] real_product;
+    logic [21:0] imaginary_product;
+
+    // Unsigned 15 x 7 products as sums of partial products
+    always_comb begin
+      real_product      = 22'd0;
+      imaginary_product = 22'd0;
+      for (int b = 0; b < 7; b++) begin
+        real_product      = real_product + ((22'(square_2[t]) << b) & {22{cosine_2[t][b]}});
+        imaginary_product = imaginary_product + ((22'(square_2[t]) << b) & {22{sine_negated_2[t][b]}});
+      end
+    end
+
     always_ff @(posedge clk) begin
-      real_3[t]      <= $signed({1'b0, square_2[t]}) * cosine_2[t];
-      imaginary_3[t] <= $signed({1'b0, square_2[t]}) * sine_negated_2[t];
+      real_3[t]               <= real_product;
+      imaginary_3[t]          <= imaginary_product;
+      real_negative_3[t]      <= cosine_2[t][7];
+      imaginary_negative_3[t] <= sine_negated_2[t][7];
     end
   end
 
   // STAGE E4: BIN ACCUMULATORS
-  logic               accumulator_clk;
-  logic signed [31:0] real_sum;
-  logic signed [31:0] imaginary_sum;
-  logic signed [31:0] real_accumulator;
-  logic signed [31:0] imaginary_accumulator;
-  logic               write_4;
-  logic               bank_4;
+  // A negative product enters as its ones' complement plus one, the one added beside it.
+  logic        accumulator_clk;
+  logic [31:0] real_sum;
+  logic [31:0] imaginary_sum;
+  logic [31:0] real_accumulator;
+  logic [31:0] imaginary_accumulator;
+  logic        write_4;
+  logic        bank_4;
 
   always_comb begin
-    real_sum      = bin_first_3 ? 32'sd0 : real_accumulator;
-    imaginary_sum = bin_first_3 ? 32'sd0 : imaginary_accumulator;
+    real_sum      = bin_first_3 ? 32'd0 : real_accumulator;
+    imaginary_sum = bin_first_3 ? 32'd0 : imaginary_accumulator;
     for (int t = 0; t < TAPS; t++) begin
-      real_sum      = real_sum + 32'(real_3[t]);
-      imaginary_sum = imaginary_sum + 32'(imaginary_3[t]);
+      real_sum      = real_sum + (32'(real_3[t]) ^ {32{real_negative_3[t]}}) + 32'(real_negative_3[t]);
+      imaginary_sum = imaginary_sum + (32'(imaginary_3[t]) ^ {32{imaginary_negative_3[t]}})
+                      + 32'(imaginary_negative_3[t]);
     end
   end
 
@@ -303,8 +332,8 @@ module tone_estimator #(
 
   always_ff @(posedge accumulator_clk) begin
     if (!reset_n) begin
-      real_accumulator      <= 32'sd0;
-      imaginary_accumulator <= 32'sd0;
+      real_accumulator      <= 32'd0;
+      imaginary_accumulator <= 32'd0;
     end else begin
       real_accumulator      <= real_sum;
       imaginary_accumulator <= imaginary_sum;

@@ -128,24 +128,23 @@ module tributary #(
 
   assign samples_out_valid = valid_pipe[10];
 
-  // STAGE 3: WINDOW
-  logic [119:0] span_3;
-  logic [5:0]   mu_code_3;
+  // STAGES 3 TO 7: WINDOW AND FARROW FILTER
+  // The window select shares stage 3 with the branch filters, so that stage 7 holds only the
+  // scaling and each Horner step has a stage of its own.
+  logic [119:0] span_2;
 
   sample_window u_window (
-    .clk        (clk),
-    .beat       (beat_2),
-    .beat_valid (valid_pipe[2]),
-    .delay      (delay_2),
-    .span       (span_3),
-    .mu_code    (mu_code_3)
+    .clk           (clk),
+    .beat          (beat_2),
+    .beat_valid    (valid_pipe[2]),
+    .integer_delay (delay_2[6:5]),
+    .span          (span_2)
   );
 
-  // STAGES 4 TO 7: FARROW FILTER
   farrow_filter u_farrow (
     .clk       (clk),
-    .span      (span_3),
-    .mu_code   (mu_code_3),
+    .span      (span_2),
+    .fraction  (delay_2[4:0]),
     .corrected (partner_out)
   );
 
