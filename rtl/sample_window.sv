@@ -1,6 +1,7 @@
 // Integer delay: selects the 15 window samples that feed the Farrow taps of all lanes.
 module sample_window (
   input  logic         clk,
+  input  logic         reset_n,
   input  logic [95:0]  beat,
   input  logic         beat_valid,
   input  logic [1:0]   integer_delay,
@@ -11,8 +12,11 @@ module sample_window (
   logic [143:0] window;              // window samples 6 to 23
 
   // PREVIOUS VALID BEAT
+  // Cleared by reset, so that the first beat after a reset sees zeros instead of the power-up state.
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
+    if (!reset_n) begin
+      last_beat <= 48'd0;
+    end else if (beat_valid) begin
       last_beat <= beat[95:48];
     end
   end

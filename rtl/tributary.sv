@@ -135,6 +135,7 @@ module tributary #(
 
   sample_window u_window (
     .clk           (clk),
+    .reset_n       (reset_n),
     .beat          (beat_2),
     .beat_valid    (valid_pipe[2]),
     .integer_delay (delay_2[6:5]),
