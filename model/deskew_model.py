@@ -298,6 +298,7 @@ class DeskewModel:
         self.warnings = []
         self.update_log = []
         self.k_log = []
+        self.processing_log = []
         self.sweeps = []
         self.holding = None
         self._reset_state(0)
@@ -740,6 +741,8 @@ class DeskewModel:
             raise RuntimeError("processing with unknown moments")
         self.processing["cache"] = None
         self.estimate = self._hypothetical()
+        self.processing_log.append((self.edge, list(self.estimate.residual), list(self.estimate.k_est),
+                                    list(self.estimate.imbalance)))
         self.processing = None
 
     # READS
