@@ -184,12 +184,12 @@ Registers are 32 bits wide. Unused bits read 0 and are ignored on write. Signed 
    * - 0x0009
      - ``TONE_CENTER``
      - RW
-     - 0x787878
+     - 0x788000
      - [23:0] bin 32 frequency, 2^-24 cycles per sample (6.0 GHz at 12.75 GS/s)
    * - 0x000A
      - ``TONE_STEP``
      - RW
-     - 0x001555
+     - 0x004000
      - [23:0] bin spacing, 2^-24 cycles per sample, not 0
    * - 0x000B
      - ``MOMENT_LOG2``

@@ -227,6 +227,14 @@ written to address ``b`` of the current bank.
 ``DWELL``, ``TONE_CENTER``, ``TONE_STEP`` and ``MOMENT_LOG2`` are taken into the estimator at each ``sweep_start``,
 so a write to them applies from the next sweep on.
 
+The bin frequencies should lie on the grid of the dwell, where ``12 f DWELL / T`` is a whole number of cycles over
+the bin, because the mean of the squares and a tone on a neighbouring bin then add nothing to the bin. The reset
+values (``TONE_CENTER`` 0x788000, ``TONE_STEP`` 0x4000, that is 1/1024 cycle per sample) lie on that grid for
+``DWELL`` 512 at ``T`` of 1 and 2. The 64 bins then span 0.0625 cycles per sample (797 MHz) around 6.0 GHz. Off the
+grid, the mean of the squares leaks into every bin at about a tenth of its magnitude (model runs in ``runs/``).
+Note also that the taps decimate the squares, so their content at the alias frequencies of the bins folds onto
+them with the opposite slope.
+
 Sweep timing and banks
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -271,7 +279,7 @@ together). While ``EST_CONTROL.ENABLE`` is 1:
 - After a sweep completes, ``E_s = E_d + 16``.
 
 So ``S = E_s + 1``. The gap of 16 cycles lets an automatic update, written at ``E_d + 1``, pass the pipeline down to
-stage 8 before the next sweep starts (it reaches stage 8 by ``E_d + 9``). Writing ``ENABLE`` to 0 stops the sequencer
+stage 8 before the next sweep starts (it reaches stage 8 by ``E_d + 10``). Writing ``ENABLE`` to 0 stops the sequencer
 at once: no further ``sweep_start``, the processing in progress is abandoned, and a pending update is dropped.
 
 Processing
@@ -328,16 +336,22 @@ CORDIC works in vectoring mode on 28-bit ``x``, ``y`` and a 20-bit angle ``z`` i
        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A(i)
    phi = z, wrapped to 20-bit signed
 
-with ``A(i) = round(2^20 atan(2^-i) / (2 pi))`` (``A(0) = 131072``). The slope sum of a pair is
-``Q_p = sum of phi over b = 1 .. 63``. Taking the phase of ``C[b] * conj(C[b-1])`` keeps a pair near 180 degrees from
-wrapping. The mean of the differential phases is the least-squares slope of the unwrapped phase when its increments
-are taken as independent.
+with ``A(i) = round(2^20 atan(2^-i) / (2 pi))`` (``A(0) = 131072``). Taking the phase of ``C[b] * conj(C[b-1])``
+keeps a pair near 180 degrees from wrapping. The slope of a pair is the least-squares fit of its unwrapped phase over
+the 64 bins. Written in the differential phases it weights the step into bin ``b`` by ``b (64 - b)``:
+
+.. code-block:: none
+
+   Q_p = sum over b = 1 .. 63 of b (64 - b) phi_p[b]
+
+The fitted slope is ``6 Q_p / (64 (64^2 - 1)) = Q_p / 43680`` in 2^-20 turn per bin. A plain mean of the steps would
+reduce to the phase difference of the two end bins and ignore the rest. ``Q_p`` fits in 36 bits signed.
 
 At the end of the sweep the residual delay of each pair, in 1/32 sample, is
 
 .. code-block:: none
 
-   r_p = clamp(rdiv(512 Q_p, 63 TONE_STEP), -128, 127)
+   r_p = clamp(rdiv(512 Q_p, 43680 TONE_STEP), -128, 127)
 
 where ``rdiv(n, d) = sign(n) floor((2 |n| + d) / (2 d))`` for ``d > 0`` (rounded, halves away from zero). A positive
 ``r_p`` means that the second tributary of the pair lags the first. From the moments of the same sweep:

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and had only the requirements and the
+plan. They worked concrete cases through it and reported the faults they could show. A second round of cases came
+later from a reading of the plan and the requirements. Each row names the failing case, what was changed, and the
+test or run that covers it. Bench runs are runs of ``tb/deskew_tb.sv`` with the vectors that ``model/`` writes from
+``tests/cases/``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Input lane 11 at setting 0, and lanes 7 to 11 at 3 + 31/32, leave one beat after the others. Spending the spare
+       cycle as well gave 14 cycles against 13.
+     - serious
+     - Branch filters take one cycle. Eleven register stages plus the window's offset give 12 cycles, counted for the
+       worst sample.
+     - Bench run ``test=delay``: impulses on lanes 0 and 11 at settings 0 and 127 on every tributary, figure
+       ``latency_cycles``.
+   * - R2
+     - Back-to-back sweeps let new delays land in bins 0 and 1 of the next sweep, and at dwell 16 with 4 taps the banks
+       swapped under the top's read.
+     - serious
+     - Banks swap only on ``sweep_start``. The next sweep starts 16 cycles after ``sweep_done``, once any automatic
+       write has passed stage 8. ``DWELL`` is at least ``48 T`` so that processing (at most 2,900 cycles) ends within
+       the shortest sweep, and a shorter dwell is rejected.
+     - Bench run ``test=estimator`` at ``DWELL_MIN`` with an update every second sweep, ``test=link`` for the rejected
+       dwell values.
+   * - R3
+     - A pair at 179 degrees rising 0.1 degree a bin wraps at bin 11, and the fit returned -4.7 degrees a bin.
+     - serious
+     - The slope is the mean of the differential phases of ``C[b] * conj(C[b-1])``.
+     - Bench run ``test=phase180``.
+   * - R4
+     - Averages read-modify-written from power-up contents read X, and gate-level runs from different starts
+       disagreed.
+     - serious
+     - A ``replace`` flag per SRAM makes the first sweep write, and a ``written`` flag returns 0 to firmware until then.
+     - Bench run ``test=estimator`` (reads before and after the first processing), signoff gatesim.
+   * - R5
+     - With XI at setting 0 a tributary lagging XI needed a negative setting.
+     - minor
+     - Every setting resets to 2 + 0/32 and is clamped to 0 .. 127.
+     - Bench run ``test=estimator``: one tributary lagging XI and one leading.
+   * - R6
+     - A 64-bit value read as two words could tear across a bank swap or an update.
+     - minor
+     - The ``LO`` read captures the high half in a holding register that the ``HI`` read returns.
+     - Bench run ``test=link``: ``LO`` and ``HI`` reads with a swap and an update between them.
+   * - R7
+     - Partitions left reset one edge after the top, so the first beat and a ``sweep_start`` were lost.
+     - serious
+     - Every control register of both levels takes reset from a third stage. Samples are taken from edge 3 and
+       requests from edge 4.
+     - Bench run ``test=reset``: reset in mid-traffic at the minimum length, beats and a request in the first accepted
+       cycles.
+   * - R8
+     - M9 supply pins would be 15 um shorter in the reduced revision.
+     - serious
+     - M9 pin shapes cover only the south 90% in both revisions.
+     - The pin comparison of the reduced revision (not run yet).
+   * - R9
+     - The drop along the partition's M5 between the top's M6 landings was counted at neither level.
+     - serious
+     - The top's M6 pitch and offset over the partitions are fixed with the partition floorplan, and the partition's
+       IR run is fed only at those crossings.
+     - signoff ir at the partition and the summed drop script (not run yet).
+   * - R10
+     - A reset register behind a clock gate is not cleared unless it is written.
+     - minor
+     - Reset is ORed into the enable of every clock gate in front of reset registers.
+     - The four-state run after reset (not written yet).
+   * - R11
+     - Mirroring keeps x, so ``partner_out[i]`` faced ``partner_out[i]`` and each exchange wire ran about 70 um.
+     - minor
+     - ``partner_out[i]`` and ``partner_in[i]`` are interleaved on the edge.
+     - The floorplan check of pin order.
+   * - R12
+     - The outline's centre lies over ``u_yq``, so a centred ``clk`` pin lands over a partition.
+     - minor
+     - ``clk`` sits on the south edge below the vertical channel.
+     - The floorplan check of pin sides and positions.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The top finishes processing sweep N a third of the way into sweep N+1 and writes the new delay then. Bins 0 to
+       18 of N+1 use the old delay and the rest the new one, and the phase step reads as several samples of false
+       skew. A firmware delay write does the same.
+     - serious
+     - Automatic delays are written only at ``E_d + 1``, between sweeps, and the sweep recorded meanwhile is stale and
+       not processed. A firmware delay write makes the sweep in flight stale.
+     - Bench runs ``test=estimator`` and ``test=link`` (firmware delay write in mid-sweep and against a pending
+       update).
+   * - N2
+     - In the reduced revision the new north edge meets the tops of ``u_xi`` and ``u_yi``, so north pins above them
+       have no top rows under them and the link logic has nowhere to go.
+     - serious
+     - The link, register file and reset stages sit at the north end of the east column, south of the strip, with
+       every north pin above them. The strip holds no cells.
+     - The floorplan check of pin positions and of cells in the north strip.
+   * - N3
+     - Averages still hold spectra from before the last correction, so the loop overshoots to the end of the range.
+     - serious
+     - A correction is made only after ``SETTLE`` processed sweeps at one setting, and the averages restart through
+       the ``replace`` flag at every update and every firmware delay write.
+     - Bench run ``test=estimator``, and the model's loop demonstration in ``runs/``.
