@@ -1,0 +1,137 @@
+# SWAP
+# scan_replace fails on ASAP7, so each DFFHQNxN becomes the SDFHxN of its flavour by hand, keeping its name,
+# with SE on scan_en. SI stays open until the chains are stitched after global placement.
+proc swap_scan_flops {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [scan_enable_net]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive flavour]} continue
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        set instance_name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $master $instance_name]
+        dict for {pin net} $nets {
+            [$scan findITerm $pin] connect $net
+        }
+        [$scan findITerm SE] connect $enable
+        incr swapped
+    }
+    set remaining [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
+    if {$remaining} {
+        utl::error FLW 10 "$remaining flops have no scan twin"
+    }
+    utl::info FLW 11 "swapped $swapped flops for scan flops"
+    return $swapped
+}
+
+proc scan_enable_net {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm scan_en]
+    if {[$port getNet] eq "NULL"} {
+        $port connect [odb::dbNet_create $block scan_en]
+    }
+    return [$port getNet]
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        utl::error FLW 12 "no port $name"
+    }
+    if {[$port getNet] eq "NULL"} {
+        $port connect [odb::dbNet_create $block $name]
+    }
+    return [$port getNet]
+}
+
+# STITCH
+# The flops are cut into one horizontal band per chain, bottom up. Each chain enters at the band's east end,
+# runs west through the upper half of the band and back east through the lower half, so both ends lie near the
+# scan ports on the east edge.
+proc stitch_scan_chains {chains {flops {}}} {
+    set block [ord::get_db_block]
+    if {![llength $flops]} {
+        foreach inst [$block getInsts] {
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                lappend flops $inst
+            }
+        }
+    }
+    set located {}
+    foreach inst $flops {
+        set box [$inst getBBox]
+        lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set located [lsort -integer -index 2 $located]
+    set count [llength $located]
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$count * $chain / $chains}]
+        set last [expr {$count * ($chain + 1) / $chains - 1}]
+        set band [lrange $located $first $last]
+        set middle [expr {[llength $band] / 2}]
+        set lower [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
+        set upper [lsort -integer -decreasing -index 1 [lrange $band $middle end]]
+        set order [lmap entry [concat $upper $lower] {lindex $entry 0}]
+        connect_chain $order "scan_in\[$chain\]" "scan_out\[$chain\]"
+        lappend lengths [llength $order]
+    }
+    utl::info FLW 13 "stitched $count scan flops into $chains chains of [join $lengths {, }]"
+    return $lengths
+}
+
+proc connect_chain {order input output} {
+    set block [ord::get_db_block]
+    set previous [port_net $input]
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_scan]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    # The RTL ties the scan outputs low. Hand the port to the last flop and drop the tie once it drives nothing.
+    set port [$block findBTerm $output]
+    set tied [$port getNet]
+    if {$tied ne "NULL"} {
+        $port disconnect
+        remove_dead_tie $tied
+    }
+    $port connect $previous
+}
+
+proc remove_dead_tie {net} {
+    if {[llength [$net getBTerms]]} return
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads} return
+    foreach inst $drivers {
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbNet_destroy $net
+}

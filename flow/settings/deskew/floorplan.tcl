@@ -1,0 +1,35 @@
+set design_lefs {build/tributary/views/tributary.lef}
+set design_libs {
+    SS build/tributary/views/tributary_slow.lib
+    TT build/tributary/views/tributary_typical.lib
+    FF build/tributary/views/tributary_fast.lib
+}
+
+# OUTLINE
+# The partitions set the outline: a 2 x 2 array with its channels, a west column of input registers, an east
+# column for the estimator, its SRAMs and the output registers, and the north strip, which is 10% of the height.
+# The east column takes whatever width gives 2.2:1. The top's own cells must then fit at 54% of what is left.
+set outline_aspect 2.2
+set target_utilization 0.54
+set growth_margin 0.15
+set core_margin 1.08
+set west_column 15.0
+set east_column_minimum 30.0
+set vertical_channel 10.0
+set horizontal_channel_minimum 5.0
+set channel_maximum 10.0
+set south_band 3.24
+set north_strip_fraction 0.10
+set macro_halo 1.0
+set tap_distance 25
+
+# SRAMS
+# They stand in the east column, a gap away from the Y partitions' pins, mirrored so that their pins face east.
+set sram_gap 4.0
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 2.0
+set north_pin_pitch 0.96
+set south_pin_pitch 0.96

@@ -1,0 +1,5 @@
+# The partitions are read for their ports only and kept as black boxes.
+set synth_black_boxes {tributary}
+set synth_booth 1
+set synth_clock_period 941
+set synth_abc_load 3.898

@@ -1,0 +1,1 @@
+set view_source 3_place.odb
