@@ -396,8 +396,12 @@ module spectral_estimator (
   logic signed [15:0] factor0_b;
   logic signed [15:0] factor1_a;
   logic signed [15:0] factor1_b;
-  logic signed [31:0] product0;
-  logic signed [31:0] product1;
+  logic signed [23:0] partial0_high;
+  logic signed [24:0] partial0_low;
+  logic signed [23:0] partial1_high;
+  logic signed [24:0] partial1_low;
+  logic signed [32:0] product0;
+  logic signed [32:0] product1;
   logic signed [32:0] combined;
 
   always_ff @(posedge clk) begin
@@ -432,16 +436,23 @@ module spectral_estimator (
     factor1_b <= second[31:16];
   end
 
+  // Each 16 x 16 product is formed as two 16 x 8 halves, which are summed with the other product
+  // in the next stage, so neither stage holds a whole multiplier and its carry chain.
   always_ff @(posedge clk) begin
-    product0 <= factor0_a * factor0_b;
-    product1 <= factor1_a * factor1_b;
+    partial0_high <= factor0_a * $signed(factor0_b[15:8]);
+    partial0_low <= factor0_a * $signed({1'b0, factor0_b[7:0]});
+    partial1_high <= factor1_a * $signed(factor1_b[15:8]);
+    partial1_low <= factor1_a * $signed({1'b0, factor1_b[7:0]});
   end
+
+  assign product0 = (33'(partial0_high) <<< 8) + 33'(partial0_low);
+  assign product1 = (33'(partial1_high) <<< 8) + 33'(partial1_low);
 
   always_ff @(posedge clk) begin
     if (stage2_kind == KIND_CROSS_IM || stage2_kind == KIND_DIFF_IM) begin
-      combined <= 33'(product0) - 33'(product1);
+      combined <= product0 - product1;
     end else begin
-      combined <= 33'(product0) + 33'(product1);
+      combined <= product0 + product1;
     end
   end
 
@@ -674,6 +685,8 @@ module spectral_estimator (
 
   // DIVISION JOBS
   // Jobs 0 to 3 are k and imbalance of X and Y, 4 to 7 the residuals of pairs 0 to 3.
+  logic        job_request;
+  logic [2:0]  job_request_id;
   logic        job_start;
   logic [2:0]  job_next;
   logic [2:0]  job;
@@ -701,21 +714,36 @@ module spectral_estimator (
 
   assign tone_span = {tone_step, 6'd0} - {6'd0, tone_step};
 
+  // A job is requested one cycle before the divider starts, so the operand select comes from a register.
   always_comb begin
-    job_start = 1'b0;
-    job_next = 3'd0;
-    if (moment_period && slot == 6'd17) begin
-      job_start = 1'b1;
-      job_next = {1'b0, period[1], 1'b0};
+    job_request = 1'b0;
+    job_request_id = 3'd0;
+    if (moment_period && slot == 6'd16) begin
+      job_request = 1'b1;
+      job_request_id = {1'b0, period[1], 1'b0};
     end else if (divider_done && job_running && !job[0] && !job[2]) begin
-      job_start = 1'b1;
-      job_next = job + 3'd1;
+      job_request = 1'b1;
+      job_request_id = job + 3'd1;
     end else if (active && period == 7'(LAST_BIN_PERIOD) && slot == 6'(JOB_START_SLOT)) begin
-      job_start = 1'b1;
-      job_next = 3'd4;
+      job_request = 1'b1;
+      job_request_id = 3'd4;
     end else if (divider_done && job_running && job[2] && job != 3'd7) begin
-      job_start = 1'b1;
-      job_next = job + 3'd1;
+      job_request = 1'b1;
+      job_request_id = job + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_start <= 1'b0;
+    end else begin
+      job_start <= job_request && active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_request) begin
+      job_next <= job_request_id;
     end
   end
 
