@@ -31,6 +31,9 @@ def main():
     parser.add_argument("--spectrum-shift", type=int, default=dm.SPECTRUM_SHIFT_RESET)
     parser.add_argument("--rms", type=float, default=32.0)
     parser.add_argument("--tone-center", type=lambda text: int(text, 0), default=dm.TONE_CENTER_RESET)
+    parser.add_argument("--tone-step", type=lambda text: int(text, 0), default=dm.TONE_STEP_RESET)
+    parser.add_argument("--half-width", type=float, default=None,
+                        help="band half width in cycles per sample, by default half the span of the bins")
     parser.add_argument("--comb", action="store_true",
                         help="64 tones on the bin frequencies instead of a flat band")
     arguments = parser.parse_args()
@@ -41,10 +44,11 @@ def main():
     gains = [1.0, arguments.gains[0], 1.0, arguments.gains[1]]
     rotations = np.radians([0, 90, 30, 120])
     began = time.time()
-    step = dm.TONE_STEP_RESET / 2 ** 24
+    step = arguments.tone_step / 2 ** 24
+    half_width = 32 * step if arguments.half_width is None else arguments.half_width
     data = signals.tone_band_tributaries(rng, arguments.cycles, delays, rotations, mixing, gains,
                                          rms=arguments.rms, noise=0.02,
-                                         center=arguments.tone_center / 2 ** 25,
+                                         center=arguments.tone_center / 2 ** 25, half_width=half_width,
                                          comb_step=step if arguments.comb else None)
     valid = np.ones(arguments.cycles, dtype=np.int64)
     valid[:3] = 0
@@ -61,13 +65,15 @@ def main():
     model.add_word(9, arguments.spectrum_shift)
     model.add_word(10, (1 << 28) | dm.A_TONE_CENTER)
     model.add_word(11, arguments.tone_center)
+    model.add_word(12, (1 << 28) | dm.A_TONE_STEP)
+    model.add_word(13, arguments.tone_step)
     model.run_until(arguments.cycles - 1)
 
     target = [64 - 32 * d for d in delays]
-    print("taps %d, dwell %d, EST_CONTROL 0x%04x, SPECTRUM_SHIFT %d, TONE_CENTER 0x%06x, %s signal, "
-          "%d cycles, %d sweeps, %.1f s"
+    print("taps %d, dwell %d, EST_CONTROL 0x%04x, SPECTRUM_SHIFT %d, TONE_CENTER 0x%06x, TONE_STEP 0x%06x, "
+          "%s signal, %d cycles, %d sweeps, %.1f s"
           % (arguments.taps, arguments.dwell, arguments.control, arguments.spectrum_shift,
-             arguments.tone_center, "comb" if arguments.comb else "band", arguments.cycles,
+             arguments.tone_center, arguments.tone_step, "comb" if arguments.comb else "band", arguments.cycles,
              len(model.sweeps), time.time() - began))
     print("injected skew XQ %+.3f, YI %+.3f, YQ %+.3f samples; settings to reach XQ %.1f, YI %.1f, YQ %.1f"
           % (delays[1], delays[2], delays[3], target[1], target[2], target[3]))

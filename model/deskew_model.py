@@ -25,8 +25,8 @@ EST_CONTROL_RESET = 0x00004217
 EST_CONTROL_FIELDS = 0xF777
 SPECTRUM_SHIFT_RESET = 10
 DWELL_RESET = 512
-TONE_CENTER_RESET = 0x787878
-TONE_STEP_RESET = 0x001555
+TONE_CENTER_RESET = 0x788000
+TONE_STEP_RESET = 0x004000
 MOMENT_LOG2_RESET = 12
 DELAY_RESET = 64
 
@@ -78,6 +78,8 @@ def _round_away(value):
 
 COS = np.array([_round_away(127 * math.cos(2 * math.pi * i / 256)) for i in range(256)], dtype=np.int64)
 SIN = np.array([_round_away(127 * math.sin(2 * math.pi * i / 256)) for i in range(256)], dtype=np.int64)
+SLOPE_WEIGHTS = np.array([b * (64 - b) for b in range(1, 64)], dtype=np.int64)   # least squares in the steps
+SLOPE_NORM = 43680
 ATAN = np.array([_round_away(2 ** 20 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(20)], dtype=np.int64)
 
 
@@ -222,9 +224,9 @@ def process_sweep(estimate, bins, moments, config, delays):
             u16r, u16i, v16r, v16i = ((v << n) >> 16 for v in (u_re, u_im, v_re, v_im))
             re_.append((u16r * v16r + u16i * v16i) >> 8)
             im_.append((u16i * v16r - u16r * v16i) >> 8)
-        sums.append(int(cordic(re_, im_).sum()))
+        sums.append(int((SLOPE_WEIGHTS * cordic(re_, im_)).sum()))
     tone_step = config["tone_step"]
-    new.residual = [clamp(rdiv(512 * q, 63 * tone_step), -128, 127) for q in sums]
+    new.residual = [clamp(rdiv(512 * q, SLOPE_NORM * tone_step), -128, 127) for q in sums]
 
     own = [m[0] for m in moments]
     crossed = [m[1] for m in moments]
@@ -330,13 +332,11 @@ class DeskewModel:
         self.beat_index = np.full(self.cycles, -1, dtype=np.int64)
         self.beat_index[self.beat_edges] = np.arange(len(self.beat_edges))
         self.shown = shown
+
+        # The window's previous half reads as zero until the first valid beat of each epoch.
+        self.epoch_first = np.zeros(len(self.beat_edges) + 1, dtype=bool)
         for base, _ in bounds:
-            first = np.searchsorted(self.beat_edges, base + 3)
-            if first < len(self.beat_edges) and first > 0:
-                previous = self.samples[self.beat_edges[first - 1]]
-                if np.any(previous != 0):
-                    self.warnings.append(
-                        "first beat after the reset at edge %d follows a non-zero beat" % base)
+            self.epoch_first[np.searchsorted(self.beat_edges, base + 3)] = True
 
     def corrected(self, indices):
         """y of all four tributaries for the beats with the given indices."""
@@ -344,7 +344,7 @@ class DeskewModel:
         edges = self.beat_edges[indices]
         current = self.samples[edges]
         previous = np.zeros_like(current)
-        have = indices > 0
+        have = ~self.epoch_first[indices]
         previous[have] = self.samples[self.beat_edges[indices[have] - 1]]
         result = np.empty(current.shape, dtype=np.int64)
         for t in range(4):

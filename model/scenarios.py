@@ -8,6 +8,7 @@ TOP_READ_GAP = 24          # top registers answer within a few cycles
 SLOW_READ_GAP = 72         # partition reads and averages may wait 40 cycles behind the estimator
 WRITE_GAP = 3
 READ_AFTER_WRITE = 12
+IMPULSE_SPACING = 24
 
 EST_CONTROL_MANUAL = 0x4211     # enabled, automatic delay and k off
 
@@ -218,7 +219,8 @@ def delay(p, taps):
     impulse_start = p["impulse_start"]
     saturate_start = p["saturate_start"]
 
-    # Impulse section: quiet beats with a single lane set, and silent partners.
+    # Impulse section: beats with a single lane set, silent partners, and every impulse at least
+    # IMPULSE_SPACING beats from the next so that the testbench finds each one alone.
     data[impulse_start - 40:saturate_start] = 0
     events = []
     cursor = impulse_start
@@ -227,8 +229,10 @@ def delay(p, taps):
             events.append((cursor - 24, setting))
             for lane, value in ((0, 100), (11, -100), (5, 77)):
                 data[cursor] = signals.impulse_beat(lane, value, group)
-                cursor += 6
-            cursor += 30
+                cursor += IMPULSE_SPACING
+            cursor += 40
+    if cursor + IMPULSE_SPACING - 40 > saturate_start:
+        raise RuntimeError("impulse section runs into the full-scale section at %d" % cursor)
     # Full-scale section: alternating extremes and random extremes.
     section = data[saturate_start:]
     section[:] = rng.choice(np.array([-128, 127]), size=section.shape)
@@ -280,7 +284,7 @@ def gaps(p, taps):
             state ^= 1
         valid[c] = state
     b = Builder(valid, data, taps=taps)
-    b.write(dm.A_DWELL, 48 * taps)
+    _short_dwell(b, p, taps)
     b.write(dm.A_EST_CONTROL, control_word(auto_delay=0, auto_k=0, settle=1))
     for i in range(p["setting_changes"]):
         b.at(200 + i * p["change_spacing"])
@@ -301,8 +305,16 @@ def _estimator_signal(p, taps, cycles):
     rng = np.random.default_rng(p["seed"])
     rotations = np.radians(p["rotations"])
     data = signals.tone_band_tributaries(rng, cycles, p["delays"], rotations, p["mixing"],
-                                          p["gains"], rms=p["rms"], noise=p.get("noise", 0.0))
+                                          p["gains"], rms=p["rms"], noise=p.get("noise", 0.0),
+                                          center=p["tone_center"] / 2 ** 25)
     return _stimulus(cycles, data)
+
+
+def _short_dwell(b, p, taps):
+    # Written back to back, so that all three reach the partitions before the first sweep_start.
+    b.write(dm.A_DWELL, 48 * taps, gap=0)
+    b.write(dm.A_TONE_CENTER, p["tone_center"], gap=0)
+    b.write(dm.A_TONE_STEP, p["tone_step"])
 
 
 def _update_reads(b, averages=True):
@@ -325,7 +337,7 @@ def estimator(p, taps):
     cycles = p["cycles"]
     valid, data = _estimator_signal(p, taps, cycles)
     b = Builder(valid, data, taps=taps)
-    b.write(dm.A_DWELL, 48 * taps)
+    _short_dwell(b, p, taps)
     b.write(dm.A_EST_CONTROL, control_word(settle=1, avg_shift=p["avg_shift"], loop_shift=p["loop_shift"]))
     b.write(dm.A_SPECTRUM_SHIFT, p["spectrum_shift"])
 
@@ -357,7 +369,7 @@ def phase180(p, taps):
     cycles = p["cycles"]
     valid, data = _estimator_signal(p, taps, cycles)
     b = Builder(valid, data, taps=taps)
-    b.write(dm.A_DWELL, 48 * taps)
+    _short_dwell(b, p, taps)
     b.write(dm.A_EST_CONTROL, control_word(settle=1, auto_k=0, avg_shift=0))
     while b.cursor < cycles - 7000:
         b.run_to_update(60)
@@ -373,7 +385,7 @@ def k_loop(p, taps):
     cycles = p["cycles"]
     valid, data = _estimator_signal(p, taps, cycles)
     b = Builder(valid, data, taps=taps)
-    b.write(dm.A_DWELL, 48 * taps)
+    _short_dwell(b, p, taps)
     b.write(dm.A_EST_CONTROL, control_word(settle=1, auto_delay=0, auto_k=1))
     b.write(dm.A_MOMENT_LOG2, p["moment_log2"])
     while b.cursor < cycles - 3400:
@@ -508,7 +520,6 @@ def reset(p, taps):
     resets = [(first, length), (second, length)]
     valid, data = _stimulus(cycles, signals.random_traffic(rng, cycles, -110, 110))
     for start, size in resets:
-        data[start - 1:start + size + 3] = 0
         valid[start - 1:start + size + 4] = 1
     b = Builder(valid, data, resets=resets, taps=taps)
 

@@ -25,9 +25,10 @@ def tone_band_tributaries(rng, cycles, delays, rotations, mixing, gains, rms=32.
     """Four tributaries built from one process z: a tone at center - offset and a flat band
     of half_width around center + offset (band_ratio is its rms over the tone's).
 
-    With the tone at the band centre, z^2 fills the estimator's bins around 2 center evenly,
-    while the strong part of |z|^2 stays below 0.0105 cycles per sample, clear of the image
-    at 0.019 that the tap decimation folds onto the bins. Tributary t is
+    With the tone at the band centre and half_width half the span of the bins, z^2 fills the
+    estimator's bins around 2 center evenly. The strong part of |z|^2 lies below half_width
+    cycles per sample, and the tap decimation folds it onto every bin whose image it meets
+    (below 0.061 for the reset tones at two taps). Tributary t is
     gains[t] * (Re(z e^{j rotations[t]}) + mixing[t] Re(z e^{j rotations[partner]})), delayed by
     delays[t] samples (positive lags) as a phase ramp. Long signals are made of independent
     blocks, each exactly band-limited and periodic. With comb_step (cycles per sample) the band
