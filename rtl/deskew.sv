@@ -58,7 +58,7 @@ module deskew #(
   );
 
   // PARTITIONS
-  // Order t = 0 XI, 1 XQ, 2 YI, 3 YQ; partner buses join XI with XQ and YI with YQ.
+  // Partitions t = 0 to 3 are XI, XQ, YI and YQ, and the partner buses join XI with XQ and YI with YQ.
   logic [383:0] partition_samples;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]   partition_valid;       // identical in all four; XI's is used
