@@ -1,14 +1,16 @@
 // Vectoring CORDIC of 20 iterations, one per cycle, returning the angle in units of 2^-20 turn.
-module cordic_vectoring (
+module cordic_vectoring #(
+  parameter int TAG_WIDTH = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        load,
   input  logic [27:0] x_in,
   input  logic [27:0] y_in,
-  input  logic [1:0]  tag_in,
+  input  logic [TAG_WIDTH-1:0] tag_in,
   output logic        result_valid,
   output logic [19:0] phase,
-  output logic [1:0]  tag_out
+  output logic [TAG_WIDTH-1:0] tag_out
 );
 
   localparam int ITERATIONS = 20;
@@ -18,7 +20,7 @@ module cordic_vectoring (
   logic [19:0]        z;
   logic [4:0]         iteration;
   logic               active;
-  logic [1:0]         tag;
+  logic [TAG_WIDTH-1:0] tag;
 
   // ANGLE TABLE
   // round(2^20 atan(2^-i) / (2 pi))

@@ -93,7 +93,7 @@ module register_file #(
 
   always_ff @(posedge gated_clk[3]) begin
     if (!rst_n) begin
-      tone_center <= 24'h787878;
+      tone_center <= 24'h788000;
     end else begin
       tone_center <= write_data[23:0];
     end
@@ -101,7 +101,7 @@ module register_file #(
 
   always_ff @(posedge gated_clk[4]) begin
     if (!rst_n) begin
-      tone_step <= 24'h001555;
+      tone_step <= 24'h004000;
     end else begin
       tone_step <= write_data[23:0];
     end

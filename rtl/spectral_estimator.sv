@@ -188,7 +188,7 @@ module spectral_estimator (
   logic [1:0] norm_start_pair;
   logic [8:1] norm_valid;
   logic [1:0] norm_pair [1:8];
-  logic [5:0] norm_bin;
+  logic [5:0] norm_bin [1:8];
 
   always_comb begin
     norm_start = 1'b0;
@@ -230,10 +230,11 @@ module spectral_estimator (
 
   always_ff @(posedge clk) begin
     norm_pair[1] <= norm_start_pair;
+    norm_bin[1] <= bin0;
     for (int s = 2; s < 9; s++) begin
       norm_pair[s] <= norm_pair[s - 1];
+      norm_bin[s] <= norm_bin[s - 1];
     end
-    norm_bin <= bin0;
   end
 
   function automatic logic [4:0] sign_bits(input logic [31:0] value);
@@ -294,10 +295,12 @@ module spectral_estimator (
       issue = 1'b1;
       issue_kind = KIND_DIFF_RE;
       issue_index = norm_pair[7];
+      issue_bin = norm_bin[7];
     end else if (norm_valid[8]) begin
       issue = 1'b1;
       issue_kind = KIND_DIFF_IM;
       issue_index = norm_pair[8];
+      issue_bin = norm_bin[8];
     end else if (lag1 && (slot == 6'd2 || slot == 6'd5)) begin
       issue = 1'b1;
       issue_kind = KIND_POWER;
@@ -511,52 +514,78 @@ module spectral_estimator (
   assign load_a = stage3_valid && stage3_kind == KIND_DIFF_IM && !stage3_target[6];
   assign load_b = stage3_valid && stage3_kind == KIND_DIFF_IM && stage3_target[6];
 
+  // The step into bin b is weighted by b (64 - b), which travels with the vector as its tag.
+  logic [10:0] step_bin;
+  logic [10:0] step_weight;
+  logic [12:0] cordic_tag;
+
+  assign step_bin = {5'd0, stage3_target[5:0]};
+  assign step_weight = step_bin * (11'd64 - step_bin);
+  assign cordic_tag = {stage3_target[7:6], step_weight};
+
   logic        result_a;
   logic        result_b;
   logic [19:0] phase_a;
   logic [19:0] phase_b;
-  logic [1:0]  pair_a;
-  logic [1:0]  pair_b;
+  logic [12:0] tag_a;
+  logic [12:0] tag_b;
 
-  cordic_vectoring u_cordic_a (
+  cordic_vectoring #(.TAG_WIDTH(13)) u_cordic_a (
     .clk(clk),
     .rst_n(rst_n),
     .load(load_a),
     .x_in(cordic_x),
     .y_in(cordic_y),
-    .tag_in(stage3_target[7:6]),
+    .tag_in(cordic_tag),
     .result_valid(result_a),
     .phase(phase_a),
-    .tag_out(pair_a)
+    .tag_out(tag_a)
   );
 
-  cordic_vectoring u_cordic_b (
+  cordic_vectoring #(.TAG_WIDTH(13)) u_cordic_b (
     .clk(clk),
     .rst_n(rst_n),
     .load(load_b),
     .x_in(cordic_x),
     .y_in(cordic_y),
-    .tag_in(stage3_target[7:6]),
+    .tag_in(cordic_tag),
     .result_valid(result_b),
     .phase(phase_b),
-    .tag_out(pair_b)
+    .tag_out(tag_b)
   );
 
-  // Slope sums, pairs 0 and 2 from unit A, 1 and 3 from unit B
-  logic signed [25:0] slope_sum [4];
+  // Slope sums. Unit A finishes in slots 4 and 24 and unit B in slots 7 and 27, so one
+  // weighting multiplier serves both.
+  logic               weigh;
+  logic [1:0]         weigh_pair;
+  logic signed [30:0] weighted;
+  logic signed [35:0] slope_sum [4];
+  logic signed [19:0] phase;
+  logic [12:0]        phase_tag;
+
+  assign phase = result_a ? phase_a : phase_b;
+  assign phase_tag = result_a ? tag_a : tag_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weigh <= 1'b0;
+    end else begin
+      weigh <= (result_a || result_b) && active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weigh_pair <= phase_tag[12:11];
+    weighted <= phase * $signed({1'b0, phase_tag[10:0]});
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       for (int p = 0; p < 4; p++) begin
-        slope_sum[p] <= 26'sd0;
+        slope_sum[p] <= 36'sd0;
       end
-    end else begin
-      if (result_a && active) begin
-        slope_sum[pair_a] <= slope_sum[pair_a] + 26'($signed(phase_a));
-      end
-      if (result_b && active) begin
-        slope_sum[pair_b] <= slope_sum[pair_b] + 26'($signed(phase_b));
-      end
+    end else if (weigh) begin
+      slope_sum[weigh_pair] <= slope_sum[weigh_pair] + 36'(weighted);
     end
   end
 
@@ -596,7 +625,7 @@ module spectral_estimator (
       cross_next_address = {norm_start_pair, bin0};
     end else if (norm_valid[1]) begin
       cross_next = 1'b1;
-      cross_next_address = {norm_pair[1], 6'(norm_bin - 6'd1)};
+      cross_next_address = {norm_pair[1], 6'(norm_bin[1] - 6'd1)};
     end
   end
 
@@ -710,9 +739,13 @@ module spectral_estimator (
   logic        last_job_done;
   logic signed [40:0] numerator;
   logic [40:0] numerator_magnitude;
-  logic [29:0] tone_span;
+  logic [28:0] tone_21;
+  logic [39:0] tone_span;       // 43680 TONE_STEP, two cycles behind the register
 
-  assign tone_span = {tone_step, 6'd0} - {6'd0, tone_step};
+  always_ff @(posedge clk) begin
+    tone_21 <= {tone_step, 4'd0} + {2'd0, tone_step, 2'd0} + {5'd0, tone_step};
+    tone_span <= {tone_21, 11'd0} + {6'd0, tone_21, 5'd0};
+  end
 
   // A job is requested one cycle before the divider starts, so the operand select comes from a register.
   always_comb begin
@@ -781,7 +814,7 @@ module spectral_estimator (
 
   always_comb begin
     if (job_next[2]) begin
-      divisor = {12'd0, tone_span};
+      divisor = {2'd0, tone_span};
       zero_divisor_next = tone_step == 24'd0;
     end else begin
       divisor = {1'b0, own_sum};
