@@ -42,6 +42,7 @@ module moment_accumulator #(
   logic               moment_valid_1;
   logic               start_1;
   logic               start_2;
+  logic               start_3;
   logic signed [15:0] cross_1 [TAPS];
 
   always_ff @(posedge clk) begin
@@ -49,10 +50,12 @@ module moment_accumulator #(
       moment_valid_1 <= 1'b0;
       start_1        <= 1'b0;
       start_2        <= 1'b0;
+      start_3        <= 1'b0;
     end else begin
       moment_valid_1 <= beat_in_window;
       start_1        <= sweep_start;
       start_2        <= start_1;
+      start_3        <= start_2;
     end
   end
 
@@ -62,30 +65,46 @@ module moment_accumulator #(
     end
   end
 
-  // STAGE E2: ACCUMULATE
-  // The copy waits two edges after the sweep start, so the last beat of the old sweep, still in
-  // flight at the start, is counted in the old sweep's result.
-  logic        accumulator_clk;
-  logic        result_clk;
-  logic [39:0] own_sum;
-  logic [39:0] cross_sum;
-  logic [39:0] own_accumulator;
-  logic [39:0] cross_accumulator;
+  // STAGE E2: SUMS OVER THE TAPS
+  logic        moment_valid_2;
+  logic [16:0] own_tap_sum;
+  logic [17:0] cross_tap_sum;
+  logic [16:0] own_2;
+  logic [17:0] cross_2;
 
   always_comb begin
-    own_sum   = start_2 ? 40'd0 : own_accumulator;
-    cross_sum = start_2 ? 40'd0 : cross_accumulator;
-    if (moment_valid_1) begin
-      for (int t = 0; t < TAPS; t++) begin
-        own_sum   = own_sum + 40'(own_square[t*15 +: 15]);
-        cross_sum = cross_sum + 40'(cross_1[t]);
-      end
+    own_tap_sum   = 17'd0;
+    cross_tap_sum = 18'd0;
+    for (int t = 0; t < TAPS; t++) begin
+      own_tap_sum   = own_tap_sum + 17'(own_square[t*15 +: 15]);
+      cross_tap_sum = cross_tap_sum + 18'(cross_1[t]);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      moment_valid_2 <= 1'b0;
+    end else begin
+      moment_valid_2 <= moment_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_2   <= moment_valid_1 ? own_tap_sum : 17'd0;
+    cross_2 <= moment_valid_1 ? cross_tap_sum : 18'd0;
+  end
+
+  // STAGE E3: ACCUMULATE
+  // The copy waits three edges after the sweep start, so the beats of the old sweep still in
+  // flight at the start are counted in the old sweep's result.
+  logic        accumulator_clk;
+  logic        result_clk;
+  logic [39:0] own_accumulator;
+  logic [39:0] cross_accumulator;
+
   clock_gate u_accumulator_gate (
     .clk       (clk),
-    .enable    (moment_valid_1 | start_2 | ~reset_n),
+    .enable    (moment_valid_2 | start_3 | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (accumulator_clk)
   );
@@ -94,16 +113,19 @@ module moment_accumulator #(
     if (!reset_n) begin
       own_accumulator   <= 40'd0;
       cross_accumulator <= 40'd0;
+    end else if (start_3) begin
+      own_accumulator   <= 40'(own_2);
+      cross_accumulator <= 40'($signed(cross_2));
     end else begin
-      own_accumulator   <= own_sum;
-      cross_accumulator <= cross_sum;
+      own_accumulator   <= own_accumulator + 40'(own_2);
+      cross_accumulator <= cross_accumulator + 40'($signed(cross_2));
     end
   end
 
   // RESULTS OF THE PREVIOUS SWEEP
   clock_gate u_result_gate (
     .clk       (clk),
-    .enable    (start_2 | ~reset_n),
+    .enable    (start_3 | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
   );

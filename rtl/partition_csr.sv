@@ -102,7 +102,7 @@ module partition_csr (
 
   always_ff @(posedge register_clk[TONE_CENTER_ADDRESS]) begin
     if (!reset_n) begin
-      tone_center <= 24'h787878;
+      tone_center <= 24'h788000;
     end else begin
       tone_center <= write_data_q[23:0];
     end
@@ -110,7 +110,7 @@ module partition_csr (
 
   always_ff @(posedge register_clk[TONE_STEP_ADDRESS]) begin
     if (!reset_n) begin
-      tone_step <= 24'h001555;
+      tone_step <= 24'h004000;
     end else begin
       tone_step <= write_data_q[23:0];
     end

@@ -23,7 +23,7 @@ module tone_estimator #(
 );
 
   // QUARTER-WAVE SINE TABLE
-  // round(127 sin(2 pi i / 256)) for i = 0 to 64. Every other entry follows by symmetry, with no
+  // round(127 sin(2 pi i / 256)) for i = 0 to 64. The rest of the table follows by symmetry with no
   // rounding difference, because no value of the full table lies at a half.
   function automatic logic [6:0] quarter_sine(input logic [6:0] offset);
     case (offset)
@@ -303,29 +303,56 @@ module tone_estimator #(
     end
   end
 
-  // STAGE E4: BIN ACCUMULATORS
+  // STAGE E4: SUMS OVER THE TAPS
   // A negative product enters as its ones' complement plus one, the one added beside it.
-  logic        accumulator_clk;
-  logic [31:0] real_sum;
-  logic [31:0] imaginary_sum;
-  logic [31:0] real_accumulator;
-  logic [31:0] imaginary_accumulator;
-  logic        write_4;
-  logic        bank_4;
+  logic               mix_valid_4;
+  logic               bin_first_4;
+  logic               bin_last_4;
+  logic [5:0]         bin_4;
+  logic               bank_4;
+  logic [24:0]        real_tap_sum;
+  logic [24:0]        imaginary_tap_sum;
+  logic signed [24:0] real_4;
+  logic signed [24:0] imaginary_4;
 
   always_comb begin
-    real_sum      = bin_first_3 ? 32'd0 : real_accumulator;
-    imaginary_sum = bin_first_3 ? 32'd0 : imaginary_accumulator;
+    real_tap_sum      = 25'd0;
+    imaginary_tap_sum = 25'd0;
     for (int t = 0; t < TAPS; t++) begin
-      real_sum      = real_sum + (32'(real_3[t]) ^ {32{real_negative_3[t]}}) + 32'(real_negative_3[t]);
-      imaginary_sum = imaginary_sum + (32'(imaginary_3[t]) ^ {32{imaginary_negative_3[t]}})
-                      + 32'(imaginary_negative_3[t]);
+      real_tap_sum      = real_tap_sum + (25'(real_3[t]) ^ {25{real_negative_3[t]}})
+                          + 25'(real_negative_3[t]);
+      imaginary_tap_sum = imaginary_tap_sum + (25'(imaginary_3[t]) ^ {25{imaginary_negative_3[t]}})
+                          + 25'(imaginary_negative_3[t]);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      mix_valid_4 <= 1'b0;
+    end else begin
+      mix_valid_4 <= mix_valid_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    real_4      <= real_tap_sum;
+    imaginary_4 <= imaginary_tap_sum;
+    bin_first_4 <= bin_first_3;
+    bin_last_4  <= bin_last_3;
+    bin_4       <= bin_3;
+    bank_4      <= bank_3;
+  end
+
+  // STAGE E5: BIN ACCUMULATORS
+  logic        accumulator_clk;
+  logic [31:0] real_accumulator;
+  logic [31:0] imaginary_accumulator;
+  logic        write_5;
+  logic        bank_5;
+
   clock_gate u_accumulator_gate (
     .clk       (clk),
-    .enable    (mix_valid_3 | ~reset_n),
+    .enable    (mix_valid_4 | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (accumulator_clk)
   );
@@ -334,27 +361,30 @@ module tone_estimator #(
     if (!reset_n) begin
       real_accumulator      <= 32'd0;
       imaginary_accumulator <= 32'd0;
+    end else if (bin_first_4) begin
+      real_accumulator      <= 32'(real_4);
+      imaginary_accumulator <= 32'(imaginary_4);
     end else begin
-      real_accumulator      <= real_sum;
-      imaginary_accumulator <= imaginary_sum;
+      real_accumulator      <= real_accumulator + 32'(real_4);
+      imaginary_accumulator <= imaginary_accumulator + 32'(imaginary_4);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_4 <= 1'b0;
+      write_5 <= 1'b0;
     end else begin
-      write_4 <= mix_valid_3 & bin_last_3;
+      write_5 <= mix_valid_4 & bin_last_4;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_address <= bin_3;
-    bank_4        <= bank_3;
+    write_address <= bin_4;
+    bank_5        <= bank_4;
   end
 
-  // BIN WRITE, EDGE E + 5
-  assign write_enable = {write_4 & bank_4, write_4 & ~bank_4};
+  // BIN WRITE, EDGE E + 6
+  assign write_enable = {write_5 & bank_5, write_5 & ~bank_5};
   assign write_data   = {imaginary_accumulator, real_accumulator};
 
 endmodule
