@@ -183,12 +183,12 @@ module spectral_estimator (
 
   // NORMALIZATION PIPELINE
   // Started per pair at slots 13, 16, 33 and 36, it reads the new average of bin b and the one
-  // of bin b - 1, and issues the two differential products seven and eight cycles later.
+  // of bin b - 1, and issues the two differential products seven and eight cycles later, which
+  // falls in the next period for pairs 2 and 3.
   logic       norm_start;
   logic [1:0] norm_start_pair;
   logic [8:1] norm_valid;
   logic [1:0] norm_pair [1:8];
-  logic [5:0] norm_bin [1:8];
 
   always_comb begin
     norm_start = 1'b0;
@@ -230,10 +230,8 @@ module spectral_estimator (
 
   always_ff @(posedge clk) begin
     norm_pair[1] <= norm_start_pair;
-    norm_bin[1] <= bin0;
     for (int s = 2; s < 9; s++) begin
       norm_pair[s] <= norm_pair[s - 1];
-      norm_bin[s] <= norm_bin[s - 1];
     end
   end
 
@@ -295,12 +293,12 @@ module spectral_estimator (
       issue = 1'b1;
       issue_kind = KIND_DIFF_RE;
       issue_index = norm_pair[7];
-      issue_bin = norm_bin[7];
+      issue_bin = norm_pair[7][1] ? bin1 : bin0;
     end else if (norm_valid[8]) begin
       issue = 1'b1;
       issue_kind = KIND_DIFF_IM;
       issue_index = norm_pair[8];
-      issue_bin = norm_bin[8];
+      issue_bin = norm_pair[8][1] ? bin1 : bin0;
     end else if (lag1 && (slot == 6'd2 || slot == 6'd5)) begin
       issue = 1'b1;
       issue_kind = KIND_POWER;
@@ -625,7 +623,7 @@ module spectral_estimator (
       cross_next_address = {norm_start_pair, bin0};
     end else if (norm_valid[1]) begin
       cross_next = 1'b1;
-      cross_next_address = {norm_pair[1], 6'(norm_bin[1] - 6'd1)};
+      cross_next_address = {norm_pair[1], 6'(bin0 - 6'd1)};
     end
   end
 
