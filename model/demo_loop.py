@@ -18,7 +18,11 @@ def expected_k(mixing, gain):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Closed-loop run of the estimator on a synthetic signal.")
+    parser = argparse.ArgumentParser(
+        description="Closed-loop run of the estimator on a synthetic signal.",
+        epilog="At the planned two taps the band signal needs the finer bins of the longest dwell: "
+               "python3 model/demo_loop.py --cycles 1600000 --dwell 1024 --tone-step 0x2000 "
+               "--spectrum-shift 11")
     parser.add_argument("--taps", type=int, default=2)
     parser.add_argument("--cycles", type=int, default=800000)
     parser.add_argument("--seed", type=int, default=11)
@@ -77,15 +81,17 @@ def main():
              len(model.sweeps), time.time() - began))
     print("injected skew XQ %+.3f, YI %+.3f, YQ %+.3f samples; settings to reach XQ %.1f, YI %.1f, YQ %.1f"
           % (delays[1], delays[2], delays[3], target[1], target[2], target[3]))
-    print("expected k_X %.1f, k_Y %.1f" % (expected_k(mixing[1], gains[1]), expected_k(mixing[3], gains[3])))
-    print("%8s %6s %6s %6s %22s %6s %6s" % ("edge", "XQ", "YI", "YQ", "residual r0..r3", "k_X", "k_Y"))
+    print("%6s %8s %11s %11s %11s %11s %11s" % ("update", "edge", "XQ", "YI", "YQ", "k_X", "k_Y"))
+    print("%6s %8s %11.1f %11.1f %11.1f %11.1f %11.1f" % ("target", "", target[1], target[2], target[3],
+                                                          expected_k(mixing[1], gains[1]),
+                                                          expected_k(mixing[3], gains[3])))
     k_now = (0, 0)
     k_events = list(model.k_log)
-    for edge, delay_values, residual in model.update_log:
+    for number, (edge, delay_values, residual) in enumerate(model.update_log, 1):
         while k_events and k_events[0][0] <= edge:
             k_now = k_events.pop(0)[1:]
-        print("%8d %6d %6d %6d %22s %6d %6d" % (edge, delay_values[1], delay_values[2], delay_values[3],
-                                                 " ".join("%4d" % r for r in residual), k_now[0], k_now[1]))
+        print("%6d %8d %11d %11d %11d %11d %11d" % (number, edge, delay_values[1], delay_values[2],
+                                                     delay_values[3], k_now[0], k_now[1]))
     if model.update_log:
         final = model.update_log[-1][1]
         print("final error in 1/32 sample: XQ %+.1f, YI %+.1f, YQ %+.1f"

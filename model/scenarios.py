@@ -560,5 +560,44 @@ def reset(p, taps):
     return b.finish(cycles - 8)
 
 
+def converge(p, taps):
+    # The dwell keeps beats_per_bin where the register allows it, and the step is the finest on
+    # its grid. SPECTRUM_SHIFT follows the dwell so that bin 32 stays inside sat16.
+    dwell = min(1024, p["beats_per_bin"] * taps)
+    tone_step = p["tone_step"] * p["beats_per_bin"] * taps // dwell
+    spectrum_shift = p["spectrum_shift"] + (dwell // 512).bit_length() - 1
+    cycles = p["cycles"]
+    rng = np.random.default_rng(p["seed"])
+    data = signals.tone_band_tributaries(rng, cycles, p["delays"], np.radians(p["rotations"]), p["mixing"],
+                                          p["gains"], rms=p["rms"], noise=p["noise"],
+                                          center=dm.TONE_CENTER_RESET / 2 ** 25, comb_step=tone_step / 2 ** 24)
+    valid, data = _stimulus(cycles, data)
+    b = Builder(valid, data, taps=taps)
+    b.write(dm.A_DWELL, dwell, gap=0)
+    b.write(dm.A_TONE_STEP, tone_step)
+    b.write(dm.A_EST_CONTROL, control_word(settle=1))
+    b.write(dm.A_SPECTRUM_SHIFT, spectrum_shift)
+
+    for _ in range(p["updates"]):
+        b.run_to_update(60)
+        for t in range(4):
+            b.read(dm.A_DELAY + t)
+        for pair in range(4):
+            b.read(dm.A_RESIDUAL + pair)
+        b.read(dm.A_UPDATE_COUNT)
+    b.finish()
+
+    # Every update must bring the lagging XQ and the leading YI closer to their settings.
+    target = [64 - 32 * delay for delay in p["delays"]]
+    settings = [[dm.DELAY_RESET] * 4] + [entry[1] for entry in b.model.update_log]
+    for before, after in zip(settings, settings[1:]):
+        for t in (1, 2):
+            if abs(after[t] - target[t]) >= abs(before[t] - target[t]):
+                raise RuntimeError("update from %s to %s does not pull %s in towards %.1f"
+                                   % (before, after, dm.TRIBUTARIES[t], target[t]))
+    return b
+
+
 SCENARIOS = {"workload": workload, "delay": delay, "gaps": gaps, "estimator": estimator,
-             "phase180": phase180, "k_loop": k_loop, "link": link, "reset": reset}
+             "phase180": phase180, "k_loop": k_loop, "link": link, "reset": reset,
+             "converge": converge}
