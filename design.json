@@ -55,7 +55,8 @@
    "+test=phase180",
    "+test=k_loop",
    "+test=link",
-   "+test=reset"
+   "+test=reset",
+   "+test=converge"
   ]
  },
  "spec": "doc/plan.rst",

@@ -184,8 +184,8 @@ Registers are 32 bits wide. Unused bits read 0 and are ignored on write. Signed 
    * - 0x0009
      - ``TONE_CENTER``
      - RW
-     - 0x788000
-     - [23:0] bin 32 frequency, 2^-24 cycles per sample (6.0 GHz at 12.75 GS/s)
+     - 0x714000
+     - [23:0] bin 32 frequency, 2^-24 cycles per sample (5.64 GHz at 12.75 GS/s)
    * - 0x000A
      - ``TONE_STEP``
      - RW

@@ -155,16 +155,13 @@ Pipeline and latency
      - partition input register, settings copied
      - partition
    * - 3
-     - window select (integer delay)
+     - window select (integer delay) and branch filters ``C0`` to ``C3``
      - partition
-   * - 4
-     - branch filters ``C0`` to ``C3``
-     - partition
-   * - 5, 6
-     - Horner steps ``h2``, ``h1``
+   * - 4, 5, 6
+     - Horner steps ``h2``, ``h1``, ``h0``
      - partition
    * - 7
-     - ``h0``, scale, round, saturate, ``partner_out`` register
+     - scale, round, saturate, ``partner_out`` register
      - partition
    * - 8
      - ``partner_in`` register, own sample delayed beside it
@@ -229,11 +226,15 @@ so a write to them applies from the next sweep on.
 
 The bin frequencies should lie on the grid of the dwell, where ``12 f DWELL / T`` is a whole number of cycles over
 the bin, because the mean of the squares and a tone on a neighbouring bin then add nothing to the bin. The reset
-values (``TONE_CENTER`` 0x788000, ``TONE_STEP`` 0x4000, that is 1/1024 cycle per sample) lie on that grid for
-``DWELL`` 512 at ``T`` of 1 and 2. The 64 bins then span 0.0625 cycles per sample (797 MHz) around 6.0 GHz. Off the
-grid, the mean of the squares leaks into every bin at about a tenth of its magnitude (model runs in ``runs/``).
-Note also that the taps decimate the squares, so their content at the alias frequencies of the bins folds onto
-them with the opposite slope.
+values (``TONE_CENTER`` 0x714000, about 5.64 GHz, and ``TONE_STEP`` 0x4000, 1/1024 cycle per sample) lie on that
+grid for ``DWELL`` 512 at ``T`` of 1 and 2.
+
+Note that the taps decimate the squares. At ``T = 2`` the taps are 6 samples apart, so only 1/12 cycle per sample is
+free of aliases, and the baseband content of the squares folds onto the bins. At ``DWELL`` 512 the finest step on the
+grid makes the 64 bins span 1/16, which leaves too little room, and the model's closed loop does not settle on a
+band-limited signal. With ``DWELL`` 1024, ``TONE_STEP`` 0x2000 and ``SPECTRUM_SHIFT`` 11, written by firmware, it
+settles within 5/32 sample (the model's loop record in ``runs/``). The reset dwell stays at 512 tap samples, as the
+requirements state.
 
 Sweep timing and banks
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -102,7 +102,7 @@ module partition_csr (
 
   always_ff @(posedge register_clk[TONE_CENTER_ADDRESS]) begin
     if (!reset_n) begin
-      tone_center <= 24'h788000;
+      tone_center <= 24'h714000;
     end else begin
       tone_center <= write_data_q[23:0];
     end

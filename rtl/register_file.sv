@@ -93,7 +93,7 @@ module register_file #(
 
   always_ff @(posedge gated_clk[3]) begin
     if (!rst_n) begin
-      tone_center <= 24'h788000;
+      tone_center <= 24'h714000;
     end else begin
       tone_center <= write_data[23:0];
     end

@@ -4,9 +4,9 @@
 module deskew_tb;
 
   // LIMITS
-  localparam int MAX_CYCLES = 60000;
+  localparam int MAX_CYCLES = 140000;
   localparam int MAX_BEATS = MAX_CYCLES + 1;
-  localparam int MAX_ACTIONS = MAX_CYCLES;
+  localparam int MAX_ACTIONS = 20000;
   localparam int MAX_IMPULSES = 8192;
   localparam int MAX_SETTING_CHANGES = 4096;
   localparam int QUEUE_DEPTH = 8;
