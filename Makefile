@@ -22,7 +22,7 @@ export THREADS
 # STAGES
 # Each stage's stamp is rewritten only when the content of its inputs changes, and the stage follows it.
 build/%/synth.stamp: FORCE
-	$(PYTHON) flow/stamp.py $@ $(RTL) flow/synth.tcl flow/rtl_files.py $(SYNTH_SETTINGS)
+	$(PYTHON) flow/stamp.py $@ $(RTL) flow/synth.tcl $(SYNTH_SETTINGS)
 
 build/%/1_synth.v: build/%/synth.stamp
 	mkdir -p build/$*/reports build/$*/logs
@@ -95,6 +95,9 @@ early-tributary: build/tributary/3_place.odb
 early-deskew: build/deskew/3_place.odb
 	signoff run signoff/deskew.toml --early build/deskew/3_place.odb
 
-ci: ci-flow build/deskew/1_synth.v
+# CI_TARGETS may gain entries from model/vectors.mk.
+ci: $(CI_TARGETS) ci-flow build/deskew/1_synth.v
+	signoff run signoff/tributary.toml --only lock,design,bench
+	signoff run signoff/deskew.toml --only lock,design,bench
 	signoff run signoff/tributary.toml --early build/tributary/3_1_place_gp.odb
 	signoff run signoff/deskew.toml --early build/deskew/1_synth.v

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/pins.tcl
 
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
@@ -24,8 +25,8 @@ proc um {value} {
 
 # PLAN TARGETS
 set plan {
-    tributary {utilization 0.54 chains 8 top_layer M5 supply_layer M5 slvt 0.25}
-    deskew {utilization 0.54 chains 8 top_layer M7 supply_layer M9 slvt 0.25}
+    tributary {utilization 0.54 floor 0.40 chains 8 top_layer M5 supply_layer M5 slvt 0.25 blocks {}}
+    deskew {utilization 0.54 floor 0.0 chains 8 top_layer M7 supply_layer M9 slvt 0.25 blocks {tributary}}
 }
 set target [dict get $plan $design]
 
@@ -39,6 +40,10 @@ verdict [expr {[lindex [split $clock_layers -] end] eq [dict get $target top_lay
     "clock routing ends on [dict get $target top_layer] (settings: $clock_layers)"
 
 # UTILIZATION
+# At the top the partitions' own area is left out, and the top's cells, taps and SRAMs are counted over the rest.
+# There the 2.2:1 outline and the north strip leave far more room than the top's cells need, so only the ceiling
+# applies.
+set block_area 0.0
 set cell_area 0.0
 set macro_area 0.0
 set slvt 0
@@ -46,7 +51,9 @@ set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[$master getName] in [dict get $target blocks]} {
+        set block_area [expr {$block_area + $area}]
+    } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
@@ -58,10 +65,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]] - $block_area}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-verdict [expr {$utilization <= [dict get $target utilization] + 1e-3 && $utilization >= 0.40}] \
-    [format "utilization %.1f%% of the core, from 40%% up to %.0f%%" [expr {100 * $utilization}] [expr {100 * [dict get $target utilization]}]]
+verdict [expr {$utilization <= [dict get $target utilization] + 1e-3 && $utilization >= [dict get $target floor]}] \
+    [format "utilization %.1f%% of the core, from %.0f%% up to %.0f%%" [expr {100 * $utilization}] \
+        [expr {100 * [dict get $target floor]}] [expr {100 * [dict get $target utilization]}]]
 verdict [expr {$slvt <= [dict get $target slvt] * $cells}] \
     [format "SLVT %.1f%% of %d cells, at most %.0f%%" [expr {100.0 * $slvt / $cells}] $cells [expr {100 * [dict get $target slvt]}]]
 
@@ -175,10 +183,8 @@ proc edge_order {side} {
     return [lmap pin [lsort -integer -index 1 $pins] {lindex $pin 0}]
 }
 
-source flow/check_floorplan_$design.tcl
-
-# SCAN CHAINS
-# Each chain is traced from scan_in[c] through buffers to SI pins, from flop to flop, and out at scan_out[c].
+# TRACING
+# Nets are followed through buffers and inverters, which repair and port buffering add.
 proc is_buffer {inst} {
     set master [$inst getMaster]
     return [expr {[regexp {^(BUF|INV|HB)} [$master getName]] && ![$master isBlock]}]
@@ -243,6 +249,52 @@ proc source_port {net} {
     }
 }
 
+proc loads_through_buffers {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc driver_through_buffers {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            return $driver
+        }
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+
+source flow/check_floorplan_$design.tcl
+
+# SCAN CHAINS
+# Each chain is traced from scan_in[c] through buffers to SI pins, from flop to flop, and out at scan_out[c].
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -263,7 +315,7 @@ verdict [expr {$plain == 0}] "every flop is a scan flop ($plain are not)"
 
 set on_chain {}
 set lengths {}
-set chain_ports [lsort -dictionary [lsearch -all -inline [lmap bterm [$block getBTerms] {$bterm getName}] $chain_input_pattern]]
+set chain_ports [lsort -dictionary $chain_inputs]
 foreach input $chain_ports {
     regexp {\[(\d+)\]$} $input -> index
     set output [string map {scan_in scan_out} $input]
@@ -294,7 +346,7 @@ foreach input $chain_ports {
     lappend lengths $length
     verdict [expr {$ended eq $output}] "chain $input ends at $output after $length flops (ends at $ended)"
 }
-verdict [expr {[llength $chain_ports] == [dict get $target chains]}] "[llength $chain_ports] chains on $chain_input_pattern"
+verdict [expr {[llength $chain_ports] == [dict get $target chains]}] "[llength $chain_ports] chains of this level"
 verdict [expr {[dict size $on_chain] == [llength $flops]}] "[dict size $on_chain] of [llength $flops] scan flops are on a chain"
 if {[llength $lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]

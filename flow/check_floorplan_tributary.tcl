@@ -78,4 +78,4 @@ foreach name [edge_order south] {
 }
 verdict [expr {[llength $straps] && $clashes == 0}] "south pins clear of the $partition_strap_layer straps ($clashes clash)"
 
-set chain_input_pattern scan_in*
+set chain_inputs [bus_ports scan_in]

@@ -14,7 +14,10 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# SETUP REPAIR
+# SETUP REPAIR AND VT MIX
+repair_timing -setup -repair_tns 100
+limit_slvt $slvt_share $slvt_margin
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring

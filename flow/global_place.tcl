@@ -15,7 +15,7 @@ remove_buffers
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
-stitch_scan_chains $scan_chains
+stitch_scan_chains $scan_chains $scan_first_port $scan_order
 
 # PORT BUFFERS
 buffer_ports -buffer_cell $port_buffer_cell

@@ -151,3 +151,40 @@ proc report_stage {stage {timing 1}} {
     puts "[string toupper $stage] SUMMARY"
     puts [exec cat $out/reports/$stage.summary]
 }
+
+# VT MIX
+# Synthesis maps for delay and can leave more SLVT than the plan allows. The SLVT cells with the most setup
+# slack go to LVT, the same footprint, until the share is met, and repair then works without SLVT.
+proc limit_slvt {fraction margin} {
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+            incr cells
+        }
+    }
+    set candidates {}
+    foreach inst [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+        set slack inf
+        foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+        lappend candidates [list [get_full_name $inst] $slack]
+    }
+    set excess [expr {[llength $candidates] - int($fraction * $cells)}]
+    set swapped 0
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    foreach entry [lsort -real -decreasing -index 1 $candidates] {
+        if {$swapped >= $excess} break
+        lassign $entry name slack
+        if {$slack < $margin} break
+        set inst [$block findInst $name]
+        set lvt [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+        if {$lvt ne "NULL" && [$inst swapMaster $lvt]} {
+            incr swapped
+        }
+    }
+    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+    utl::info FLW 41 "[llength $candidates] SLVT cells of $cells, $swapped moved to LVT, [expr {[llength $candidates] - $swapped}] left"
+}

@@ -10,7 +10,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 source flow/pdn_$design.tcl
 
-pdngen
 check_supplies
 foreach net {VDD VSS} {
     check_power_grid -net $net

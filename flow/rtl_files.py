@@ -6,7 +6,6 @@ import sys
 
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 INSTANCE = re.compile(r"^\s*(\w+)\s*(?:#\s*\((?:[^;]*?)\)\s*)?(\w+)\s*\(", re.MULTILINE)
-BLACK_BOXES = re.compile(r"^set synth_black_boxes \{([^}]*)\}", re.MULTILINE)
 
 
 def main():
@@ -14,10 +13,6 @@ def main():
     parser.add_argument("top")
     parser.add_argument("--rtl", default="rtl")
     arguments = parser.parse_args()
-
-    settings = pathlib.Path("flow/settings") / arguments.top / "synth.tcl"
-    match = BLACK_BOXES.search(settings.read_text()) if settings.is_file() else None
-    black_boxes = set(match.group(1).split()) if match else set()
 
     files = {}
     children = {}
@@ -36,8 +31,6 @@ def main():
         if name in used:
             continue
         used.append(name)
-        if name in black_boxes:
-            continue
         pending.extend(sorted(child for child in children[name] if child in files))
     print(" ".join(sorted({str(files[name]) for name in used})))
 

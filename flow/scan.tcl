@@ -55,36 +55,44 @@ proc port_net {name} {
 }
 
 # STITCH
-# The flops are cut into one horizontal band per chain, bottom up. Each chain enters at the band's east end,
-# runs west through the upper half of the band and back east through the lower half, so both ends lie near the
-# scan ports on the east edge.
-proc stitch_scan_chains {chains {flops {}}} {
+# In a partition the flops are cut into one horizontal band per chain, bottom up. Each chain enters at the band's
+# east end, runs west through the upper half of the band and back east through the lower half, so both ends lie
+# near the scan ports on the east edge. The top's flops lie in a ring of columns and bands around the partitions,
+# so there they are taken in order of angle about the core's centre and cut into equal arcs.
+proc stitch_scan_chains {chains first_port order} {
     set block [ord::get_db_block]
-    if {![llength $flops]} {
-        foreach inst [$block getInsts] {
-            if {[string match SDFH* [[$inst getMaster] getName]]} {
-                lappend flops $inst
-            }
-        }
-    }
     set located {}
-    foreach inst $flops {
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set located [lsort -integer -index 2 $located]
+    set core [$block getCoreArea]
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+    set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+    if {$order eq "ring"} {
+        set located [lsort -real -index 3 [lmap entry $located {
+            lassign $entry inst x y
+            list $inst $x $y [expr {atan2($y - $centre_y, $x - $centre_x)}]
+        }]]
+    } else {
+        set located [lsort -integer -index 2 $located]
+    }
     set count [llength $located]
     set lengths {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$count * $chain / $chains}]
         set last [expr {$count * ($chain + 1) / $chains - 1}]
         set band [lrange $located $first $last]
-        set middle [expr {[llength $band] / 2}]
-        set lower [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
-        set upper [lsort -integer -decreasing -index 1 [lrange $band $middle end]]
-        set order [lmap entry [concat $upper $lower] {lindex $entry 0}]
-        connect_chain $order "scan_in\[$chain\]" "scan_out\[$chain\]"
-        lappend lengths [llength $order]
+        if {$order eq "bands"} {
+            set middle [expr {[llength $band] / 2}]
+            set lower [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
+            set upper [lsort -integer -decreasing -index 1 [lrange $band $middle end]]
+            set band [concat $upper $lower]
+        }
+        set port [expr {$first_port + $chain}]
+        connect_chain [lmap entry $band {lindex $entry 0}] "scan_in\[$port\]" "scan_out\[$port\]"
+        lappend lengths [llength $band]
     }
     utl::info FLW 13 "stitched $count scan flops into $chains chains of [join $lengths {, }]"
     return $lengths

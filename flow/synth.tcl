@@ -28,6 +28,9 @@ if {$synth_booth} {
     lappend synth_args -booth
 }
 synth {*}$synth_args
+
+# Flops take the name of the register they hold, so that paths and equivalence read in RTL terms.
+yosys rename -wire -suffix _reg t:*DFF*
 opt -purge
 
 # FLOPS
@@ -59,6 +62,13 @@ hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
 insbuf -buf {*}[list $port_buffer_cell A Y]
 
 # NETLIST
+# A hardened block is a Liberty cell downstream, so its instances keep no parameters.
+foreach module $synth_black_boxes {
+    set text [tee -q -s result.string dump t:$module]
+    foreach {match name} [regexp -all -inline -line {^\s*parameter \\(\S+) } $text] {
+        setparam -unset $name t:$module
+    }
+}
 tee -o $out/reports/synth_check.txt check
 set stat_args $liberty_args
 foreach lib $macro_libs {

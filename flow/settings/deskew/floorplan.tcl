@@ -9,6 +9,8 @@ set design_libs {
 # The partitions set the outline: a 2 x 2 array with its channels, a west column of input registers, an east
 # column for the estimator, its SRAMs and the output registers, and the north strip, which is 10% of the height.
 # The east column takes whatever width gives 2.2:1. The top's own cells must then fit at 54% of what is left.
+# The horizontal channel is the least multiple of the M6 pitch over the partition height and 4.6 um, which
+# keeps it within 10 um for any partition height.
 set outline_aspect 2.2
 set target_utilization 0.54
 set growth_margin 0.15
@@ -16,7 +18,7 @@ set core_margin 1.08
 set west_column 15.0
 set east_column_minimum 30.0
 set vertical_channel 10.0
-set horizontal_channel_minimum 5.0
+set horizontal_channel_minimum 4.6
 set channel_maximum 10.0
 set south_band 3.24
 set north_strip_fraction 0.10

@@ -1,5 +1,7 @@
 # SCAN
 set scan_chains 8
+set scan_first_port 32
+set scan_order ring
 
 # ROUTING LAYERS
 set signal_layers M2-M7
@@ -7,3 +9,8 @@ set clock_layers M4-M7
 
 # GLOBAL PLACEMENT
 set place_density 0.60
+
+# VT MIX
+# SLVT is held below the plan's 25% with room for the cells that the tree and hold repair add.
+set slvt_share 0.22
+set slvt_margin 40
