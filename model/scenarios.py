@@ -357,12 +357,37 @@ def estimator(p, taps):
     b.read(dm.A_K_EST)
 
     # After each update the next sweep is not processed, so its recording time is quiet.
-    while b.cursor < cycles - 7000:
-        b.run_to_update(60)
-        _update_reads(b)
-        b.read64(window(3, dm.W_BIN + 2 * 62))
-        b.read64(window(0, dm.W_MOMENT_OWN))
+    # A K_Y write taken at E_d waits behind the automatic delay and k writes, then stands.
+    done = b.run_to_update(-1)
+    _colliding_write(b, done, dm.A_K + 1, p["firmware_k"] & 0x3FF)
+    _update_reads(b)
+    b.read64(window(3, dm.W_BIN + 2 * 62))
+    b.read64(window(0, dm.W_MOMENT_OWN))
+
+    # A YQ delay write taken at E_d + 1 waits one cycle behind the automatic k write.
+    done = b.run_to_update(0)
+    _colliding_write(b, done + 1, dm.A_DELAY + 3, p["firmware_delay"])
+    _update_reads(b)
+    b.read64(window(3, dm.W_BIN + 2 * 62))
+    b.read64(window(0, dm.W_MOMENT_OWN))
+
+    # With SETTLE = 3, RUN_COUNT climbs over two processed sweeps and the third one updates.
+    b.write(dm.A_EST_CONTROL, control_word(settle=3, avg_shift=p["avg_shift"], loop_shift=p["loop_shift"]))
+    for _ in range(3):
+        b.run_through_processing()
+        b.read(dm.A_EST_STATUS)
+    b.run_to_update(60)
+    _update_reads(b)
     return b.finish(cycles - 8)
+
+
+def _colliding_write(b, edge, address, value):
+    if b.cursor != edge - 1:
+        raise RuntimeError("write for data edge %d cannot start at %d" % (edge, b.cursor))
+    b.write(address, value, exact=True)
+    b.read(address)
+    if b.model.link_busy_until < edge + 1:
+        raise RuntimeError("write with data at edge %d does not meet an automatic write" % edge)
 
 
 def phase180(p, taps):
@@ -388,7 +413,7 @@ def k_loop(p, taps):
     _short_dwell(b, p, taps)
     b.write(dm.A_EST_CONTROL, control_word(settle=1, auto_delay=0, auto_k=1))
     b.write(dm.A_MOMENT_LOG2, p["moment_log2"])
-    while b.cursor < cycles - 3400:
+    while b.cursor < p["loop_cycles"] - 3400:
         b.run_through_processing(2)
         for address in (dm.A_K_EST, dm.A_K_EST + 1, dm.A_IMBALANCE, dm.A_IMBALANCE + 1):
             b.read(address, gap=20)
@@ -396,6 +421,36 @@ def k_loop(p, taps):
         b.read(dm.A_K)
         b.read(dm.A_K + 1)
         b.read(window(1, dm.W_K))
+
+    # ENABLE falls while a k write is pending, which drops it. The firmware K_X then stands
+    # through the first sweep after ENABLE rises, whose sweep_done writes no k.
+    control = control_word(settle=1, auto_delay=0, auto_k=1)
+    b.run_through_processing(2)
+    b.next_sweep_done()
+    if b.model.estimate.pending_k is None:
+        raise RuntimeError("no k write pending before ENABLE falls")
+    b.write(dm.A_K, p["firmware_k"] & 0x3FF)
+    b.write(dm.A_EST_CONTROL, control & ~1)
+    b.read(dm.A_EST_STATUS)
+    b.read(dm.A_K)
+    b.wait(p["disabled_cycles"])
+    enable = b.write(dm.A_EST_CONTROL, control)
+    b.at(enable + dm.ENABLE_START + 40)
+    b.read(dm.A_EST_STATUS)
+    b.read(window(3, dm.W_STATUS))
+    b.run_to_event("done", 12)
+    if b.model.sweeps[-1].start != enable + dm.ENABLE_START:
+        raise RuntimeError("first sweep after ENABLE rises starts at %d" % b.model.sweeps[-1].start)
+    b.read(dm.A_K)
+    b.read(dm.A_K + 1)
+    b.read(dm.A_EST_STATUS)
+
+    # That sweep is processed, and its k is written at the next sweep_done.
+    b.run_through_processing(2)
+    b.read(dm.A_K_EST)
+    b.run_to_event("done", 12)
+    b.read(dm.A_K)
+    b.read(dm.A_K + 1)
     return b.finish(cycles - 8)
 
 
