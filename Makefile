@@ -95,9 +95,10 @@ early-tributary: build/tributary/3_place.odb
 early-deskew: build/deskew/3_place.odb
 	signoff run signoff/deskew.toml --early build/deskew/3_place.odb
 
-# CI_TARGETS may gain entries from model/vectors.mk.
-ci: $(CI_TARGETS) ci-flow build/deskew/1_synth.v
-	signoff run signoff/tributary.toml --only lock,design,bench
+# The test command of the README. The bench reads the model's vectors, so they come first.
+ci: vectors ci-flow build/deskew/1_synth.v
 	signoff run signoff/deskew.toml --only lock,design,bench
+	signoff run signoff/tributary.toml --only lock,design,bench --out build/signoff/tributary.bench
+	signoff run signoff/deskew.toml --only mutants,coverage -j $(THREADS) --out build/signoff/deskew.mutants
 	signoff run signoff/tributary.toml --early build/tributary/3_1_place_gp.odb
 	signoff run signoff/deskew.toml --early build/deskew/1_synth.v

@@ -34,3 +34,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-D scan chains are swapped in and stitched by placement after synthesis"
+
+# Port budgets of the project's own choosing, beside the locked ones
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["sample_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.612]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["sample_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.376]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
