@@ -51,7 +51,7 @@ First round
      - With XI at setting 0 a tributary lagging XI needed a negative setting.
      - minor
      - Every setting resets to 2 + 0/32 and is clamped to 0 .. 127.
-     - Bench run ``test=estimator``: one tributary lagging XI and one leading.
+     - Bench run ``test=converge``: XQ lagging XI and YI leading, two updates pulling both in.
    * - R6
      - A 64-bit value read as two words could tear across a bank swap or an update.
      - minor
@@ -79,7 +79,8 @@ First round
      - A reset register behind a clock gate is not cleared unless it is written.
      - minor
      - Reset is ORed into the enable of every clock gate in front of reset registers.
-     - The four-state run after reset (not written yet).
+     - The four-state run after reset (not written yet). The bench's unknown-value checks ran in Icarus on the RTL
+       while the bench was written, without a failure.
    * - R11
      - Mirroring keeps x, so ``partner_out[i]`` faced ``partner_out[i]`` and each exchange wire ran about 70 um.
      - minor
@@ -118,10 +119,12 @@ Second round
      - serious
      - The link, register file and reset stages sit at the north end of the east column, south of the strip, with
        every north pin above them. The strip holds no cells.
-     - The floorplan check of pin positions and of cells in the north strip.
+     - Still open: the placed top (``runs/004-deskew-place.rst``) has cells in the strip above ``u_yi``, and the
+       floorplan check does not look for them yet.
    * - N3
      - Averages still hold spectra from before the last correction, so the loop overshoots to the end of the range.
      - serious
      - A correction is made only after ``SETTLE`` processed sweeps at one setting, and the averages restart through
        the ``replace`` flag at every update and every firmware delay write.
-     - Bench run ``test=estimator``, and the model's loop demonstration in ``runs/``.
+     - Bench runs ``test=estimator`` (``SETTLE`` 1 and 3) and ``test=converge``, and the model's loop record
+       (``runs/002-estimator-loop.rst``). The loop settles only at ``DWELL`` 1024 there.

@@ -1,0 +1,60 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - `001 <001-size.rst>`_
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tributary 6,813 (T = 2, first RTL)
+   * - `002 <002-estimator-loop.rst>`_
+     - model
+     - closed loop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `003 <003-tributary-place.rst>`_
+     - tributary
+     - detailed placement
+     - +0.6
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 6,101 cells, 13,845 core
+   * - `004 <004-deskew-place.rst>`_
+     - deskew
+     - detailed placement
+     - +1.4
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 4,312 cells, 87,392 core
+   * - `005 <005-mutants.rst>`_
+     - deskew
+     - mutants, coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
