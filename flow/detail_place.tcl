@@ -15,6 +15,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # SETUP REPAIR AND VT MIX
+# The first pass may use SLVT anywhere. The share is then cut back where slack allows, and the second pass
+# mends what that costs without SLVT.
 repair_timing -setup -repair_tns 100
 limit_slvt $slvt_share $slvt_margin
 estimate_parasitics -placement

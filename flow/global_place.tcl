@@ -22,6 +22,12 @@ buffer_ports -buffer_cell $port_buffer_cell
 global_connect
 check_supplies
 
+# VT MIX
+estimate_parasitics -placement
+limit_slvt $slvt_share $slvt_margin
+
+# Legal already, so that the floorplan check can hold this database to the keep-outs.
+detailed_placement
 estimate_parasitics -placement
 check_unconstrained
 report_stage global_place

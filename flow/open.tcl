@@ -154,7 +154,8 @@ proc report_stage {stage {timing 1}} {
 
 # VT MIX
 # Synthesis maps for delay and can leave more SLVT than the plan allows. The SLVT cells with the most setup
-# slack go to LVT, the same footprint, until the share is met, and repair then works without SLVT.
+# slack go to LVT, the same footprint, until the share is met, and later repair in the session works without
+# SLVT.
 proc limit_slvt {fraction margin} {
     set cells 0
     foreach inst [[ord::get_db_block] getInsts] {
