@@ -14,7 +14,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets
 
-Figures come from commit `FIGURES_COMMIT`. A figure marked "placement" is from the flow's own report after detailed
+Figures come from commit `da18dab`, except the bench, mutant and coverage figures, which come from `6f77d09` (the RTL and tests are the same in both). A figure marked "placement" is from the flow's own report after detailed
 placement, before the clock tree, routing and parasitics, and is not a sign-off figure.
 
 | target | limit | measured | run |
