@@ -1,5 +1,6 @@
 // Top level of Psammite-Deskew: port registers, four tributary partitions and the background estimator.
 module deskew #(
+  // Must equal the default in tributary: the partitions are hardened blocks and take no override.
   parameter int ESTIMATOR_TAPS = 2
 ) (
   input  logic        clk,
@@ -73,7 +74,7 @@ module deskew #(
   logic         sweep_start;
   logic [3:0]   sweep_done;
 
-  tributary #(.ESTIMATOR_TAPS(ESTIMATOR_TAPS)) u_xi (
+  tributary u_xi (
     .clk(clk),
     .rst_n(partition_rst_n[0]),
     .samples_in(input_samples[95:0]),
@@ -95,7 +96,7 @@ module deskew #(
     .scan_out(scan_out[7:0])
   );
 
-  tributary #(.ESTIMATOR_TAPS(ESTIMATOR_TAPS)) u_xq (
+  tributary u_xq (
     .clk(clk),
     .rst_n(partition_rst_n[1]),
     .samples_in(input_samples[191:96]),
@@ -117,7 +118,7 @@ module deskew #(
     .scan_out(scan_out[15:8])
   );
 
-  tributary #(.ESTIMATOR_TAPS(ESTIMATOR_TAPS)) u_yi (
+  tributary u_yi (
     .clk(clk),
     .rst_n(partition_rst_n[2]),
     .samples_in(input_samples[287:192]),
@@ -139,7 +140,7 @@ module deskew #(
     .scan_out(scan_out[23:16])
   );
 
-  tributary #(.ESTIMATOR_TAPS(ESTIMATOR_TAPS)) u_yq (
+  tributary u_yq (
     .clk(clk),
     .rst_n(partition_rst_n[3]),
     .samples_in(input_samples[383:288]),

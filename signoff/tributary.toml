@@ -18,6 +18,11 @@ sdc = ["constraints/tributary.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.sv"]
 
+# Only in the top's RTL, which the partition's bench builds around it
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
