@@ -120,7 +120,7 @@ Second round
      - The link, register file and reset stages sit at the north end of the east column, south of the strip, with
        every north pin above them. The strip holds no cells.
      - Still open: the placed top (``runs/004-deskew-place.rst``) has cells in the strip above ``u_yi``, and the
-       floorplan check does not look for them yet.
+       floorplan check does not look for them yet. One attempt failed (``runs/006-north-strip.rst``).
    * - N3
      - Averages still hold spectra from before the last correction, so the loop overshoots to the end of the range.
      - serious

@@ -58,3 +58,12 @@ Runs
      - 
      - 
      - 
+   * - `006 <006-north-strip.rst>`_
+     - deskew
+     - global placement (detailed placement failed)
+     - -1289.2
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -47,7 +47,8 @@ Closed:
 Open:
 
 - The top's placement, the clock trees, routing, GDS and the whole sign-off at both levels. Nothing is signed off.
-- Top cells are placed in the north 10% strip, which the plan keeps empty for the reduced revision.
+- Top cells are placed in the north 10% strip, which the plan keeps empty for the reduced revision, and the north
+  pins sit over the partitions. One attempt to fix it failed in detailed placement ([runs/006](runs/006-north-strip.rst)).
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
 - The estimator's skew loop does not settle at the reset dwell of 512 tap samples on the model's band-limited signal.
