@@ -14,7 +14,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets
 
-Figures come from commit `da18dab`, except the bench, mutant and coverage figures, which come from `6f77d09` (the RTL and tests are the same in both). A figure marked "placement" is from the flow's own report after detailed
+Placement figures come from commit `da18dab`. The bench, mutant and coverage figures come from `1be4521`, from a clean run of `.ci/run` (about 21 minutes). The RTL differs between the two commits only in how `deskew` instantiates the partitions, which gives the same netlist. A figure marked "placement" is from the flow's own report after detailed
 placement, before the clock tree, routing and parasitics, and is not a sign-off figure.
 
 | target | limit | measured | run |
