@@ -25,6 +25,8 @@ TRIBUTARY_VIEWS := $(foreach view,.lef _slow.lib _typical.lib _fast.lib _slow.la
 LEVEL_INPUTS = $(if $(filter deskew,$*),$(PARTITION_VIEWS)/tributary.lef)
 PLACE_INPUTS = $(if $(filter deskew,$*),$(filter-out %.latency,$(TRIBUTARY_VIEWS)))
 CTS_INPUTS = $(if $(filter deskew,$*),$(TRIBUTARY_VIEWS))
+# The trunk and the region trees serve a level that holds partitions.
+TRUNK_INPUTS = $(if $(filter deskew,$*),flow/clock_regions.tcl flow/clock_trunk.tcl)
 
 export THREADS
 
@@ -65,7 +67,7 @@ build/%/3_place.odb: build/%/detail_place.stamp
 	DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) -log build/$*/logs/3_place.log flow/detail_place.tcl
 
 build/%/cts.stamp: FORCE | build/%/3_place.odb
-	$(PYTHON) flow/stamp.py $@ build/$*/3_place.odb $(CTS_SETTINGS) $(CTS_INPUTS) flow/cts.tcl flow/clock_trunk.tcl \
+	$(PYTHON) flow/stamp.py $@ build/$*/3_place.odb $(CTS_SETTINGS) $(CTS_INPUTS) $(TRUNK_INPUTS) flow/cts.tcl \
 	    constraints/$*.func.sdc
 
 build/%/4_cts.odb: build/%/cts.stamp

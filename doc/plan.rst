@@ -466,11 +466,17 @@ held off the build and then joined to the nearest leaf of the register tree, so 
 around them rather than ahead of them on a macro tree of their own.
 
 In the top, the four partitions' ``clk`` pins lie at the middle of their R0 south edges, so each column's two pins
-face each other across the horizontal channel. They hang on a trunk of the top's own: one buffer where the vertical
-channel meets the horizontal channel, fed from the ``clk`` pin below it, and one branch buffer between each column's
-two partitions. The partition's mean register latency at SS comes with its views. Stages are added at the pin end of
-the trunk while the partitions' registers would be early against the top's mean arrival, or ahead of the top's own
-tree while they would be late, until the two agree within 10 ps.
+face each other across the horizontal channel. They hang on a trunk of the top's own: a first stage beside the
+``clk`` pin, a run up the vertical channel to where it meets the horizontal channel, and there one buffer for each
+branch and leg. A branch buffer stands between each column's two partitions. The top's own registers are split
+into regions round the partitions: the west column, the east column, the north band and the channels. Each region
+has a tap buffer at the centre of its registers and a tree of its own below it, and a leg of the trunk runs to
+each tap along the channels, with a repeater every 70 um at most. No tree then spans the die: one tree over all the
+top's registers was about 450 ps deep and reached the west column 140 ps after the east.
+
+The partition's mean register latency at SS comes with its views. Each branch and each tap is then a group, and
+delay stages (BUFx4, about 26 ps each) go in just ahead of the early groups, in whole stages towards the latest
+group's arrival, so that every group ends within half a stage of it.
 
 Repair after the tree times setup at SS and hold at SS and FF in one session. The SDC is read again once the tree is
 built, so that the port budgets count from the registers' mean arrival. Hold is repaired with a 12 ps margin,

@@ -37,10 +37,18 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+# TOP CLOCK REGIONS
+# Where partitions stand, the top's registers get a tree for each region round them, built below a tap buffer.
+set clock_tree_nets {}
+if {[llength $partition_clock_pins]} {
+    source flow/clock_regions.tcl
+}
+
 # CLOCK TREE
+set tree_nets [expr {[llength $clock_tree_nets] ? [list -clk_nets $clock_tree_nets] : {}}]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -repair_clock_nets
+    -repair_clock_nets {*}$tree_nets
 
 # Leaves below a net are the tree's buffer outputs that drive anything other than another tree buffer. The tree's
 # buffers are known by their masters.

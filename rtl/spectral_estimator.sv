@@ -786,14 +786,36 @@ module spectral_estimator (
     endcase
   end
 
-  assign numerator_magnitude = numerator[40] ? 41'(-numerator) : numerator;
+  // The numerator passes one register before its magnitude is taken, and the divider starts a cycle after the
+  // job. Straight from the operand select into the divider's remainder it was 73.8 ps short after the clock tree
+  // (u_estimator.slope_sum[1][9]_reg to u_estimator.u_divider.remainder[38]_reg). Every job takes one cycle more.
+  logic               divider_start;
+  logic signed [40:0] divider_numerator;
+  logic [41:0]        divider_divisor;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divider_start <= 1'b0;
+    end else begin
+      divider_start <= job_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      divider_numerator <= numerator;
+      divider_divisor <= divisor;
+    end
+  end
+
+  assign numerator_magnitude = divider_numerator[40] ? 41'(-divider_numerator) : divider_numerator;
   assign negative_next = numerator[40];
 
   // The divider returns floor(2 |n| / d) for n = 1024 cross, 32768 (own_I - own_Q) and 512 Q_p, as
   // the dividends |cross| 2^11, |difference| 2^16 and |Q_p| 2^10 split above their lowest 11, 17 and 9 bits.
   always_comb begin
     dividend_low = 17'd0;
-    case (job_next)
+    case (job)
       3'd0, 3'd2: begin
         dividend_high = {1'b0, numerator_magnitude};
         quotient_bits = 5'd11;
@@ -843,10 +865,10 @@ module spectral_estimator (
   sequential_divider u_divider (
     .clk(clk),
     .rst_n(rst_n),
-    .start(job_start),
+    .start(divider_start),
     .dividend_high(dividend_high),
     .dividend_low(dividend_low),
-    .divisor(divisor),
+    .divisor(divider_divisor),
     .quotient_bits(quotient_bits),
     .done(divider_done),
     .quotient(quotient),

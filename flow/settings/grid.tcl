@@ -3,7 +3,7 @@
 set partition_strap_layer M5
 set partition_strap_width 0.12
 set partition_strap_spacing 0.072
-set partition_strap_pitch 5.4
+set partition_strap_pitch 2.7
 set partition_strap_offset 2.7
 
 # TOP STRAPS OVER THE PARTITIONS
