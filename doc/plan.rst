@@ -425,7 +425,9 @@ bit by bit. Channels between partitions are at most 10 um.
 - The reset stages, the configuration link and the register file sit at the north end of the east column, south of
   the north strip, and the ``rst_n`` and ``cfg_*`` pins sit on the north edge directly above them. The north 10% strip
   holds no cells, only top routing, so the reduced revision gives it up without moving any logic and every north pin
-  still has its registers a few microns away.
+  still has its registers a few microns away. The strip has no rows, so neither cells nor taps nor fill can stand in
+  it. The 69 north pins are 0.768 um apart (16 M5 tracks), 52 um in all, centred over the 61.94 um east column, and
+  the SRAM stack stands 40 um south of the strip, so that this logic has the column's full width under its pins.
 - Every west and east pin lies in the south 90% of its edge. Every partition and SRAM lies south of the north strip.
 - ``clk`` enters on the south edge below the vertical channel, and the scan ports sit on the south edge.
 - Inside a partition the data flows west to east. The register files sit on its north edge, pins facing the logic.
@@ -452,7 +454,9 @@ The outline is fixed with it, from the partition at 54% utilization and the top'
 Power
 ~~~~~
 
-The partition grid has M1 and M2 follow-pins and M5 straps, which are its supply pins. The top has M6 and M7 straps
+The partition grid has M1 and M2 follow-pins and M5 straps, which are its supply pins: pairs of 0.12 um straps
+every 2.7 um. At 5.4 um the register files, 8.36 um wide, took their current through one or two straps each and
+dropped 1.18% against the 1% share; at 2.7 um the partition's drop is 0.65%. The top has M6 and M7 straps
 over the whole core, landing on the partitions' M5, and M8 and M9 for power only. The M9 straps are the block's
 supply pins, with pin shapes over the south 90% of the outline only. Static IR drop is 3% per rail in total: 1% inside
 a partition, fed only at the top's M6 crossings, and 2% in the top. The SRAMs count 2 mW (64x64) and 4 mW (256x64).
@@ -469,7 +473,8 @@ In the top, the four partitions' ``clk`` pins lie at the middle of their R0 sout
 face each other across the horizontal channel. They hang on a trunk of the top's own: a first stage beside the
 ``clk`` pin, a run up the vertical channel to where it meets the horizontal channel, and there one buffer for each
 branch and leg. A branch buffer stands between each column's two partitions. The top's own registers are split
-into regions round the partitions: the west column, the east column, the north band and the channels. Each region
+into regions round the partitions: the west column, the east column, the channels, and a north band where any
+register lies north of the partitions. Each region
 has a tap buffer at the centre of its registers and a tree of its own below it, and a leg of the trunk runs to
 each tap along the channels, with a repeater every 70 um at most. No tree then spans the die: one tree over all the
 top's registers was about 450 ps deep and reached the west column 140 ps after the east.

@@ -168,6 +168,19 @@ if {$design eq "deskew"} {
     }
     target "north pins over the east column" "$over of [llength $north] west of [format %.1f [um $column]] um" 0 \
         [expr {[llength $north] > 0 && $over == 0}]
+
+    # The strip holds no cells, fill and taps included, so that the reduced revision can give it up.
+    set in_strip 0
+    set first_in_strip ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getBBox] yMax] > $strip} {
+            if {!$in_strip} {
+                set first_in_strip " ([$inst getName])"
+            }
+            incr in_strip
+        }
+    }
+    target "cells in the north strip" "$in_strip$first_in_strip" 0 [expr {$in_strip == 0}]
 }
 
 # Supply pins: the level's supply layer only, and at the top only over the south 90% of the outline.

@@ -87,15 +87,26 @@ dict for {role place} $places {
 set channel_x [expr {($west_x + $partition_width + $east_x) / 2}]
 
 # SRAMS
-# Stacked at the north end of the east column, below the strip, mirrored so that their pins face east.
+# Stacked in the east column, sram_strip_clearance below the strip, mirrored so that their pins face east.
 set sram_x [snap_up [expr {$east_x + $partition_width + $sram_gap}] $site_width]
 set strip_y [expr {(1.0 - $north_strip_fraction) * $die_height}]
 set m4_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
-set sram_y [snap_down [expr {$strip_y - $sram_height}] $m4_pitch]
+set sram_y [snap_down [expr {$strip_y - $sram_strip_clearance - $sram_height}] $m4_pitch]
 foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
     place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation MY
     set sram_y [snap_down [expr {$sram_y - $sram_height - 2 * $macro_halo}] $m4_pitch]
 }
+
+# NORTH STRIP
+# The strip holds no cells, so that the reduced revision can give it up: its rows go before the taps.
+set strip_rows 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > $strip_y * $dbu + 1} {
+        odb::dbRow_destroy $row
+        incr strip_rows
+    }
+}
+utl::info FLW 64 "removed $strip_rows rows in the north strip"
 
 # PINS
 # West and east pins lie in the south 90% of their edges, ordered as the partition pins that they feed or take.
@@ -123,12 +134,13 @@ set east [ordered_by_partition sample_out samples_out $partitions]
 set east [linsert $east [expr {[llength $east] / 2}] sample_out_valid]
 place_edge_pins east $east $pin_layer_horizontal $low $high
 
-# North: the configuration link and rst_n in the middle of the edge, clear of the M5 straps.
+# North: the configuration link and rst_n over the middle of the east column, clear of the M5 straps.
 set top_straps [strap_columns $core_margin [expr {$die_width - $core_margin}] $top_m5_offset $top_m5_pitch \
     $top_m5_width $top_m5_spacing]
 set north [concat cfg_req_valid cfg_req_ready [bus_ports cfg_req_data] rst_n cfg_rsp_valid cfg_rsp_ready \
     [bus_ports cfg_rsp_data]]
-place_centred_pins north $north $pin_layer_vertical [expr {$die_width / 2}] $north_pin_pitch $top_straps
+place_centred_pins north $north $pin_layer_vertical [expr {$east_x + $partition_width + $east_column / 2}] \
+    $north_pin_pitch $top_straps
 
 # South: clk below the vertical channel. The scan ports of each partition column sit below that column's
 # scan pins (X in the vertical channel, Y in the east column) and the top's own chains beside the Y ones.

@@ -27,12 +27,16 @@ set macro_halo 1.0
 set tap_distance 25
 
 # SRAMS
-# They stand in the east column, a gap away from the Y partitions' pins, mirrored so that their pins face east.
+# They stand in the east column, a gap away from the Y partitions' pins, mirrored so that their pins face east,
+# and this far south of the strip, so that the link, the register file and the reset stages have the column's
+# full width at its north end, under their pins (review N2).
 set sram_gap 4.0
+set sram_strip_clearance 40.0
 
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_keepout 2.0
-set north_pin_pitch 0.96
+# 69 north pins at 16 M5 tracks span 52 um, within the east column.
+set north_pin_pitch 0.768
 set south_pin_pitch 0.96
