@@ -10,9 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # SCAN ENABLE
 # Shift is off in this mode, so scan_en is held at 0. The flow sets ::scan_enable_free to time it instead,
-# so that placement and repair build and size the enable's fanout and the shift paths get hold repair.
+# so that placement and repair build and size the enable's fanout and the shift paths get hold repair. Its setup
+# here has no function: scan_en switches only for shift, at 100 MHz, where mode shift times it. So it takes no
+# outside delay: at 300 ps, the enable's 400 um run from the south edge under the east column to the west column
+# missed by 212 ps at placement and drew repair away from real paths.
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
-    set scan_enable_delay 300
+    set scan_enable_delay 0
 } else {
     set_case_analysis 0 [get_ports scan_en]
 }
