@@ -98,9 +98,11 @@ foreach net_name {VDD VSS} {
 verdict [expr {[dict keys $layers] eq [dict get $target supply_layer]}] "supply pins on [dict get $target supply_layer] ([dict keys $layers])"
 verdict [expr {$high == 0}] "supply pins in the south 90% ($high reach higher)"
 
-# The M6 pairs cross each partition at its middle and every pitch from there.
+# The M6 pairs cross each partition at its middle and every pitch from there, within the 25 nm that the grid
+# stage allows, since place_macro can move an R0 row half an M4 track against the MX row.
 set off 0
 set pairs 0
+set worst_phase 0.0
 dict for {role inst} $partitions {
     set box [$inst getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -111,13 +113,15 @@ dict for {role inst} $partitions {
             set centre [expr {([$wire yMin] + [$wire yMax]) / 2.0 + ($top_m6_width + $top_m6_spacing) / 2.0 * $dbu}]
             set phase [expr {fmod(abs($centre - $middle) / $dbu, $top_m6_pitch)}]
             incr pairs
-            if {$phase > 0.01 && $top_m6_pitch - $phase > 0.01} {
+            set phase [expr {min($phase, $top_m6_pitch - $phase)}]
+            set worst_phase [expr {max($worst_phase, $phase)}]
+            if {$phase > 0.025} {
                 incr off
             }
         }
     }
 }
-verdict [expr {$pairs > 0 && $off == 0}] "M6 pairs at the fixed heights over the partitions ($off of $pairs off)"
+verdict [expr {$pairs > 0 && $off == 0}] [format "M6 pairs at the fixed heights over the partitions (%d of %d off, worst by %.3f um)" $off $pairs $worst_phase]
 
 # PARTITION CHAINS
 # Bits 8t+c of the scan ports run straight to chain c of partition t. The rest are the top's own chains.
