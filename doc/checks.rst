@@ -66,7 +66,7 @@ margin for the cells that the clock tree and repair add, and that growth is know
 points either side of 54%, which is about 4% of cell growth, so the check fails when the margin was misjudged by
 more than that.
 
-On the partition's final database every target passes:
+On the partition's final database (straps every 2.7 um, commit ``3c051e2``) every target passes:
 
 .. list-table::
    :header-rows: 1
@@ -74,23 +74,26 @@ On the partition's final database every target passes:
    * - target
      - figure
    * - utilization
-     - 53.0%
+     - 53.1%
    * - SLVT share
-     - 18.0% (8,652 of 48,154 cells)
+     - 18.0% (8,669 of 48,205 cells)
    * - pins off their edge or layer
      - 0 of 521
    * - partner bits misplaced
      - 0 of 96
    * - supply pins
-     - M5, 61 shapes
+     - M5, 121 shapes
    * - routing layers
-     - signal M1 to M5 on 48,452 nets, supply M1 to M5
+     - signal M1 to M5 on 48,506 nets, supply M1 to M5
 
-The top has no routed database yet, so ``make check-targets-deskew`` has not run on a final database. On the top's
-clock-tree database the channels are 6.46 um (horizontal) and 9.77 um (vertical), ``clk`` lies at x = 188.22 um
-between 183.33 and 193.10 um, the highest west or east pin reaches 88.9% of the height, SLVT is 11.9% of 36,882
-cells and the M9 supply pins stay in the south 90%. All 69 north pins lie west of the east column (360.0 um), so
-that target fails, as review finding N2 is still open.
+On the top's final database (``runs/010``) every target passes as well: channels 6.46 um (horizontal) and 9.77 um
+(vertical), ``clk`` at x = 188.22 um between 183.33 and 193.10 um, the highest west or east pin at 88.9% of the
+height, the 69 north pins all east of 360.0 um, no cell in the north strip, SLVT 13.5% of 35,257 cells, supply pins
+on M9 (38 shapes) in the south 90%, signal wires on M1 to M7 and M8 and M9 for power only.
+
+The target "cells in the north strip" counts every instance whose box reaches above 90% of the height, fill and
+taps included. We saw it fail on a copy of the top's final database with ``clk_trunk_stage_0`` moved to (400, 185)
+um: ``cells in the north strip 1 (clk_trunk_stage_0) ... FAIL``.
 
 We saw the check fail on a copy of the partition's final database with 29,484 more cells swapped to SLVT,
 ``partner_in[7]`` moved 3 um east and an M6 stripe added to ``clk``: SLVT 79.2%, 1 partner bit misplaced and a

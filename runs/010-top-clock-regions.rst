@@ -108,3 +108,42 @@ south of the strip. Global and detailed placement finished (``runs/006`` stopped
 top was at -27.4 ps, on the scan enable's path to the west column's input registers, which the flow times at a
 300 ps input delay to get shift-mode hold repair. Its clock-tree stage ran with the SRAM fault above and is not
 judged.
+
+The top to GDS and its sign-off
+-------------------------------
+
+With the partition's new views, the north strip fix, the divider change and ``scan_en`` at no outside delay in the
+flow's timing (at 300 ps its 400 um run to the west column missed by 212 ps at placement and drew repair away from
+real paths), the top ran from its floorplan with ``make THREADS=8 cts-deskew`` and ``make THREADS=12 final-deskew
+gds-deskew views-deskew``:
+
+- placement -6.1 ps (ideal clock);
+- clock tree: three regions (east 2,829 registers, channels 264, west 382) and no north band, the SRAMs on twins of
+  their nearest leaves, six idle repeaters removed, the groups balanced within 3.6 ps after 16 delay stages
+  (``trunk balanced: partitions_0 431.2, partitions_1 429.6, east 428.8, channels 431.6, west 432.4 ps``); after
+  repair +3.2 ps setup and +11.0 ps hold with 1,514 hold buffers;
+- global route -36.6 ps, all on the flow-only ``scan_en`` paths to the west column, no overflow;
+- detailed route 0 violations; the routed ECO's Vt swaps took setup from -5.8 ps to -0.6 ps.
+
+``signoff run signoff/deskew.toml -j 12 --record``: 24 checks pass, among them drc, lvs, equiv, gatesim, ir,
+routing, placement, grid, crossings, sdc, exceptions, power, mutants and coverage. Five fail, each listed in
+``signoff/pending``:
+
+- slack: setup -0.6 ps (one CORDIC endpoint), hold -4.1 ps at FF (one scan path);
+- electrical: slew up to 0.455 ns against 0.32 ns on the configuration write bus (``u_csr.csr_wdata``), which runs
+  from the east column to every partition;
+- clocks: clock-pin slew 70.4 ps at TT against 60 ps on one leaf (7 pins, ``u_csr.csr_wdata[34]_reg/CLK``);
+  latency 402 ps, skew 59 ps, port skew 42 ps;
+- rtl: 530 of 3,494 registers and 90 of 1,178 partition inputs differ from the RTL or have no partner, all on the
+  configuration registers, while equiv (synthesis against layout) passes; not yet traced;
+- levels: the partition's whole run fails electrical.
+
+The partition's whole run (``signoff run signoff/tributary.toml -j 4 --record``) passes everything but the
+fast-corner slew of 11 pins on one scan-enable net (0.3302 ns against 0.32 ns): setup +5.3 ps, hold +4.8 ps, IR
+0.648% and 0.646%.
+
+Own checks on these databases: the targets of both levels pass (top: no cell in the north strip, 0 of 69 north pins
+west of the east column, SLVT 13.5%), scan shift passes on 8 partition chains and 40 top chains (17,863 flops),
+latency is 12 cycles on every tributary, and the summed IR is 2.476% (VDD) and 2.498% (VSS) against 3%. Flat timing
+fails: every session reports 487 drivers without parasitics, and its setup and hold misses are the top's own.
+The top's layout picture is ``runs/deskew_route.png``.

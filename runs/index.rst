@@ -94,3 +94,21 @@ Runs
      - 0
      - not routed
      - 4,732 cells, 79,980 core
+   * - `010 <010-top-clock-regions.rst>`_
+     - tributary
+     - sign-off (2.7 um straps)
+     - +5.3
+     - 0
+     - +4.8
+     - 0
+     - 0 router, DRC pass
+     - 6,282 cells, 12,811 core
+   * - `010 <010-top-clock-regions.rst>`_
+     - deskew
+     - sign-off
+     - -0.6
+     - -0.6
+     - -4.1
+     - 0
+     - 0 router, DRC pass
+     - 4,528 cells, 79,980 core

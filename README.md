@@ -9,35 +9,39 @@ the tributary pairs and sets the delays and the orthogonalization coefficients. 
 
 ![tributary partition after detailed routing, fill and the ECO](runs/tributary_route.png)
 
+![deskew top after detailed routing, with the four partitions as abstracts](runs/deskew_route.png)
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in [doc/design_review.rst](doc/design_review.rst),
 and the project's own checks are described in [doc/checks.rst](doc/checks.rst).
 
-The RTL is frozen at commit `8cf7f1d`, with the outline of 422.928 x 192.240 um (plan, outline at RTL freeze).
+The RTL is frozen at commit `8cf7f1d`, with the outline of 422.928 x 192.240 um (plan, outline at RTL freeze). One
+change since, at `49c3dc4`: the estimator registers the divider's numerator before taking its magnitude, because
+the top's clock-tree report missed setup by 73.8 ps on that path ([runs/010](runs/010-top-clock-regions.rst)).
 
 ## Targets
 
-The `tributary` figures come from its whole sign-off run (`signoff run signoff/tributary.toml --record`) and the
-flow's reports on the database that `make` builds from the flow at commit `cf92e06`, which later commits leave unchanged
-([runs/008](runs/008-tributary-signoff.rst)). The `deskew` figures come from the flow's own reports
-at commit `04ff0c3` (top settings as in `cf92e06`) with the partition's final views ([runs/009](runs/009-deskew-first-pass.rst)). They are not
-sign-off figures, because the top has not reached a final database. Bench, mutant and coverage figures come from
-the partition's sign-off run, which tests it through the top's bench.
+Figures come from the whole sign-off of each level (`signoff run signoff/LEVEL.toml --record`, figures in
+`runs/signoff.csv`) on the databases that `make` built from the flow at commit `de4c0e4`, and from the own checks
+run on them ([runs/010](runs/010-top-clock-regions.rst)). They were built stage by stage, not by one `make signoff`
+from a clean checkout. Bench, mutant and coverage figures come from the top's sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 48 samples per cycle | 48 | signoff bench, `test=workload` |
-| latency, pin to pin | at most 13 cycles, all tributaries alike | 12 on every tributary, lane and setting | `make check-latency` |
-| core clock at SS, `tributary` | 941 ps | +8.2 ps setup, +10.1 ps hold at SS, +3.8 ps at FF | [runs/008](runs/008-tributary-signoff.rst) |
-| core clock at SS, `deskew` | 941 ps | -54.9 ps setup, -15.9 ps hold after the tree (flow's report) | [runs/009](runs/009-deskew-first-pass.rst) |
-| scan shift clock | 100 MHz | `tributary` passes in mode `shift`; scan shift simulation passes on 8 chains | [runs/008](runs/008-tributary-signoff.rst) |
-| partition utilization | 54% | 53.0% | `make check-targets-tributary` |
-| SLVT share | at most 25% of cells | 18.0% `tributary` | `make check-targets-tributary` |
+| latency, pin to pin | at most 13 cycles, all tributaries alike | 12 on every tributary, lane and setting | `make check-latency`, signoff bench |
+| core clock at SS, `tributary` | 941 ps | +5.3 ps setup, +4.8 ps hold | sign-off, [runs/010](runs/010-top-clock-regions.rst) |
+| core clock at SS, `deskew` | 941 ps | -0.6 ps setup (1 endpoint), -4.1 ps hold at FF (1 endpoint) | sign-off, [runs/010](runs/010-top-clock-regions.rst) |
+| scan shift clock | 100 MHz | mode `shift` passes setup at both levels; scan shift simulation passes on 8 partition chains and 40 top chains | sign-off, `make check-scan-shift-LEVEL` |
+| partition utilization | 54% | 53.1% | `make check-targets-tributary` |
+| SLVT share | at most 25% of cells | 18.0% `tributary`, 13.5% `deskew` | `make check-targets-LEVEL` |
 | outline | about 2.2:1 | 422.928 x 192.240 um, 2.20:1, frozen | [plan](doc/plan.rst) |
-| channels between partitions | at most 10 um | 10.00 and 6.48 um | floorplan report |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition over its share (see status) | [runs/008](runs/008-tributary-signoff.rst) |
-| cells | 52,000 per partition, 24,000 top (locked plan) | 48,154 and 42,043 after the tree | [runs/008](runs/008-tributary-signoff.rst), [runs/009](runs/009-deskew-first-pass.rst) |
-| mutants, coverage | sign-off bars | pass | partition sign-off run |
+| channels between partitions | at most 10 um | 9.77 and 6.46 um | `make check-targets-deskew` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.648% VDD, 0.646% VSS; top 1.828% and 1.851%; summed 2.476% and 2.498% | sign-off `ir`, `make check-ir-sum` |
+| north strip and pins (R8, N2) | no cell in the strip, north pins over the east column | 0 cells, 0 of 69 pins west of it | `make check-targets-deskew` |
+| cells | 52,000 per partition, 24,000 top (locked plan) | 48,205 and 35,257 | `make check-targets-LEVEL` |
+| clock | tree built, port registers within 5% of the mean | top latency 402 ps, skew 59 ps, port skew 42 ps, clock-pin slew 70.4 ps at TT (limit 60) | top sign-off `clocks` |
+| mutants, coverage | sign-off bars | pass | top sign-off run |
 
 ## Status
 
@@ -45,28 +49,33 @@ Nothing is signed off. Open items with their figures stand in [signoff/pending](
 
 Closed:
 
-- Specification, interface, review table, reference model, RTL and testbench. RTL freeze at `8cf7f1d`.
-- The partition is built from RTL to GDS and views by `make`: scan, clock tree with the register files on the
-  register tree, repair at SS and FF, global and detailed routing with no overflow and no router violation, a
-  routed Vt-swap ECO, fill, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC by mode.
-- The partition's whole sign-off passes every check but the IR drop ([runs/008](runs/008-tributary-signoff.rst)).
-- Own checks: scan shift simulation, the four-state run after reset, latency on every tributary and the partition's
-  targets pass. Coverage runs in CI.
+- Specification, interface, review table, reference model, RTL and testbench. RTL freeze at `8cf7f1d`, one change
+  since at `49c3dc4` with its reason.
+- Both levels are built from RTL to GDS and views by `make`: scan, clock trees (in the top a trunk with a tree for
+  each region round the partitions, balanced against the partitions' latency), repair at SS and FF, global and
+  detailed routing with no overflow and no router violation, a routed Vt-swap ECO, fill, GDS, LEF, Liberty for each
+  corner, netlist, SPEF and SDC by mode.
+- The partition's whole sign-off fails only the fast-corner slew on one scan-enable net. The top's fails setup by
+  0.6 ps and hold by 4.1 ps on one endpoint each, slew on the configuration write bus, clock-pin slew on one leaf,
+  the RTL comparison on the configuration registers, and the partition's verdict. DRC, LVS, equivalence, gate-level
+  simulation, IR, power, routing, mutants and coverage pass at both levels ([runs/010](runs/010-top-clock-regions.rst)).
+- Review finding N2: the north strip has no rows and no cells, the north pins sit over the east column.
+- Own checks: scan shift at both levels, the four-state run after reset, latency on every tributary, the targets of
+  both levels and the summed IR pass. Coverage runs in CI.
 
 Open:
 
-- Partition IR drop over its 1% share at the register files.
-- The top: its clock tree clocks the west column's input registers about 140 ps after the mean, which took 3,097
-  hold buffers, and the estimator's divider and CORDIC paths miss setup by up to 55 ps. Its routing, GDS, sign-off
-  and the own checks that need its final database (flat timing, scan shift at the top, summed IR, top targets) have
-  not run ([runs/009](runs/009-deskew-first-pass.rst)).
-- The north pins sit over the partitions and top cells are placed in the north strip (design review N2).
+- The misses above, each in `signoff/pending` with its figure.
+- Flat timing across the levels reports drivers without parasitics in every session, a fault of the check's reading
+  that is not yet traced.
+- `make signoff` has not yet run from a clean checkout.
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
 - The estimator's skew loop does not settle at the reset dwell of 512 tap samples on the model's band-limited signal.
   It settles with `DWELL` 1024, `TONE_STEP` 0x2000 and `SPECTRUM_SHIFT` 11 ([runs/002](runs/002-estimator-loop.rst)).
-- `make signoff` has not yet run from a clean checkout. The partition's database was built stage by stage with
-  `make`, which finds every one of its stages current against the committed flow.
+- Flow tidying that waits for the next rebuild of both levels: `flow/settings/grid.tcl` says VDD is the lower M6
+  strap of a pair, where the databases show VSS; the partition's `route.tcl` keeps two unused layer settings; the
+  trunk's log prints -1 repeaters for a leg shorter than the pitch.
 - The reduced-outline revision, the hand-off and the pin comparison.
 
 ## Use
