@@ -66,8 +66,9 @@ Closed:
 Open:
 
 - The misses above, each in `signoff/pending` with its figure.
-- Flat timing across the levels reports drivers without parasitics in every session, a fault of the check's reading
-  that is not yet traced.
+- Flat timing across the levels counts 487 drivers without parasitics in every session. They are the tree
+  builder's dummy loads and unused SRAM read outputs, which drive nothing; the check must count only drivers with
+  loads. Its setup and hold misses are the top's own (-0.6 ps, -4.1 ps).
 - `make signoff` has not yet run from a clean checkout.
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
