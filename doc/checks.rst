@@ -150,15 +150,22 @@ the top's SDC of the mode read with the tree built, so that clocks are propagate
 mean arrival. The derates are the SDC's 5%, and 10% on the SRAMs. The top's SDC names only its own SRAMs, so the
 session gives the partitions' register files the 10% of their own SDC.
 
-Setup is judged at SS and hold at SS and FF, in both modes. The check fails on negative slack, on a driver without
-parasitics, on a missing file or a session that stops. Note that hold inside a partition can read a few ps worse flat
-than in the partition's own run.
+Setup is judged at SS and hold at SS and FF, in both modes. The check fails on negative slack, on a driver with
+loads but without parasitics, on a missing file or a session that stops. A driver without a load has no wire to
+annotate: the tree builder's dummy loads (``clkload*``) and unused SRAM read outputs. The session lists every
+unannotated driver (``report_parasitic_annotation -report_unannotated``), finds each among the output pins by its
+full name, and counts it as a miss if its net has a load or if its name matches no pin. Note that hold inside a
+partition can read a few ps worse flat than in the partition's own run.
 
-The check has not run on final data, because the top has no final netlist or SPEF yet. It fails there on the missing
-``build/deskew/6_final.v``. Judged on made-up session summaries it failed on a hold slack of -1.5 ps, on a session
-with no constrained path and on missing summaries. A trial session with the partition's final netlist and SPEF and
-the top's placed netlist, without the top's SPEF, linked the two levels and read the partition's SPEF below all
-four instances.
+On the final databases of ``runs/010`` every session finds 487 unannotated drivers, all without a load (159 dummy
+loads in the top, 74 in each partition, 32 unused SRAM outputs), and none with one. Setup is -0.6 ps at SS in mode
+``func`` and hold -4.1 ps at FF in both modes, the same paths as the top's sign-off, so the check fails on those.
+Before the load test it counted all 487 as misses.
+
+We saw it fail on a bad input: the partition's SPEF with every second net left out
+(``--partition-views`` pointing at such a copy) gave 96,268 drivers with loads and without parasitics in each
+session, and hold down to -26.9 ps. Judged on made-up session summaries it failed on a hold slack of -1.5 ps, on a
+session with no constrained path and on missing summaries.
 
 Scan shift simulation
 ---------------------

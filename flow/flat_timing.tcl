@@ -40,8 +40,32 @@ if {[llength $partitions] != 4} {
 foreach partition $partitions {
     read_spef -path [get_full_name $partition] [need $partition_spef]
 }
-with_output_to_variable annotation {report_parasitic_annotation}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 puts $annotation
+
+# A driver without a load has no wire to annotate: the tree builder's dummy loads (clkload*) and unused SRAM read
+# outputs. Every other listed driver counts, and so does a listed name that matches no output pin.
+set listed {}
+foreach line [split $annotation "\n"] {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+        dict set listed $name 1
+    }
+}
+set unannotated 0
+set idle 0
+foreach pin [get_pins -hierarchical -quiet * -filter "direction == output"] {
+    set name [get_full_name $pin]
+    if {![dict exists $listed $name]} continue
+    dict unset listed $name
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr unannotated
+    } else {
+        incr idle
+    }
+}
+incr unannotated [dict size $listed]
+puts "drivers without parasitics: $unannotated with loads, $idle without"
 
 # CONSTRAINTS
 # Read as sign-off reads them, with the tree built, so the clocks are propagated and the port budgets count from
@@ -61,9 +85,9 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -f
 set handle [open $summary w]
 puts $handle "mode $mode"
 puts $handle "corner $corner"
-foreach {key pattern} {unannotated_drivers {Found (\d+) unannotated drivers} partial_drivers {Found (\d+) partially}} {
-    puts $handle "$key [expr {[regexp $pattern $annotation -> count] ? $count : "unread"}]"
-}
+puts $handle "unannotated_drivers [expr {[regexp {Found (\d+) unannotated drivers} $annotation] ? $unannotated : "unread"}]"
+puts $handle "partial_drivers [expr {[regexp {Found (\d+) partially} $annotation -> count] ? $count : "unread"}]"
+puts $handle "idle_drivers $idle"
 foreach {check side} {setup max hold min} {
     puts $handle [format "%s_wns_ps %.1f" $check [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
     puts $handle [format "%s_tns_ps %.1f" $check [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]

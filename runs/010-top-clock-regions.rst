@@ -145,8 +145,9 @@ fast-corner slew of 11 pins on one scan-enable net (0.3302 ns against 0.32 ns): 
 Own checks on these databases: the targets of both levels pass (top: no cell in the north strip, 0 of 69 north pins
 west of the east column, SLVT 13.5%), scan shift passes on 8 partition chains and 40 top chains (17,863 flops),
 latency is 12 cycles on every tributary, and the summed IR is 2.476% (VDD) and 2.498% (VSS) against 3%. Flat timing
-fails: every session counts 487 drivers without parasitics. ``report_parasitic_annotation -report_unannotated``
-lists them: the tree builder's dummy loads (``clkload*``, 159 in the top's netlist and 74 in each partition's) and 32
-unused read outputs of ``u_auto_memory.u_macro``, drivers with no load. The check counts them as misses; it is to
-count only drivers with loads. Its setup and hold misses are the top's own (-0.6 ps at SS, -4.1 ps at FF).
+first failed on 487 drivers without parasitics in every session. ``report_parasitic_annotation
+-report_unannotated`` lists them: the tree builder's dummy loads (``clkload*``, 159 in the top's netlist and 74 in
+each partition's) and 32 unused read outputs of ``u_auto_memory.u_macro``, drivers with no load. The check now counts
+only drivers with loads (0 here; 96,268 on a partition SPEF with every second net left out) and fails on the top's own
+misses, -0.6 ps setup at SS and -4.1 ps hold at FF.
 The top's layout picture is ``runs/deskew_route.png``.

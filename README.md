@@ -61,14 +61,14 @@ Closed:
   simulation, IR, power, routing, mutants and coverage pass at both levels ([runs/010](runs/010-top-clock-regions.rst)).
 - Review finding N2: the north strip has no rows and no cells, the north pins sit over the east column.
 - Own checks: scan shift at both levels, the four-state run after reset, latency on every tributary, the targets of
-  both levels and the summed IR pass. Coverage runs in CI.
+  both levels and the summed IR pass. Flat timing annotates every loaded driver and finds the top's two misses.
+  Coverage runs in CI.
 
 Open:
 
 - The misses above, each in `signoff/pending` with its figure.
-- Flat timing across the levels counts 487 drivers without parasitics in every session. They are the tree
-  builder's dummy loads and unused SRAM read outputs, which drive nothing; the check must count only drivers with
-  loads. Its setup and hold misses are the top's own (-0.6 ps, -4.1 ps).
+- Flat timing across the levels fails on the top's own misses (-0.6 ps setup, -4.1 ps hold); every loaded driver
+  has parasitics.
 - `make signoff` has not yet run from a clean checkout.
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
