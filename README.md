@@ -22,8 +22,8 @@ the top's clock-tree report missed setup by 73.8 ps on that path ([runs/010](run
 ## Targets
 
 Figures come from the whole sign-off of each level (`signoff run signoff/LEVEL.toml --record`, figures in
-`runs/signoff.csv`) on the databases that `make` built from the flow at commit `de4c0e4`, and from the own checks
-run on them ([runs/010](runs/010-top-clock-regions.rst)). They were built stage by stage, not by one `make signoff`
+`runs/signoff.csv`) on the databases that `make` built from the flow at commit `de4c0e4`, which later commits leave
+unchanged, and from the own checks run on them ([runs/010](runs/010-top-clock-regions.rst)). They were built stage by stage, not by one `make signoff`
 from a clean checkout. Bench, mutant and coverage figures come from the top's sign-off run.
 
 | target | limit | measured | run |
