@@ -120,8 +120,9 @@ Second round
      - serious
      - The link, register file and reset stages sit at the north end of the east column, south of the strip, with
        every north pin above them. The strip holds no cells.
-     - Still open: the placed top (``runs/004-deskew-place.rst``) has cells in the strip above ``u_yi``, and the
-       floorplan check does not look for them yet. One attempt failed (``runs/006-north-strip.rst``).
+     - ``make check-targets-deskew`` on the top's final database: no cell in the north strip and none of the 69
+       north pins west of the east column (``runs/010-top-clock-regions.rst``). The strip has no rows, and the SRAM
+       stack stands 40 um south of it. A first attempt had failed (``runs/006-north-strip.rst``).
    * - N3
      - Averages still hold spectra from before the last correction, so the loop overshoots to the end of the range.
      - serious
