@@ -23,7 +23,10 @@ hierarchy -check -top $design
 
 # COARSE AND FINE
 # No full-adder map and no ABC inside synth: the one ABC run below maps arithmetic for delay at SS.
-set synth_args [list -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+# No FSM recoding and no flops merged into ROM read ports. Both leave registers that the RTL lacks (one-hot codes
+# of state registers without reset, flops moved behind constant case tables), which the RTL comparison cannot pair.
+set synth_args [list -top $design -flatten -noabc -nofsm -nordff \
+    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 if {$synth_booth} {
     lappend synth_args -booth
 }
