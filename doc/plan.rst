@@ -486,3 +486,21 @@ group's arrival, so that every group ends within half a stage of it.
 Repair after the tree times setup at SS and hold at SS and FF in one session. The SDC is read again once the tree is
 built, so that the port budgets count from the registers' mean arrival. Hold is repaired with a 12 ps margin,
 because flat timing reads hold inside a block up to 6 ps worse than the block alone.
+
+Routed ECO
+~~~~~~~~~~
+
+The last misses are mended on the routed database of each level, timed with its own extraction at SS, TT and FF.
+Footprint-preserving Vt swaps come first, one flavour faster on the failing setup paths, within the 25% SLVT share.
+They move no cell and change no wire. A buffer ECO follows:
+
+- ``repair_design`` mends slew and capacitance with a 10% margin.
+- A clock leaf whose sink slew at TT exceeds 56 ps (limit 60 ps) hands its far half of sinks to a copy of its driver,
+  placed among them and fed from the same net, so the sinks keep their latency.
+- A data net over 304 ps (5% under the 320 ps limit) at any corner and driven by a buffer or an inverter is split in
+  the same way. ``repair_design`` leaves such a net alone at FF, where ASAP7's slews are the largest.
+- Hold is repaired with a 3 ps margin, and setup by sizing.
+
+The old cells are locked while the new and resized cells are legalized round them. Fill is placed again, and only
+the nets whose pins changed lose their wires and are routed again. The router still passes over the whole level
+once, which costs about as long as its first pass.

@@ -1,23 +1,27 @@
 source flow/open.tcl
+source flow/settings/$design/cts.tcl
 source flow/settings/$design/eco.tcl
 
-read_timing_corners {SS FF}
+# TT is loaded for the clock pins' slew, whose limit is set at that corner.
+read_timing_corners {SS TT FF}
 read_db $out/5_2_route.odb
 set_parasitics
 set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
     read_spef -corner $corner $out/5_2_route.spef
 }
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $out/reports
+set block [ord::get_db_block]
 
 # SETUP BY VT SWAP
 # Each round takes the cells on the failing paths one flavour faster, RVT to LVT and LVT to SLVT. The flavours
 # share a footprint, so no cell moves and no wire changes. repair_timing's own swap stops in the router's
 # callback here (signal 11 in GlobalRouter::addDirtyNet), so the swaps are made on the database.
 proc faster_master {master} {
-    set name [$master getName]
     foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        set name [$master getName]
         if {[string match *$from $name]} {
             return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
         }
@@ -27,10 +31,9 @@ proc faster_master {master} {
 
 set_dont_use $dont_use_cells
 report_worst_slack -max -digits 1 > $reports/eco_slack.rpt
-set block [ord::get_db_block]
 set total 0
 for {set round 0} {$round < $eco_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -group_path_count $eco_paths -slack_max [expr {$eco_setup_margin}]]
+    set paths [find_timing_paths -path_delay max -group_path_count $eco_paths -slack_max $eco_setup_margin]
     if {![llength $paths]} break
     set swapped {}
     foreach path $paths {
@@ -52,9 +55,226 @@ utl::info FLW 83 "$total cells swapped"
 report_worst_slack -max -digits 1 >> $reports/eco_slack.rpt
 report_worst_slack -min -digits 1 >> $reports/eco_slack.rpt
 
+# BUFFER ECO
+# Slew, capacitance, clock pin slew and hold are mended with new and resized cells. Old cells keep their
+# places, and only the nets whose pins changed lose their wires and are routed again.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
+    return $name
+}
+
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
+            [footprint [$inst getMaster]]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set signatures {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set signatures [$net getName] [net_signature $net]
+}
+set footprints {}
+foreach inst [$block getInsts] {
+    dict set footprints [$inst getName] [footprint [$inst getMaster]]
+}
+
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# A net over its slew limit gives its far half of loads to a copy of its driver, placed among them and fed from
+# the same net. Clock leaves so keep their latency, and a wide net of many loads, which repair_design leaves
+# alone at FF, halves its load.
+proc pin_slew_ps {pin corner} {
+    utl::redirectStringBegin
+    report_slews $pin -scenes $corner
+    set text [utl::redirectStringEnd]
+    set values [regexp -all -inline {\d+\.\d+} [lindex [split [string trim $text] \n] end]]
+    if {![llength $values]} {
+        utl::error FLW 84 "no slew read for $pin"
+    }
+    return [tcl::mathfunc::max {*}$values]
+}
+
+proc clock_leaves {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::cts_buffers} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $::cts_buffers} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks]} {
+            lappend leaves $net $sinks
+        }
+    }
+    return $leaves
+}
+
+proc split_net {net sinks} {
+    set block [ord::get_db_block]
+    set driver [[$net getFirstOutput] getInst]
+    set input [[$driver findITerm A] getNet]
+    set places {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend places [list $iterm $x $y]
+    }
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set places [lsort -integer -index $axis $places]
+    set half [expr {[llength $places] / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set low [lrange $places 0 [expr {$half - 1}]]
+    set high [lrange $places $half end]
+    set low_middle [lindex $low [expr {[llength $low] / 2}] $axis]
+    set high_middle [lindex $high [expr {[llength $high] / 2}] $axis]
+    set moved [expr {abs($low_middle - $driver_at) > abs($high_middle - $driver_at) ? $low : $high}]
+
+    set name [$driver getName]_split
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType [$net getSigType]
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach place $moved {
+        lassign $place iterm x y
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 85 "net [$net getName]: [llength $moved] of [llength $sinks] sinks moved to $name"
+}
+
+set split 0
+foreach {net sinks} [clock_leaves] {
+    set worst 0
+    foreach iterm $sinks {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set worst [expr {max($worst, [pin_slew_ps [get_pins $pin] TT])}]
+    }
+    if {$worst > $eco_clock_slew_limit} {
+        utl::info FLW 86 [format "leaf %s: %.1f ps at TT" [$net getName] $worst]
+        split_net $net $sinks
+        incr split
+    }
+}
+utl::info FLW 87 "$split clock leaves split"
+
+set_max_transition $eco_max_slew [current_design]
+set nets {}
+foreach corner {SS TT FF} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -scenes $corner
+    set text [utl::redirectStringEnd]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+        set found [get_pins -quiet $pin]
+        if {![llength $found]} {
+            utl::warn FLW 92 "port $pin is over the slew limit"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $found]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 95 "slew violation on $pin, which is no cell pin on a net"
+        }
+        dict set nets [[$iterm getNet] getName] 1
+    }
+}
+set split 0
+foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::warn FLW 96 "net $name is over the slew limit and driven by a port"
+        continue
+    }
+    set pins [lmap mterm [[[$driver getInst] getMaster] getMTerms] {
+        expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
+    }]
+    if {[lsort $pins] ne {A Y} || [llength $loads] < 2} {
+        utl::warn FLW 93 "net $name is over the slew limit and cannot be split"
+        continue
+    }
+    split_net $net $loads
+    incr split
+}
+utl::info FLW 94 "$split nets split for slew"
+
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
+
+# Old cells stay where they are, new and resized cells are legalized round them.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $footprints $name] &&
+        [dict get $footprints $name] eq [footprint [$inst getMaster]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+filler_placement $fill_cells
+global_connect
+check_supplies
+utl::info FLW 88 "placement violations: [check_placement -verbose]"
+
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+utl::info FLW 89 "$rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -or_seed 1 -verbose 1
+if {![design_is_routed]} {
+    utl::error FLW 90 "nets are left unrouted after the ECO"
+}
+set handle [open $reports/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $handle]]
+close $handle
+if {$markers} {
+    utl::error FLW 91 "$markers router violations after the ECO"
+}
+
+# RESULT
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 >> $reports/eco_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/eco_slack.rpt
 set cells 0
 set slvt 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     incr cells

@@ -4,3 +4,11 @@ set eco_setup_margin 3
 set slvt_limit 0.25
 set eco_rounds 8
 set eco_paths 100
+
+# Slew and capacitance margins (%), hold margin, clock pin slew and data slew (ps) for the buffer ECO. The data
+# slew is 5% under the 320 ps limit.
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_hold_margin 3
+set eco_clock_slew_limit 56
+set eco_max_slew 304
