@@ -497,8 +497,10 @@ They move no cell and change no wire. A buffer ECO follows:
 - ``repair_design`` mends slew and capacitance with a 10% margin.
 - A clock leaf whose sink slew at TT exceeds 56 ps (limit 60 ps) hands its far half of sinks to a copy of its driver,
   placed among them and fed from the same net, so the sinks keep their latency.
-- A data net over 304 ps (5% under the 320 ps limit) at any corner and driven by a buffer or an inverter is split in
-  the same way. ``repair_design`` leaves such a net alone at FF, where ASAP7's slews are the largest.
+- A data net of at least 8 loads, over 304 ps (5% under the 320 ps limit) at any corner and driven by a buffer or an
+  inverter, is split in the same way. ``repair_design`` leaves such a net alone at FF, where ASAP7's slews are the
+  largest. A long net of few loads is left to ``repair_design``: split, its copy stood at the far end of the input
+  net, and the top's first such ECO raised the worst slew to 706 ps.
 - Hold is repaired with a 3 ps margin, and setup by sizing.
 
 The old cells are locked while the new and resized cells are legalized round them. Fill is placed again, and only

@@ -92,8 +92,9 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # A net over its slew limit gives its far half of loads to a copy of its driver, placed among them and fed from
-# the same net. Clock leaves so keep their latency, and a wide net of many loads, which repair_design leaves
-# alone at FF, halves its load.
+# the same net. Clock leaves so keep their latency, and a net of many loads, which repair_design leaves alone at
+# FF, halves its load. A long net of few loads is left to repair_design, since the copy would stand at the far end
+# of its input net.
 proc pin_slew_ps {pin corner} {
     utl::redirectStringBegin
     report_slews $pin -scenes $corner
@@ -213,7 +214,7 @@ foreach name [dict keys $nets] {
     set pins [lmap mterm [[[$driver getInst] getMaster] getMTerms] {
         expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
     }]
-    if {[lsort $pins] ne {A Y} || [llength $loads] < 2} {
+    if {[lsort $pins] ne {A Y} || [llength $loads] < $eco_split_min_loads} {
         utl::warn FLW 93 "net $name is over the slew limit and cannot be split"
         continue
     }

@@ -6,9 +6,10 @@ set eco_rounds 8
 set eco_paths 100
 
 # Slew and capacitance margins (%), hold margin, clock pin slew and data slew (ps) for the buffer ECO. The data
-# slew is 5% under the 320 ps limit.
+# slew is 5% under the 320 ps limit. Only a net of at least eco_split_min_loads loads is split.
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_hold_margin 3
 set eco_clock_slew_limit 56
 set eco_max_slew 304
+set eco_split_min_loads 8
