@@ -158,9 +158,11 @@ full name, and counts it as a miss if its net has a load or if its name matches 
 partition can read a few ps worse flat than in the partition's own run.
 
 On the final databases of ``runs/010`` every session finds 487 unannotated drivers, all without a load (159 dummy
-loads in the top, 74 in each partition, 32 unused SRAM outputs), and none with one. Setup is -0.6 ps at SS in mode
-``func`` and hold -4.1 ps at FF in both modes, the same paths as the top's sign-off, so the check fails on those.
-Before the load test it counted all 487 as misses.
+loads in the top, 74 in each partition, 32 unused SRAM outputs), and none with one. Setup was -0.6 ps at SS in mode
+``func`` and hold -4.1 ps at FF in both modes, the same paths as the top's sign-off. Before the load test it counted
+all 487 as misses. In the ``make signoff`` run of ``runs/011`` (479 drivers without a load, none with one) setup is
+-10.0 ps at SS and hold -8.3 ps at SS and -13.6 ps at FF (-196.3 ps in all), worst on the scan input path from
+``scan_in[38]`` that also misses in the top's sign-off.
 
 We saw it fail on a bad input: the partition's SPEF with every second net left out
 (``--partition-views`` pointing at such a copy) gave 96,268 drivers with loads and without parasitics in each

@@ -112,3 +112,30 @@ Runs
      - 0
      - 0 router, DRC pass
      - 4,528 cells, 79,980 core
+   * - `011 <011-make-signoff.rst>`_
+     - tributary
+     - make signoff, clean checkout
+     - +5.3
+     - 0
+     - +4.8
+     - 0
+     - 0 router, DRC pass
+     - 6,282 cells, 12,811 core
+   * - `011 <011-make-signoff.rst>`_
+     - deskew
+     - make signoff, clean checkout
+     - -10.0
+     - -10.0
+     - -10.9
+     - 0
+     - 0 router, DRC pass
+     - 4,535 cells, 79,980 core
+   * - `012 <012-routed-buffer-eco.rst>`_
+     - tributary
+     - sign-off after the buffer ECO, SIGNOFF PASS
+     - +5.2
+     - 0
+     - +5.1
+     - 0
+     - 0 router, DRC pass
+     - 6,282 cells, 12,811 core

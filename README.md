@@ -7,9 +7,9 @@ estimator squares a few taps, accumulates 64 tone bins around the symbol-rate cl
 the tributary pairs and sets the delays and the orthogonalization coefficients. It is built in ASAP7 as four hardened
 `tributary` partitions inside the `deskew` top.
 
-![tributary partition after detailed routing, fill and the ECO](runs/tributary_route.png)
+![tributary partition after detailed routing, fill and the routed buffer ECO (runs/012)](runs/tributary_route.png)
 
-![deskew top after detailed routing, with the four partitions as abstracts](runs/deskew_route.png)
+![deskew top from make signoff (runs/011), with the four partitions as abstracts](runs/deskew_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in [doc/design_review.rst](doc/design_review.rst),
@@ -21,55 +21,61 @@ the top's clock-tree report missed setup by 73.8 ps on that path ([runs/010](run
 
 ## Targets
 
-Figures come from the whole sign-off of each level (`signoff run signoff/LEVEL.toml --record`, figures in
-`runs/signoff.csv`) on the databases that `make` built from the flow at commit `de4c0e4`, which later commits leave
-unchanged, and from the own checks run on them ([runs/010](runs/010-top-clock-regions.rst)). They were built stage by stage, not by one `make signoff`
-from a clean checkout. Bench, mutant and coverage figures come from the top's sign-off run.
+The partition's figures come from its whole sign-off (`signoff run signoff/tributary.toml`) on the database of
+[runs/012](runs/012-routed-buffer-eco.rst): the `make signoff` run of [runs/011](runs/011-make-signoff.rst) at
+`a99bc13` through detailed routing, then the routed ECO of `e2dc34d` and the final stage, at `THREADS=6`. `47b862f`
+changes only which nets the ECO may split, and the partition's one split net still qualifies. The top's figures
+and the own checks come from the `make signoff` run of [runs/011](runs/011-make-signoff.rst), built at `a99bc13`
+from a clean checkout.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 48 samples per cycle | 48 | signoff bench, `test=workload` |
 | latency, pin to pin | at most 13 cycles, all tributaries alike | 12 on every tributary, lane and setting | `make check-latency`, signoff bench |
-| core clock at SS, `tributary` | 941 ps | +5.3 ps setup, +4.8 ps hold | sign-off, [runs/010](runs/010-top-clock-regions.rst) |
-| core clock at SS, `deskew` | 941 ps | -0.6 ps setup (1 endpoint), -4.1 ps hold at FF (1 endpoint) | sign-off, [runs/010](runs/010-top-clock-regions.rst) |
+| core clock at SS, `tributary` | 941 ps | +5.2 ps setup, +5.1 ps hold | sign-off, [runs/012](runs/012-routed-buffer-eco.rst) |
+| core clock at SS, `deskew` | 941 ps | -10.0 ps setup (1 endpoint), -10.9 ps hold at SS (1 scan input path) | sign-off, [runs/011](runs/011-make-signoff.rst) |
 | scan shift clock | 100 MHz | mode `shift` passes setup at both levels; scan shift simulation passes on 8 partition chains and 40 top chains | sign-off, `make check-scan-shift-LEVEL` |
 | partition utilization | 54% | 53.1% | `make check-targets-tributary` |
-| SLVT share | at most 25% of cells | 18.0% `tributary`, 13.5% `deskew` | `make check-targets-LEVEL` |
+| SLVT share | at most 25% of cells | 18.0% `tributary`, 11.7% `deskew` | `make check-targets-LEVEL` |
 | outline | about 2.2:1 | 422.928 x 192.240 um, 2.20:1, frozen | [plan](doc/plan.rst) |
 | channels between partitions | at most 10 um | 9.77 and 6.46 um | `make check-targets-deskew` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.648% VDD, 0.646% VSS; top 1.828% and 1.851%; summed 2.476% and 2.498% | sign-off `ir`, `make check-ir-sum` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.648% VDD, 0.646% VSS; top 1.826% and 1.849%; summed 2.474% and 2.495% | sign-off `ir`, `make check-ir-sum` |
 | north strip and pins (R8, N2) | no cell in the strip, north pins over the east column | 0 cells, 0 of 69 pins west of it | `make check-targets-deskew` |
-| cells | 52,000 per partition, 24,000 top (locked plan) | 48,205 and 35,257 | `make check-targets-LEVEL` |
-| clock | tree built, port registers within 5% of the mean | top latency 402 ps, skew 59 ps, port skew 42 ps, clock-pin slew 70.4 ps at TT (limit 60) | top sign-off `clocks` |
+| cells | 52,000 per partition, 24,000 top (locked plan) | 48,206 and 35,818 | sign-off, `make check-targets-LEVEL` |
+| clock | tree built, port registers within 5% of the mean | partition: clock-pin slew 54.5 ps, port skew 12.6 ps; top: port skew 51.2 ps at SS (limit 47.05), clock-pin slew 64.7 ps at TT (limit 60) | sign-off `clocks` |
 | mutants, coverage | sign-off bars | pass | top sign-off run |
 
 ## Status
 
-Nothing is signed off. Open items with their figures stand in [signoff/pending](signoff/pending).
+The partition `tributary` is signed off: SIGNOFF PASS on its whole run ([runs/012](runs/012-routed-buffer-eco.rst)),
+with `lock` run in the project, where it passes. The top is not. Open items with their figures stand in
+[signoff/pending](signoff/pending).
 
 Closed:
 
 - Specification, interface, review table, reference model, RTL and testbench. RTL freeze at `8cf7f1d`, one change
   since at `49c3dc4` with its reason.
-- Both levels are built from RTL to GDS and views by `make`: scan, clock trees (in the top a trunk with a tree for
-  each region round the partitions, balanced against the partitions' latency), repair at SS and FF, global and
-  detailed routing with no overflow and no router violation, a routed Vt-swap ECO, fill, GDS, LEF, Liberty for each
+- `make signoff` from a clean checkout builds both levels from RTL to GDS and views, runs the whole sign-off at
+  both and the own checks, and writes the verdicts ([runs/011](runs/011-make-signoff.rst)). The flow has scan, clock
+  trees (in the top a trunk with a tree for each region round the partitions, balanced against the partitions'
+  latency), repair at SS and FF, global and detailed routing with no overflow and no router violation, a routed ECO
+  (Vt swaps, then buffers, split nets and hold repair with incremental routing), fill, GDS, LEF, Liberty for each
   corner, netlist, SPEF and SDC by mode.
-- The partition's whole sign-off fails only the fast-corner slew on one scan-enable net. The top's fails setup by
-  0.6 ps and hold by 4.1 ps on one endpoint each, slew on the configuration write bus, clock-pin slew on one leaf,
-  the RTL comparison on the configuration registers, and the partition's verdict. DRC, LVS, equivalence, gate-level
-  simulation, IR, power, routing, mutants and coverage pass at both levels ([runs/010](runs/010-top-clock-regions.rst)).
+- Synthesis keeps the RTL's registers (`a99bc13`), and the top's RTL comparison passes.
+- The top's sign-off in [runs/011](runs/011-make-signoff.rst) passes DRC, LVS, equivalence, the RTL comparison,
+  gate-level simulation, IR, power, routing, mutants and coverage.
 - Review finding N2: the north strip has no rows and no cells, the north pins sit over the east column.
 - Own checks: scan shift at both levels, the four-state run after reset, latency on every tributary, the targets of
-  both levels and the summed IR pass. Flat timing annotates every loaded driver and finds the top's two misses.
-  Coverage runs in CI.
+  both levels and the summed IR pass. Coverage runs in CI.
 
 Open:
 
-- The misses above, each in `signoff/pending` with its figure.
-- Flat timing across the levels fails on the top's own misses (-0.6 ps setup, -4.1 ps hold); every loaded driver
-  has parasitics.
-- `make signoff` has not yet run from a clean checkout.
+- The top's misses in [runs/011](runs/011-make-signoff.rst), each in `signoff/pending`: setup -10.0 ps, hold -10.9 ps
+  on one scan input path, data slew on 116 pins (worst 0.497 ns), clock-pin slew 64.7 ps, port skew 51.2 ps, the
+  partition's verdict of that run, and the wire-length record.
+- Flat timing across the levels fails on the top: setup -10.0 ps, hold -8.3 ps at SS and -13.6 ps at FF.
+- The top has not been built with the routed buffer ECO and the new partition views. A first ECO run on the top
+  made it worse (setup -20.8 ps, slew 706 ps, flow report) and led to `47b862f` ([runs/012](runs/012-routed-buffer-eco.rst)).
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
 - The estimator's skew loop does not settle at the reset dwell of 512 tap samples on the model's band-limited signal.
