@@ -21,21 +21,29 @@ Levels
    * - level
      - module
      - instances
-     - own cells (estimate)
+     - own cells (specification's estimate)
+     - own cells (corrected size)
      - SRAMs
      - metal
    * - partition
      - ``tributary``
      - ``u_xi``, ``u_xq``, ``u_yi``, ``u_yq``
      - 26,000
+     - 47,000 synthesized, 48,500 placed
      - 2 x ``fakeregfile_64x64`` behind ``sram_2p_64x64``
      - M1 to M5
    * - top
      - ``deskew``
      - 1
      - 12,000
+     - 28,500 synthesized, 36,000 placed
      - 2 x ``fakeram_256x64`` behind ``sram_sp_256x64``
      - M1 to M7 signal, M8 and M9 power
+
+The specification's estimate comes to about 116,000 placed cells. The corrected size, about 230,000 placed cells in
+all, is the first synthesis at ``T = 2`` (the size record in ``runs/``, run 001), where the function takes about
+twice the estimate at any tap count: the 36 Horner multipliers of each partition's Farrow filter and the top's
+spectral estimator. No function was cut to come nearer the estimate.
 
 The parameter ``ESTIMATOR_TAPS`` (``T`` below) sets the estimator taps per cycle. It is a parameter of both modules,
 set once in ``deskew`` and passed down. Its value is chosen from the first synthesis (see the size record in

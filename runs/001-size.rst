@@ -39,10 +39,11 @@ estimator (6,000), the moments (2,600) and the register block (1,200). The 36 Ho
 taps move the count by only 8,500 cells over the whole range. An area-oriented ABC script gave 38,611 cells but
 missed timing by 2.2 ns, so it is not an option at this clock.
 
-The requirements estimate 26,000 cells per partition and 12,000 in the top. The specification's locked limits plan
-52,000 and 24,000. No tap count comes near the first pair, and ``T = 2`` comes nearest the second, with the count
-inside the size check's 1.5 times at both levels. ``T = 1`` also leaves only 48 tap samples per bin at the shortest
-dwell, too few for 64 bins. We keep ``ESTIMATOR_TAPS = 2``, the planned value.
+The requirements estimate 26,000 cells per partition and 12,000 in the top. The specification's locked ``cells``
+settings, 52,000 and 24,000, are twice that estimate and set the size check's bar (synthesized cells at most 1.5
+times the setting); they are not a cell plan. No tap count comes near the estimate, and ``T = 2`` keeps the count
+inside the size check's bar at both levels. ``T = 1`` also leaves only 48 tap samples per bin at the shortest
+dwell, too few for 64 bins. ``ESTIMATOR_TAPS = 2``, the planned value, is kept.
 
 The top is 2.3 times its estimate. The spectral estimator takes about 18,400 cells (two CORDIC units of 2,500 and
 2,300, the divider 1,400, two 16 x 16 multipliers and the 32-bit averaging datapaths), the csr master 1,700, the link

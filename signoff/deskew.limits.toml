@@ -51,3 +51,7 @@ min = 48
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 81304

@@ -41,7 +41,7 @@ from a clean checkout.
 | channels between partitions | at most 10 um | 9.77 and 6.46 um | `make check-targets-deskew` |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.648% VDD, 0.646% VSS; top 1.826% and 1.849%; summed 2.474% and 2.495% | sign-off `ir`, `make check-ir-sum` |
 | north strip and pins (R8, N2) | no cell in the strip, north pins over the east column | 0 cells, 0 of 69 pins west of it | `make check-targets-deskew` |
-| cells | 52,000 per partition, 24,000 top (locked plan) | 48,206 and 35,818 | sign-off, `make check-targets-LEVEL` |
+| size | estimate 26,000 cells a partition, 12,000 in the top, about 116,000 placed; corrected size about 230,000 placed, since the function takes twice the estimate at any tap count ([runs/001](runs/001-size.rst)) | at `ESTIMATOR_TAPS` 2: synthesized 46,564 a partition and 28,289 in the top; placed 48,205 and 35,818, 228,638 in all | sign-off figures `synth_cells`, `placed_cells`, [runs/011](runs/011-make-signoff.rst) |
 | clock | tree built, port registers within 5% of the mean | partition: clock-pin slew 54.5 ps, port skew 12.6 ps; top: port skew 51.2 ps at SS (limit 47.05), clock-pin slew 64.7 ps at TT (limit 60) | sign-off `clocks` |
 | mutants, coverage | sign-off bars | pass | top sign-off run |
 
