@@ -26,7 +26,7 @@ LEVEL_INPUTS = $(if $(filter deskew,$*),$(PARTITION_VIEWS)/tributary.lef)
 PLACE_INPUTS = $(if $(filter deskew,$*),$(filter-out %.latency,$(TRIBUTARY_VIEWS)))
 CTS_INPUTS = $(if $(filter deskew,$*),$(TRIBUTARY_VIEWS))
 # The trunk and the region trees serve a level that holds partitions.
-TRUNK_INPUTS = $(if $(filter deskew,$*),flow/clock_regions.tcl flow/clock_trunk.tcl)
+TRUNK_INPUTS = $(if $(filter deskew,$*),flow/clock_regions.tcl flow/clock_trunk.tcl flow/clock_balance.tcl)
 
 export THREADS
 
@@ -74,7 +74,7 @@ build/%/4_cts.odb: build/%/cts.stamp
 	DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) -log build/$*/logs/4_cts.log flow/cts.tcl
 
 build/%/global_route.stamp: FORCE | build/%/4_cts.odb
-	$(PYTHON) flow/stamp.py $@ build/$*/4_cts.odb $(ROUTE_SETTINGS) $(CTS_INPUTS) flow/global_route.tcl \
+	$(PYTHON) flow/stamp.py $@ build/$*/4_cts.odb $(ROUTE_SETTINGS) $(CTS_INPUTS) $(TRUNK_INPUTS) flow/global_route.tcl \
 	    constraints/$*.func.sdc
 
 build/%/5_1_grt.odb: build/%/global_route.stamp
@@ -89,7 +89,7 @@ build/%/5_2_route.odb: build/%/detail_route.stamp
 # The ECO reads the routed database with its own extraction, which is done in a session that writes no database.
 build/%/eco.stamp: FORCE | build/%/5_2_route.odb
 	$(PYTHON) flow/stamp.py $@ build/$*/5_2_route.odb $(ROUTE_SETTINGS) flow/settings/$*/eco.tcl $(CTS_INPUTS) \
-	    flow/extract.tcl flow/eco.tcl constraints/$*.func.sdc
+	    $(TRUNK_INPUTS) flow/extract.tcl flow/eco.tcl constraints/$*.func.sdc
 
 build/%/5_3_eco.odb: build/%/eco.stamp
 	DESIGN=$* BUILD_DIR=build/$* STAGE_DB=5_2_route SPEF=build/$*/5_2_route.spef $(OPENROAD) \
@@ -110,6 +110,13 @@ build/%/reports/final_func.rpt: build/%/6_final.odb flow/final_report.tcl constr
 
 build/%/reports/final_shift.rpt: build/%/6_final.odb flow/final_report.tcl constraints/%.shift.sdc
 	DESIGN=$* BUILD_DIR=build/$* MODE=shift $(OPENROAD) -log build/$*/logs/6_report_shift.log flow/final_report.tcl
+
+# Clock arrival at the registers by region, port registers apart, at each corner on the extracted parasitics.
+build/%/reports/clock_regions.rpt: build/%/6_final.odb flow/clock_report.tcl constraints/%.func.sdc
+	$(foreach corner,SS TT FF,DESIGN=$* BUILD_DIR=build/$* CORNER=$(corner) STAGE_DB=$< SPEF=build/$*/6_final.spef \
+	    REPORT=build/$*/reports/clock_regions_$(corner).rpt $(OPENROAD) -log build/$*/logs/clock_regions_$(corner).log \
+	    flow/clock_report.tcl &&) true
+	cat $(foreach corner,SS TT FF,build/$*/reports/clock_regions_$(corner).rpt) > $@
 
 # GDS
 # KLayout streams the DEF with the platform's layer map and merges the cells' layouts. The fake SRAMs have
@@ -187,7 +194,8 @@ cts-%: build/%/4_cts.odb ;
 grt-%: build/%/5_1_grt.odb ;
 route-%: build/%/5_2_route.odb ;
 eco-%: build/%/5_3_eco.odb ;
-final-%: build/%/6_final.odb build/%/reports/final_func.rpt build/%/reports/final_shift.rpt ;
+final-%: build/%/6_final.odb build/%/reports/final_func.rpt build/%/reports/final_shift.rpt \
+    build/%/reports/clock_regions.rpt ;
 gds-%: build/%/6_final.gds ;
 
 check-%: build/%/3_place.odb
@@ -219,7 +227,8 @@ ci: vectors ci-flow build/deskew/1_synth.v
 OWN_CHECKS := check-scan-shift-tributary check-scan-shift-deskew check-four-state check-latency \
     check-targets-tributary check-targets-deskew check-ir-sum check-flat-timing
 LEVEL_RESULTS = $(foreach level,tributary deskew,build/$(level)/6_final.gds build/$(level)/views/$(level).lef \
-    build/$(level)/reports/final_func.rpt build/$(level)/reports/final_shift.rpt)
+    build/$(level)/reports/final_func.rpt build/$(level)/reports/final_shift.rpt \
+    build/$(level)/reports/clock_regions.rpt)
 
 .PHONY: signoff
 signoff: vectors $(LEVEL_RESULTS)
@@ -275,3 +284,4 @@ check-scan-shift-%:
 .PHONY: check-four-state
 check-four-state:
 	$(PYTHON) scripts/four_state.py
+

@@ -4,33 +4,10 @@
 # partitions, whose clk pins face each other there. Legs of the trunk go on from the same crossing to the taps of
 # the top's own regions (clock_regions.tcl), with a repeater every leg_pitch. Delay stages then go in ahead of
 # whichever branch or tap is early, in whole stages, so that the partitions' registers and each region's registers
-# meet within half a stage; more than trunk_tolerance apart is reported.
-# Input: partition_clock_pins, clock_taps, region_sinks, trunk_buffer, trunk_delay_buffer, trunk_stage_delay,
+# meet within half a stage (clock_balance.tcl); more than trunk_tolerance apart is reported.
+# Input: partition_clock_pins, clock_taps, region_sinks, trunk_buffer, trunk_stage_delay,
 # trunk_rounds, leg_pitch, trunk_max_stages, trunk_tolerance, partition_latency_file.
-
-proc create_clock_buffer {name master input x y} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    return $output
-}
-
-# The late arrival of the rising clock at a pin, in ps.
-proc clock_arrival {pin_name} {
-    set vertex [lindex [[get_pins $pin_name] vertices] 0]
-    set latest -inf
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set latest [expr {max($latest, [[$paths next] arrival])}]
-    }
-    $paths finish
-    return [sta::time_sta_ui $latest]
-}
+source flow/clock_balance.tcl
 
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
@@ -123,7 +100,7 @@ dict for {region tap} $clock_taps {
     set dx [expr {$tap_x - $port_x}]
     set dy [expr {$tap_y - $branch_y}]
     set length [expr {abs($dx) + abs($dy)}]
-    set repeaters [expr {int(ceil($length / ($leg_pitch * $dbu))) - 1}]
+    set repeaters [expr {max(0, int(ceil($length / ($leg_pitch * $dbu))) - 1)}]
     set input [crossing_feed $region]
     for {set index 1} {$index <= $repeaters} {incr index} {
         set along [expr {$length * $index / ($repeaters + 1)}]
@@ -160,76 +137,9 @@ dict for {region tap} $clock_taps {
 set handle [open $partition_latency_file]
 set partition_latency [string trim [read $handle]]
 close $handle
-
-proc group_arrival {group} {
-    lassign $group root kind pins
-    set arrivals [lmap name $pins {clock_arrival $name}]
-    if {$kind eq "partitions"} {
-        return [expr {[tcl::mathfunc::max {*}$arrivals] + $::partition_latency}]
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-proc measure_groups {} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set arrivals {}
-    dict for {name group} $::groups {
-        dict set arrivals $name [group_arrival $group]
-    }
-    return $arrivals
-}
-
-proc add_delay_stage {name} {
-    set root [lindex [dict get $::groups $name] 0]
-    set root_input [$root findITerm A]
-    lassign [$root getLocation] x y
-    incr ::stages
-    set output [create_clock_buffer clk_trunk_delay_$::stages $::trunk_delay_buffer [$root_input getNet] \
-        [expr {$x - 2.0 * $::dbu}] [expr {$y + 0.27 * $::dbu * ($::stages % 8)}]]
-    $root_input disconnect
-    $root_input connect $output
-}
-
-# Each round gives every early group the whole number of stages nearest its deficit to the latest group's first
-# arrival, at the delay that a stage was last seen to add to that group, so the groups end within half a stage of
-# that target. The target stays fixed, so that an overshoot is not chased.
-set stages 0
-set stage_delay {}
-dict for {name group} $groups {
-    dict set stage_delay $name $trunk_stage_delay
-}
-set arrivals [measure_groups]
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-for {set round 0} {$round < $trunk_rounds} {incr round} {
-    utl::info FLW 55 "trunk round $round: [join [lmap {name arrival} $arrivals {format "%s %.1f" $name $arrival}] {, }] ps"
-    set added {}
-    dict for {name arrival} $arrivals {
-        set count [expr {int(round(($latest - $arrival) / [dict get $stage_delay $name]))}]
-        for {set index 0} {$index < $count && $stages < $trunk_max_stages} {incr index} {
-            add_delay_stage $name
-        }
-        if {$count > 0} {
-            dict set added $name $count
-        }
-    }
-    if {![dict size $added]} break
-    set before $arrivals
-    set arrivals [measure_groups]
-    dict for {name count} $added {
-        set seen [expr {([dict get $arrivals $name] - [dict get $before $name]) / $count}]
-        if {$seen > 1.0} {
-            dict set stage_delay $name $seen
-        }
-    }
-}
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-utl::info FLW 55 "trunk balanced: [join [lmap {name arrival} $arrivals {format "%s %.1f" $name $arrival}] {, }] ps"
-if {$latest - $earliest > $trunk_tolerance} {
-    utl::warn FLW 56 [format "trunk left %.1f ps apart after %d delay stages" [expr {$latest - $earliest}] $stages]
-}
-utl::info FLW 59 [format "trunk: %d delay stages, top mean arrival %.1f ps at SS" $stages [mean_clock_arrival clk SS]]
+balance_groups $groups placement
+utl::info FLW 59 [format "trunk: %d delay stages, top mean arrival %.1f ps at SS" [delay_stage_count] \
+    [mean_clock_arrival clk SS]]
 
 # Supplies first, since global_connect skips cells that are dont_touch.
 global_connect

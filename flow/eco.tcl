@@ -15,6 +15,54 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $out/reports
 set block [ord::get_db_block]
 
+# NETS BEFORE THE ECO
+# Only the nets whose pins change lose their wires and are routed again.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
+    return $name
+}
+
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
+            [footprint [$inst getMaster]]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set signatures {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set signatures [$net getName] [net_signature $net]
+}
+set footprints {}
+foreach inst [$block getInsts] {
+    dict set footprints [$inst getName] [footprint [$inst getMaster]]
+}
+
+# TRUNK BALANCE
+# Balanced at the clock tree on placement estimates, the routed top had its east region 40 to 60 ps behind the
+# west column and the channels at every corner, and its port registers spread over 100 ps at SS. The trunk's
+# groups are measured again on the extracted parasitics, and the early ones take more delay stages.
+if {[$block findInst clk_trunk_stage_0] ne "NULL"} {
+    source flow/clock_balance.tcl
+    set handle [open $partition_latency_file]
+    set partition_latency [string trim [read $handle]]
+    close $handle
+    balance_groups [trunk_groups] extracted
+    global_connect
+    foreach inst [$block getInsts] {
+        if {[string match clk_trunk_delay_* [$inst getName]] && ![$inst isDoNotTouch]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+}
+
 # SETUP BY VT SWAP
 # Each round takes the cells on the failing paths one flavour faster, RVT to LVT and LVT to SLVT. The flavours
 # share a footprint, so no cell moves and no wire changes. repair_timing's own swap stops in the router's
@@ -57,35 +105,7 @@ report_worst_slack -min -digits 1 >> $reports/eco_slack.rpt
 
 # BUFFER ECO
 # Slew, capacitance, clock pin slew and hold are mended with new and resized cells. Old cells keep their
-# places, and only the nets whose pins changed lose their wires and are routed again.
-proc footprint {master} {
-    regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
-    return $name
-}
-
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
-            [footprint [$inst getMaster]]]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set signatures {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set signatures [$net getName] [net_signature $net]
-}
-set footprints {}
-foreach inst [$block getInsts] {
-    dict set footprints [$inst getName] [footprint [$inst getMaster]]
-}
-
+# places.
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 remove_fillers
 global_route -start_incremental

@@ -97,6 +97,15 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set sram_y [snap_down [expr {$sram_y - $sram_height - 2 * $macro_halo}] $m4_pitch]
 }
 
+# CHANNEL BLOCKAGE
+# Global placement had spread the estimator from the east column 70 um into the channel between the Y partitions,
+# and the divider's compare ran out there and back (setup -10 ps at SS, 0.45 ns slews). A soft blockage keeps
+# global placement out of that channel, while repair and the legalizer may still put buffers in it.
+set channel_blockage [odb::dbBlockage_create $block [expr {int($east_x * $dbu)}] \
+    [expr {int(($south_y + $partition_height) * $dbu)}] [expr {int(($east_x + $partition_width) * $dbu)}] \
+    [expr {int($north_y * $dbu)}]]
+$channel_blockage setSoft
+
 # NORTH STRIP
 # The strip holds no cells, so that the reduced revision can give it up: its rows go before the taps.
 set strip_rows 0

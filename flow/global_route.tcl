@@ -18,8 +18,9 @@ pin_access
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# Slews are repaired with a margin here, since routed wires came out longer than the global routes.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental

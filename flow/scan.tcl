@@ -58,7 +58,10 @@ proc port_net {name} {
 # In a partition the flops are cut into one horizontal band per chain, bottom up. Each chain enters at the band's
 # east end, runs west through the upper half of the band and back east through the lower half, so both ends lie
 # near the scan ports on the east edge. The top's flops lie in a ring of columns and bands around the partitions,
-# so there they are taken in order of angle about the core's centre and cut into equal arcs.
+# so there they are taken in order of angle about the core's centre, from the scan ports round, and cut into equal
+# arcs. Ordered by angle,
+# an arc across the east column hopped its width at every flop, so each arc is stitched as a short tour instead:
+# from its flop nearest the scan_in pin to its flop nearest the scan_out pin.
 proc stitch_scan_chains {chains first_port order} {
     set block [ord::get_db_block]
     set located {}
@@ -71,9 +74,13 @@ proc stitch_scan_chains {chains first_port order} {
     set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
     set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
     if {$order eq "ring"} {
+        lassign [port_centre "scan_in\[$first_port\]"] port_x port_y
+        set origin [expr {atan2($port_y - $centre_y, $port_x - $centre_x)}]
+        set turn [expr {8.0 * atan(1.0)}]
         set located [lsort -real -index 3 [lmap entry $located {
             lassign $entry inst x y
-            list $inst $x $y [expr {atan2($y - $centre_y, $x - $centre_x)}]
+            set angle [expr {atan2($y - $centre_y, $x - $centre_x) - $origin}]
+            list $inst $x $y [expr {$angle < 0 ? $angle + $turn : $angle}]
         }]]
     } else {
         set located [lsort -integer -index 2 $located]
@@ -91,11 +98,86 @@ proc stitch_scan_chains {chains first_port order} {
             set band [concat $upper $lower]
         }
         set port [expr {$first_port + $chain}]
+        if {$order eq "ring"} {
+            set band [tour_between $band [port_centre "scan_in\[$port\]"] [port_centre "scan_out\[$port\]"]]
+            set hops [lmap a [lrange $band 0 end-1] b [lrange $band 1 end] {distance $a $b}]
+            set dbu [$block getDbUnitsPerMicron]
+            utl::info FLW 14 [format "chain %d: %d flops, %.0f um of hops, longest %.1f um" $port [llength $band] \
+                [expr {[tcl::mathop::+ {*}$hops] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$hops] / double($dbu)}]]
+        }
         connect_chain [lmap entry $band {lindex $entry 0}] "scan_in\[$port\]" "scan_out\[$port\]"
         lappend lengths [llength $band]
     }
     utl::info FLW 13 "stitched $count scan flops into $chains chains of [join $lengths {, }]"
     return $lengths
+}
+
+proc port_centre {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+}
+
+proc nearest_entry {entries x y} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach entry $entries {
+        set d [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+        if {$d < $best_distance} {
+            set best $index
+            set best_distance $d
+        }
+        incr index
+    }
+    return $best
+}
+
+# Nearest neighbour from the first flop, then 2-opt moves within a window, with both ends held.
+proc tour_between {entries input output} {
+    set first_index [nearest_entry $entries {*}$input]
+    set first [lindex $entries $first_index]
+    set rest [lreplace $entries $first_index $first_index]
+    set last_index [nearest_entry $rest {*}$output]
+    set last [lindex $rest $last_index]
+    set rest [lreplace $rest $last_index $last_index]
+
+    set tour [list $first]
+    set current $first
+    while {[llength $rest]} {
+        set next_index [nearest_entry $rest [lindex $current 1] [lindex $current 2]]
+        set current [lindex $rest $next_index]
+        lappend tour $current
+        set rest [lreplace $rest $next_index $next_index]
+    }
+    lappend tour $last
+
+    set count [llength $tour]
+    set window 60
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set improved 0
+        for {set i 0} {$i < $count - 3} {incr i} {
+            set a [lindex $tour $i]
+            set b [lindex $tour [expr {$i + 1}]]
+            set ab [distance $a $b]
+            set end [expr {min($count - 2, $i + $window)}]
+            for {set j [expr {$i + 2}]} {$j <= $end} {incr j} {
+                set c [lindex $tour $j]
+                set d [lindex $tour [expr {$j + 1}]]
+                if {[distance $a $c] + [distance $b $d] < $ab + [distance $c $d]} {
+                    set tour [lreplace $tour [expr {$i + 1}] $j {*}[lreverse [lrange $tour [expr {$i + 1}] $j]]]
+                    set b [lindex $tour [expr {$i + 1}]]
+                    set ab [distance $a $b]
+                    set improved 1
+                }
+            }
+        }
+        if {!$improved} break
+    }
+    return $tour
 }
 
 proc connect_chain {order input output} {

@@ -16,8 +16,8 @@ set hold_margin 12
 
 # PARTITION TRUNK
 set trunk_buffer BUFx12_ASAP7_75t_L
-# A BUFx4 stage into the next BUFx12 added 26 ps at SS; the groups then end within half of that.
-set trunk_delay_buffer BUFx4_ASAP7_75t_L
+# Delay stages are copies of the group's root. The first guess of a stage's delay at SS; each round then uses
+# what a stage was seen to add.
 set trunk_stage_delay 26.0
 set trunk_rounds 4
 set trunk_max_stages 60

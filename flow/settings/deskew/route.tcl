@@ -2,9 +2,12 @@
 set routing_adjustment 0.25
 set congestion_iterations 60
 
+# Slew and capacitance margins (%) of the repair on global routes. Repaired here without a margin, the routed
+# top broke the 0.32 ns slew limit on 116 pins at SS (worst 0.497 ns), on long east-column wires.
+set grt_slew_margin 15
+set grt_cap_margin 10
+
 # DETAILED ROUTE
-set bottom_routing_layer M1
-set top_routing_layer M7
 set route_iterations 64
 
 # FILL

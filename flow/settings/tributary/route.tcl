@@ -2,9 +2,11 @@
 set routing_adjustment 0.25
 set congestion_iterations 60
 
+# Slew and capacitance margins (%) of the repair on global routes. The partition closed without.
+set grt_slew_margin 0
+set grt_cap_margin 0
+
 # DETAILED ROUTE
-set bottom_routing_layer M1
-set top_routing_layer M5
 set route_iterations 64
 
 # FILL
