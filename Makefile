@@ -285,3 +285,4 @@ check-scan-shift-%:
 check-four-state:
 	$(PYTHON) scripts/four_state.py
 
+include flow/handoff.mk

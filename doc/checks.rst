@@ -321,3 +321,56 @@ We saw the check fail on these copies (``scripts/four_state.py --replace rtl/FIL
    * - ``partition_csr.sv`` without ``~reset_n`` in the clock gate enables
      - 22 reads after the second reset return the written ``DELAY``, ``K``, ``DWELL``, ``TONE_CENTER``,
        ``TONE_STEP`` and ``MOMENT_LOG2`` values
+
+Hand-off views
+--------------
+
+``make handoff`` copies each revision's views into ``build/handoff/REVISION`` and checks them on the way
+(``scripts/check_handoff.py``). ``flow/pin_list.py`` writes the pin list from the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - check
+   * - GDS
+     - the top cell is ``deskew``, every cell has shapes of its own or below it except the fake SRAMs, and
+       ``tributary`` is placed in the top with shapes and child cells of its own
+   * - Liberty
+     - the cell is ``deskew``, and every output's clock-to-output arc at the smallest load is smaller at TT than at
+       SS and at FF than at TT, and at FF at most 0.9 of its value at SS
+   * - SPEF
+     - the three corner files are byte for byte one extraction
+   * - folder
+     - exactly the listed views, none empty, and every view that they were copied from still there
+
+On the base, from the databases of ``runs/011`` with the top's views written again without driving cells, every
+check passes. The GDS has 246 cells, ``tributary`` is placed 4 times with 421,597 shapes and 203 child cells of its
+own, and only ``fakeram_256x64`` and ``fakeregfile_64x64`` are empty. The Liberty has 918 clock-to-output arcs, with
+medians of 635.9, 480.9 and 390.7 ps at SS, TT and FF and FF over SS from 0.576 to 0.693. The pin list has 923 pins
+in 959 shapes: 385 on M4 on each of the west and east edges, 69 on M5 on the north edge, 82 on M5 on the south
+edge and 19 M9 straps each of VDD and VSS. The views first written with the SDC's driving cell on every input had
+medians of 643.5, 486.1 and 393.6 ps and a mean register latency of 428.2 ps at SS, against 419.6 ps without it.
+
+We saw the checks fail on these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the base GDS with the ``tributary`` cell emptied
+     - ``1 cells without layout: tributary``, and with it allowed to be empty, ``tributary is placed 4 times with 0
+       shapes and 0 child cells``
+   * - a fast view written with SS and FF loaded in one session (``write_timing_model -scene FF``)
+     - clock to output 523.9 to 889.5 ps at a nominal 0.63 V, FF over SS 0.996 to 1.000, all 918 arcs out of corner
+       order
+   * - the Liberty cut off after 300,000 characters
+     - unparsed text at its line 11514
+   * - a stray file in ``build/handoff/deskew``
+     - ``not a view of the hand-off``
+   * - ``build/deskew/views/deskew_fast.lib`` or ``deskew.shift.sdc`` deleted after a hand-off
+     - ``missing or empty``. Make itself passes over the missing view, because ``.SECONDARY`` treats it as an
+       intermediate file once its copy exists
+   * - the reduced revision before its stage has run
+     - make stops with ``No rule to make target 'build/deskew_reduced/views/deskew.lef'``

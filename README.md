@@ -13,7 +13,8 @@ the tributary pairs and sets the delays and the orthogonalization coefficients. 
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in [doc/design_review.rst](doc/design_review.rst),
-and the project's own checks are described in [doc/checks.rst](doc/checks.rst).
+the project's own checks are described in [doc/checks.rst](doc/checks.rst), and the chip's integration notes are
+[doc/integration.rst](doc/integration.rst).
 
 The RTL is frozen at commit `8cf7f1d`, with the outline of 422.928 x 192.240 um (plan, outline at RTL freeze). One
 change since, at `49c3dc4`: the estimator registers the divider's numerator before taking its magnitude, because
@@ -100,5 +101,6 @@ Icarus, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platf
 | `make check-LEVEL` | the floorplan and scan target checks on the placed level |
 | `make check-targets-LEVEL`, `make check-scan-shift-LEVEL`, `make check-four-state`, `make check-latency`, `make check-ir-sum`, `make check-flat-timing` | the own checks ([doc/checks.rst](doc/checks.rst)) |
 | `make signoff` | every level to GDS and views, `signoff run` at both levels and the own checks, verdicts in `build/verdicts/` |
+| `make handoff`, `make handoff-deskew` | the hand-off folders of both revisions in `build/handoff/`, or of the base alone, with their views checked |
 
 `build/` holds every generated file. It is not committed.
