@@ -29,6 +29,9 @@ proc clock_arrival {pin_name} {
 
 proc group_arrival {group} {
     lassign $group root kind pins
+    if {![llength $pins]} {
+        utl::error FLW 54 "no clock pins found below [$root getName]"
+    }
     set arrivals [lmap name $pins {clock_arrival $name}]
     if {$kind eq "partitions"} {
         return [expr {[tcl::mathfunc::max {*}$arrivals] + $::partition_latency}]
@@ -155,6 +158,21 @@ proc tree_sinks {net} {
     return $sinks
 }
 
+# The partitions' clk pins below a branch, through its delay stages.
+proc partition_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        } elseif {[string match clk_trunk_delay_* [$inst getName]]} {
+            lappend pins {*}[partition_pins [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $pins
+}
+
 proc trunk_groups {} {
     set groups {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -162,13 +180,7 @@ proc trunk_groups {} {
         if {![string match clk_trunk_* $name]} continue
         set output [[$inst findITerm Y] getNet]
         if {[regexp {^clk_trunk_branch_(.+)$} $name -> column]} {
-            set pins {}
-            foreach iterm [$output getITerms] {
-                if {[[[$iterm getInst] getMaster] isBlock]} {
-                    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                }
-            }
-            dict set groups partitions_$column [list $inst partitions $pins]
+            dict set groups partitions_$column [list $inst partitions [partition_pins $output]]
         } elseif {[regexp {^clk_trunk_tap_(.+)$} $name -> region]} {
             set sinks [tree_sinks $output]
             set step [expr {max(1, [llength $sinks] / 150)}]
