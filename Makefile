@@ -118,6 +118,8 @@ build/%/reports/clock_regions.rpt: build/%/6_final.odb flow/clock_report.tcl con
 	    flow/clock_report.tcl &&) true
 	cat $(foreach corner,SS TT FF,build/$*/reports/clock_regions_$(corner).rpt) > $@
 
+include flow/reduced.mk
+
 # GDS
 # KLayout streams the DEF with the platform's layer map and merges the cells' layouts. The fake SRAMs have
 # no layout, so they stay empty cells.

@@ -1,0 +1,101 @@
+# REDUCED OUTLINE
+# The reduced revision starts from the base top's final database, gives up the north strip in flow/reduce.tcl,
+# and then runs the base's own route, ECO, final and view scripts with BUILD_DIR in its own folder.
+REDUCED := build/deskew_reduced
+REDUCED_BASE := build/deskew/6_final.odb
+REDUCED_RUN := DESIGN=deskew BUILD_DIR=$(REDUCED)
+REDUCED_STRIP_UM := 19.224
+REDUCED_SETTINGS := flow/open.tcl flow/platform.tcl flow/settings/grid.tcl \
+    $(foreach stage,synth floorplan place cts route,flow/settings/deskew/$(stage).tcl)
+REDUCED_INPUTS := $(REDUCED_SETTINGS) $(TRIBUTARY_VIEWS) constraints/deskew.func.sdc
+
+$(REDUCED)/reduce.stamp: FORCE | $(REDUCED_BASE) $(TRIBUTARY_VIEWS)
+	$(PYTHON) flow/stamp.py $@ $(REDUCED_BASE) $(REDUCED_INPUTS) flow/reduce.tcl
+
+$(REDUCED)/5_1_grt.odb: $(REDUCED)/reduce.stamp
+	mkdir -p $(REDUCED)/reports $(REDUCED)/logs
+	$(REDUCED_RUN) BASE_DB=$(REDUCED_BASE) $(OPENROAD) -log $(REDUCED)/logs/5_1_grt.log flow/reduce.tcl
+
+$(REDUCED)/detail_route.stamp: FORCE | $(REDUCED)/5_1_grt.odb
+	$(PYTHON) flow/stamp.py $@ $(REDUCED)/5_1_grt.odb $(REDUCED_INPUTS) flow/detail_route.tcl
+
+$(REDUCED)/5_2_route.odb: $(REDUCED)/detail_route.stamp
+	$(REDUCED_RUN) $(OPENROAD) -log $(REDUCED)/logs/5_2_route.log flow/detail_route.tcl
+
+$(REDUCED)/eco.stamp: FORCE | $(REDUCED)/5_2_route.odb
+	$(PYTHON) flow/stamp.py $@ $(REDUCED)/5_2_route.odb $(REDUCED_INPUTS) flow/settings/deskew/eco.tcl \
+	    flow/clock_regions.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/extract.tcl flow/eco.tcl
+
+$(REDUCED)/5_3_eco.odb: $(REDUCED)/eco.stamp
+	$(REDUCED_RUN) STAGE_DB=5_2_route SPEF=$(REDUCED)/5_2_route.spef $(OPENROAD) \
+	    -log $(REDUCED)/logs/5_3_extract.log flow/extract.tcl
+	$(REDUCED_RUN) $(OPENROAD) -log $(REDUCED)/logs/5_3_eco.log flow/eco.tcl
+
+$(REDUCED)/final.stamp: FORCE | $(REDUCED)/5_3_eco.odb
+	$(PYTHON) flow/stamp.py $@ $(REDUCED)/5_3_eco.odb $(REDUCED_INPUTS) flow/final.tcl
+
+$(REDUCED)/6_final.odb: $(REDUCED)/final.stamp
+	$(REDUCED_RUN) $(OPENROAD) -log $(REDUCED)/logs/6_final.log flow/final.tcl
+
+$(REDUCED)/6_final.def $(REDUCED)/6_final.v $(REDUCED)/6_final.spef: $(REDUCED)/6_final.odb ;
+
+$(REDUCED)/reports/final_func.rpt: $(REDUCED)/6_final.odb flow/final_report.tcl constraints/deskew.func.sdc
+	$(REDUCED_RUN) MODE=func $(OPENROAD) -log $(REDUCED)/logs/6_report_func.log flow/final_report.tcl
+
+$(REDUCED)/reports/final_shift.rpt: $(REDUCED)/6_final.odb flow/final_report.tcl constraints/deskew.shift.sdc
+	$(REDUCED_RUN) MODE=shift $(OPENROAD) -log $(REDUCED)/logs/6_report_shift.log flow/final_report.tcl
+
+$(REDUCED)/reports/clock_regions.rpt: $(REDUCED)/6_final.odb flow/clock_report.tcl constraints/deskew.func.sdc
+	$(foreach corner,SS TT FF,$(REDUCED_RUN) CORNER=$(corner) STAGE_DB=$< SPEF=$(REDUCED)/6_final.spef \
+	    REPORT=$(REDUCED)/reports/clock_regions_$(corner).rpt $(OPENROAD) -log $(REDUCED)/logs/clock_regions_$(corner).log \
+	    flow/clock_report.tcl &&) true
+	cat $(foreach corner,SS TT FF,$(REDUCED)/reports/clock_regions_$(corner).rpt) > $@
+
+# GDS
+# The top cell keeps the name deskew, so the stream rule of the base is written out here for the other folder.
+REDUCED_PARTITION_GDS := build/tributary/6_final.gds
+REDUCED_GDS_INPUTS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+    $(REDUCED_PARTITION_GDS)
+REDUCED_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach name,fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
+    build/tributary/views/tributary.lef
+
+$(REDUCED)/6_final.gds: $(REDUCED)/6_final.odb $(REDUCED_PARTITION_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(REDUCED)/klayout.lyt --lef-files $(REDUCED_GDS_LEFS) --reference-dir $(REDUCED)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=deskew -rd in_def=$(REDUCED)/6_final.def \
+	    -rd in_files="$(REDUCED_GDS_INPUTS)" -rd seal_file= -rd out_file=$(REDUCED)/6_final_part.gds \
+	    -rd tech_file=$(REDUCED)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(REDUCED)/logs/6_gds.log 2>&1 || (cat $(REDUCED)/logs/6_gds.log; exit 1)
+	mv $(REDUCED)/6_final_part.gds $@
+
+# VIEWS
+$(REDUCED)/views.stamp: FORCE | $(REDUCED)/6_final.odb
+	$(PYTHON) flow/stamp.py $@ $(REDUCED)/6_final.odb $(REDUCED)/6_final.spef flow/views.tcl flow/view_sdc.tcl \
+	    flow/open.tcl flow/platform.tcl constraints/deskew.func.sdc constraints/deskew.shift.sdc
+
+$(REDUCED)/views/deskew.lef: $(REDUCED)/views.stamp
+	mkdir -p $(REDUCED)/views
+	$(foreach corner,SS TT FF,$(REDUCED_RUN) VIEW_CORNER=$(corner) VIEW_SOURCE=6_final VIEW_DIR=$(REDUCED)/views \
+	    $(OPENROAD) -log $(REDUCED)/logs/views_$(corner).log flow/views.tcl &&) true
+	$(foreach mode,func shift,$(REDUCED_RUN) MODE=$(mode) VIEW_DIR=$(REDUCED)/views \
+	    $(OPENROAD) -log $(REDUCED)/logs/views_$(mode).log flow/view_sdc.tcl &&) true
+	$(foreach view,slow typical fast,cp $(REDUCED)/6_final.spef $(REDUCED)/views/deskew_$(view).spef &&) true
+	cp $(REDUCED)/6_final.v $(REDUCED)/views/deskew.v
+
+$(REDUCED)/views/deskew_slow.lib $(REDUCED)/views/deskew_typical.lib $(REDUCED)/views/deskew_fast.lib \
+$(REDUCED)/views/deskew_slow.latency $(REDUCED)/views/deskew.v: $(REDUCED)/views/deskew.lef
+
+# TARGETS
+# The stage targets of the Makefile serve this folder too (route-deskew_reduced, eco-deskew_reduced and so on).
+.PHONY: reduced views-deskew_reduced check-pins
+reduced: $(REDUCED)/6_final.gds $(REDUCED)/views/deskew.lef $(REDUCED)/reports/final_func.rpt \
+    $(REDUCED)/reports/final_shift.rpt $(REDUCED)/reports/clock_regions.rpt ;
+views-deskew_reduced: $(REDUCED)/views/deskew.lef ;
+
+# Every pin of the two final databases: west, east, south and supply pins unchanged, north pins and the north
+# edge exactly the strip lower.
+check-pins: $(REDUCED_BASE) $(REDUCED)/6_final.odb
+	openroad -python -exit -no_splash scripts/compare_pins.py $(REDUCED_BASE) $(REDUCED)/6_final.odb \
+	    --strip-um $(REDUCED_STRIP_UM)
