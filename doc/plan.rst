@@ -418,8 +418,14 @@ Every flip-flop is a mux-D scan flop. The chains are stitched by placement insid
 650 flops each) and 8 in the top, on ``scan_in[7:0]`` and ``scan_out[7:0]`` of the partitions and bits 39:32 of the
 top's scan ports. Bits 31:0 of the top's ports connect straight to the four partitions' chains (bits ``8 t + c``). No
 chain crosses a level, so no lock-up latch is needed. The scan ports stand in the RTL with outputs tied low and are
-listed as inserted. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``SE`` from ``scan_en`` and the
-reset ORed into the enable of every gate in front of reset registers.
+listed as inserted. In a partition each chain takes a horizontal band of flops, out along its upper half and back
+along its lower half. The top's flops, which lie round the partitions, are taken by angle about the core's centre
+from the scan ports round and cut into 8 equal arcs. Each arc is stitched as a short tour, from its flop nearest
+``scan_in`` to its flop nearest ``scan_out``. Taken by angle alone, an arc across the east column hopped the
+column's width at every flop.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``SE`` from ``scan_en`` and the reset ORed into
+the enable of every gate in front of reset registers.
 
 Floorplan
 ~~~~~~~~~
@@ -436,6 +442,8 @@ bit by bit. Channels between partitions are at most 10 um.
   still has its registers a few microns away. The strip has no rows, so neither cells nor taps nor fill can stand in
   it. The 69 north pins are 0.768 um apart (16 M5 tracks), 52 um in all, centred over the 61.94 um east column, and
   the SRAM stack stands 40 um south of the strip, so that this logic has the column's full width under its pins.
+- Global placement is kept out of the horizontal channel between the Y partitions by a soft blockage, so that the
+  estimator stays together in the east column. Repair buffers may still stand there.
 - Every west and east pin lies in the south 90% of its edge. Every partition and SRAM lies south of the north strip.
 - ``clk`` enters on the south edge below the vertical channel, and the scan ports sit on the south edge.
 - Inside a partition the data flows west to east. The register files sit on its north edge, pins facing the logic.
@@ -458,6 +466,69 @@ The outline is fixed with it, from the partition at 54% utilization and the top'
   19.224 um over the 420.768 um core width, 8,089 um2. That leaves 17,127 um2, of which the same cells take 25%.
   At 54% that area holds 9,249 um2, so the top's cells can grow by a factor of 2.1 from placement before the reduced
   revision runs out of room.
+
+Reduced outline
+~~~~~~~~~~~~~~~
+
+The reduced revision gives the north strip to the FEC decoder. We take the base top's final database, cut it
+to the new outline, reroute what the cut touches and finish it with the base's routed ECO and final stage. The
+RTL, the partitions, the SRAMs, the top's placement and its clock tree are the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge (um)
+     - base die
+     - base core
+     - reduced die
+     - reduced core
+   * - north
+     - 192.240
+     - 191.160
+     - 173.016
+     - 172.800
+   * - south
+     - 0
+     - 1.08
+     - 0
+     - 1.08
+   * - west
+     - 0
+     - 1.08
+     - 0
+     - 1.08
+   * - east
+     - 422.928
+     - 421.848
+     - 422.928
+     - 421.848
+
+- The die loses 10% of its height, 19.224 um, and becomes 422.928 x 173.016 um (73,173.3 um2). Its new north
+  edge is the base's strip line.
+- The core's north edge moves to the top of the last row, 1.08 + 636 x 0.27 = 172.800 um, which leaves 0.216 um
+  to the die edge instead of 1.08 um. A margin of 1.08 um would cut into the top four rows (171.72 to 172.80 um),
+  which hold port buffers, hold buffers and fill. The core is 420.768 x 171.720 um (72,254.3 um2).
+- Every row stays (1,868 of them). The base floorplan removed the rows north of 173.016 um, so none lies in the
+  strip.
+- The 69 north pins keep their x, order, spacing, layer (M5) and shape and move 19.224 um south onto the new
+  edge. The west, east, south and M9 supply pins are not touched, since the supply pin shapes already end at
+  173.016 um.
+- Tracks keep their positions. Only the horizontal patterns lose the tracks north of the new die edge.
+
+The grid is cut at the new core edge. Every rail, horizontal strap and via whose centre lies north of
+172.800 um goes, which takes four M6 pairs and one M8 pair with their vias. In the base the strip's M6 pairs
+fed the rails of the top four rows through the short M5 straps above the partitions. Without them those rails
+would be fed only from the two port columns, up to 170 um along 18 nm rails. An M6 pair like that of the south
+band therefore stands over the top rows, centred between the partitions' halo (171.64 um) and the core edge:
+VSS from 171.884 to 172.172 um and VDD from 172.268 to 172.556 um, with vias to every M5 and M7 strap of its
+net. Each M5 and M7 strap then ends on the outer edge of its last via of its own net, as pdngen ends them at the
+south edge (M5 at 172.823 um on VSS and 172.556 um on VDD, M7 at 172.172 and 172.556 um). The M9 straps run
+to 173.016 um, where their pin shapes end.
+
+Nets with wires north of the partitions' halo or guides beyond the new die edge, and the nets of the north
+pins, lose their wires (461 nets in the reduced-outline record in ``runs/``, run 013). They are global-routed
+round the wires that stay and detail-routed with the rest. The base's routed ECO and final stage then run
+unchanged on the result.
 
 Power
 ~~~~~
@@ -488,18 +559,24 @@ each tap along the channels, with a repeater every 70 um at most. No tree then s
 top's registers was about 450 ps deep and reached the west column 140 ps after the east.
 
 The partition's mean register latency at SS comes with its views. Each branch and each tap is then a group, and
-delay stages (BUFx4, about 26 ps each) go in just ahead of the early groups, in whole stages towards the latest
-group's arrival, so that every group ends within half a stage of it.
+delay stages go in right after the roots of the early groups, in whole stages towards the latest group's arrival,
+so that every group ends within half a stage of it. A stage is a copy of its root and takes over the root's load,
+about 23 ps at SS. The trunk is balanced so on placement estimates at the tree and again on the extracted
+parasitics in the routed ECO.
 
 Repair after the tree times setup at SS and hold at SS and FF in one session. The SDC is read again once the tree is
 built, so that the port budgets count from the registers' mean arrival. Hold is repaired with a 12 ps margin,
-because flat timing reads hold inside a block up to 6 ps worse than the block alone.
+because flat timing reads hold inside a block up to 6 ps worse than the block alone. The repair on the global
+routes mends the top's slews with a 15% margin, since routed wires came out slower than their global routes.
 
 Routed ECO
 ~~~~~~~~~~
 
 The last misses are mended on the routed database of each level, timed with its own extraction at SS, TT and FF.
-Footprint-preserving Vt swaps come first, one flavour faster on the failing setup paths, within the 25% SLVT share.
+In the top, the trunk's groups are first measured again and balanced (clock tree, above). Routed, the east region
+had come 58 ps behind the west column at SS, and the port registers spread over 100 ps, against 5% of the period
+either side of their mean. Footprint-preserving Vt swaps come next, one flavour faster on the failing setup paths,
+within the 25% SLVT share.
 They move no cell and change no wire. A buffer ECO follows:
 
 - ``repair_design`` mends slew and capacitance with a 10% margin.
