@@ -45,24 +45,6 @@ foreach inst [$block getInsts] {
     dict set footprints [$inst getName] [footprint [$inst getMaster]]
 }
 
-# TRUNK BALANCE
-# Balanced at the clock tree on placement estimates, the routed top had its east region 40 to 60 ps behind the
-# west column and the channels at every corner, and its port registers spread over 100 ps at SS. The trunk's
-# groups are measured again on the extracted parasitics, and the early ones take more delay stages.
-if {[$block findInst clk_trunk_stage_0] ne "NULL"} {
-    source flow/clock_balance.tcl
-    set handle [open $partition_latency_file]
-    set partition_latency [string trim [read $handle]]
-    close $handle
-    balance_groups [trunk_groups] extracted
-    global_connect
-    foreach inst [$block getInsts] {
-        if {[string match clk_trunk_delay_* [$inst getName]] && ![$inst isDoNotTouch]} {
-            set_dont_touch [get_cells [$inst getName]]
-        }
-    }
-}
-
 # SETUP BY VT SWAP
 # Each round takes the cells on the failing paths one flavour faster, RVT to LVT and LVT to SLVT. The flavours
 # share a footprint, so no cell moves and no wire changes. repair_timing's own swap stops in the router's
@@ -109,6 +91,26 @@ report_worst_slack -min -digits 1 >> $reports/eco_slack.rpt
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 remove_fillers
 global_route -start_incremental
+
+# TRUNK BALANCE
+# Balanced at the clock tree on placement estimates, the routed top had its east region 40 to 60 ps behind the
+# west column and the channels at every corner, and its port registers spread over 100 ps at SS. The trunk's
+# groups are measured again on the extracted parasitics, and the early ones take more delay stages. The global
+# router takes only nets changed after its incremental start, so the stages go in after it.
+if {[$block findInst clk_trunk_stage_0] ne "NULL"} {
+    source flow/clock_balance.tcl
+    set handle [open $partition_latency_file]
+    set partition_latency [string trim [read $handle]]
+    close $handle
+    balance_groups [trunk_groups] extracted
+    global_connect
+    foreach inst [$block getInsts] {
+        if {[string match clk_trunk_delay_* [$inst getName]] && ![$inst isDoNotTouch]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # A net over its slew limit gives its far half of loads to a copy of its driver, placed among them and fed from
