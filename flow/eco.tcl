@@ -224,7 +224,41 @@ foreach corner {SS TT FF} {
         dict set nets [[$iterm getNet] getName] 1
     }
 }
+# A net that cannot be split takes the next stronger drive of its driver. On the top, 2-load write-data nets
+# into the partitions, driven by INVx2, were left 4 ps over the limit at SS.
+proc drive_strength {name} {
+    if {![regexp {^(.+)x(p?)(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> base fraction digits fast flavour]} {
+        return {}
+    }
+    set strength [expr {$fraction eq "p" ? double("0.$digits") : double($digits)}]
+    return [list $base $fast $flavour $strength]
+}
+
+proc stronger_master {master} {
+    set own [drive_strength [$master getName]]
+    if {![llength $own]} {
+        return NULL
+    }
+    lassign $own base fast flavour strength
+    set best NULL
+    set best_strength inf
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set other [drive_strength [$candidate getName]]
+            if {![llength $other]} continue
+            lassign $other other_base other_fast other_flavour other_strength
+            if {$other_base ne $base || $other_fast ne $fast || $other_flavour ne $flavour} continue
+            if {$other_strength > $strength && $other_strength < $best_strength} {
+                set best $candidate
+                set best_strength $other_strength
+            }
+        }
+    }
+    return $best
+}
+
 set split 0
+set upsized 0
 foreach name [dict keys $nets] {
     set net [$block findNet $name]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -237,13 +271,20 @@ foreach name [dict keys $nets] {
         expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
     }]
     if {[lsort $pins] ne {A Y} || [llength $loads] < $eco_split_min_loads} {
-        utl::warn FLW 93 "net $name is over the slew limit and cannot be split"
+        set stronger [stronger_master [[$driver getInst] getMaster]]
+        if {$stronger eq "NULL"} {
+            utl::warn FLW 93 "net $name is over the slew limit and cannot be split or upsized"
+        } else {
+            utl::info FLW 97 "net $name: driver [[$driver getInst] getName] upsized to [$stronger getName]"
+            [$driver getInst] swapMaster $stronger
+            incr upsized
+        }
         continue
     }
     split_net $net $loads
     incr split
 }
-utl::info FLW 94 "$split nets split for slew"
+utl::info FLW 94 "$split nets split and $upsized drivers upsized for slew"
 
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
