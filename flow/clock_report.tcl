@@ -38,17 +38,7 @@ proc region_of {x y} {
 }
 
 # ARRIVALS
-proc late_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set latest -inf
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set latest [expr {max($latest, [[$paths next] arrival])}]
-    }
-    $paths finish
-    return [sta::time_sta_ui $latest]
-}
-
+source flow/clock_balance.tcl
 sta::worst_slack_cmd max
 set groups {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"] {
@@ -56,7 +46,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -fil
     set box [$inst getBBox]
     set region [region_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set kind [expr {[regexp {^u_(input|output)_registers\.} [$inst getName]] ? "port" : "other"}]
-    dict lappend groups "$region $kind" [late_arrival $pin]
+    dict lappend groups "$region $kind" [clock_arrival [get_full_name $pin]]
 }
 
 # REPORT

@@ -139,3 +139,21 @@ Runs
      - 0
      - 0 router, DRC pass
      - 6,282 cells, 12,811 core
+   * - `013 <013-pin-comparison.rst>`_
+     - deskew reduced
+     - detailed route of the reduced outline, pin comparison
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router, DRC not run
+     - 73,173.3 die
+   * - `014 <014-top-closure.rst>`_
+     - deskew
+     - sign-off of the rebuilt top, SIGNOFF FAIL on hold and slew
+     - +10.2
+     - 0
+     - -3.2 (FF)
+     - 0
+     - 0 router, DRC pass
+     - 4,537 cells, 79,980 core

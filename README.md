@@ -9,7 +9,7 @@ the tributary pairs and sets the delays and the orthogonalization coefficients. 
 
 ![tributary partition after detailed routing, fill and the routed buffer ECO (runs/012)](runs/tributary_route.png)
 
-![deskew top from make signoff (runs/011), with the four partitions as abstracts](runs/deskew_route.png)
+![deskew top rebuilt in runs/014, with the four partitions as abstracts](runs/deskew_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in [doc/design_review.rst](doc/design_review.rst),
@@ -25,25 +25,26 @@ the top's clock-tree report missed setup by 73.8 ps on that path ([runs/010](run
 The partition's figures come from its whole sign-off (`signoff run signoff/tributary.toml`) on the database of
 [runs/012](runs/012-routed-buffer-eco.rst): the `make signoff` run of [runs/011](runs/011-make-signoff.rst) at
 `a99bc13` through detailed routing, then the routed ECO of `e2dc34d` and the final stage, at `THREADS=6`. `47b862f`
-changes only which nets the ECO may split, and the partition's one split net still qualifies. The top's figures
-and the own checks come from the `make signoff` run of [runs/011](runs/011-make-signoff.rst), built at `a99bc13`
-from a clean checkout.
+changes only which nets the ECO may split, and the partition's one split net still qualifies; its whole sign-off
+passed again at `825575b` with the die-area goal. The top's figures and the own checks come from the top's rebuild
+of [runs/014](runs/014-top-closure.rst), made by `make` at `0fb0aaa` through detailed route and `825575b` from the
+routed ECO on, against that partition. They are not yet from one `make signoff` of a clean checkout.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 48 samples per cycle | 48 | signoff bench, `test=workload` |
 | latency, pin to pin | at most 13 cycles, all tributaries alike | 12 on every tributary, lane and setting | `make check-latency`, signoff bench |
 | core clock at SS, `tributary` | 941 ps | +5.2 ps setup, +5.1 ps hold | sign-off, [runs/012](runs/012-routed-buffer-eco.rst) |
-| core clock at SS, `deskew` | 941 ps | -10.0 ps setup (1 endpoint), -10.9 ps hold at SS (1 scan input path) | sign-off, [runs/011](runs/011-make-signoff.rst) |
+| core clock at SS, `deskew` | 941 ps | +10.2 ps setup; hold passes at SS, misses by 1.3 ps at TT and 3.2 ps at FF on one scan input path | sign-off, [runs/014](runs/014-top-closure.rst) |
 | scan shift clock | 100 MHz | mode `shift` passes setup at both levels; scan shift simulation passes on 8 partition chains and 40 top chains | sign-off, `make check-scan-shift-LEVEL` |
 | partition utilization | 54% | 53.1% | `make check-targets-tributary` |
-| SLVT share | at most 25% of cells | 18.0% `tributary`, 11.7% `deskew` | `make check-targets-LEVEL` |
+| SLVT share | at most 25% of cells | 18.0% `tributary`, 11.4% `deskew` | `make check-targets-LEVEL` |
 | outline | about 2.2:1 | 422.928 x 192.240 um, 2.20:1, frozen | [plan](doc/plan.rst) |
 | channels between partitions | at most 10 um | 9.77 and 6.46 um | `make check-targets-deskew` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.648% VDD, 0.646% VSS; top 1.826% and 1.849%; summed 2.474% and 2.495% | sign-off `ir`, `make check-ir-sum` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.648% VDD, 0.646% VSS; top 1.826% and 1.850%; summed 2.474% and 2.496% | sign-off `ir`, `make check-ir-sum`, [runs/014](runs/014-top-closure.rst) |
 | north strip and pins (R8, N2) | no cell in the strip, north pins over the east column | 0 cells, 0 of 69 pins west of it | `make check-targets-deskew` |
-| size | estimate 26,000 cells a partition, 12,000 in the top, about 116,000 placed; corrected size about 230,000 placed, since the function takes twice the estimate at any tap count ([runs/001](runs/001-size.rst)) | at `ESTIMATOR_TAPS` 2: synthesized 46,564 a partition and 28,289 in the top; placed 48,205 and 35,818, 228,638 in all | sign-off figures `synth_cells`, `placed_cells`, [runs/011](runs/011-make-signoff.rst) |
-| clock | tree built, port registers within 5% of the mean | partition: clock-pin slew 54.5 ps, port skew 12.6 ps; top: port skew 51.2 ps at SS (limit 47.05), clock-pin slew 64.7 ps at TT (limit 60) | sign-off `clocks` |
+| size | estimate 26,000 cells a partition, 12,000 in the top, about 116,000 placed; corrected size about 230,000 placed, since the function takes twice the estimate at any tap count ([runs/001](runs/001-size.rst)) | at `ESTIMATOR_TAPS` 2: synthesized 46,564 a partition and 28,289 in the top; placed 48,205 and 35,838, 228,658 in all | sign-off figures `synth_cells`, `placed_cells`, [runs/011](runs/011-make-signoff.rst), [runs/014](runs/014-top-closure.rst) |
+| clock | tree built, port registers within 5% of the mean (47.05 ps) | partition: clock-pin slew 54.5 ps, port skew 12.6 ps; top: port skew 41.6 ps, clock-pin slew 54.9 ps at TT | sign-off `clocks`, [runs/014](runs/014-top-closure.rst) |
 | mutants, coverage | sign-off bars | pass | top sign-off run |
 
 ## Status
@@ -63,28 +64,36 @@ Closed:
   (Vt swaps, then buffers, split nets and hold repair with incremental routing), fill, GDS, LEF, Liberty for each
   corner, netlist, SPEF and SDC by mode.
 - Synthesis keeps the RTL's registers (`a99bc13`), and the top's RTL comparison passes.
-- The top's sign-off in [runs/011](runs/011-make-signoff.rst) passes DRC, LVS, equivalence, the RTL comparison,
-  gate-level simulation, IR, power, routing, mutants and coverage.
+- The top's rebuild in [runs/014](runs/014-top-closure.rst) closes setup (+10.2 ps), port skew (41.6 ps), clock-pin
+  slew (54.9 ps) and hold at SS, and passes DRC, LVS, equivalence, the RTL comparison, gate-level simulation, IR,
+  power, routing, mutants and coverage. Its causes and fixes: the estimator's spread into the channel between the Y
+  partitions (a soft blockage), the top's scan order (tours from pin to pin), slew repair with margin on global
+  routes, and the trunk balanced again on extracted parasitics in the routed ECO.
+- Hand-off views (`make handoff`) and the integration notes ([doc/integration.rst](doc/integration.rst)). The
+  reduced outline's stage and the pin comparison ([runs/013](runs/013-pin-comparison.rst)).
 - Review finding N2: the north strip has no rows and no cells, the north pins sit over the east column.
 - Own checks: scan shift at both levels, the four-state run after reset, latency on every tributary, the targets of
   both levels and the summed IR pass. Coverage runs in CI.
 
 Open:
 
-- The top's misses in [runs/011](runs/011-make-signoff.rst), each in `signoff/pending`: setup -10.0 ps, hold -10.9 ps
-  on one scan input path, data slew on 116 pins (worst 0.497 ns), clock-pin slew 64.7 ps, port skew 51.2 ps, the
-  partition's verdict of that run, and the wire-length record.
-- Flat timing across the levels fails on the top: setup -10.0 ps, hold -8.3 ps at SS and -13.6 ps at FF.
-- The top has not been built with the routed buffer ECO and the new partition views. A first ECO run on the top
-  made it worse (setup -20.8 ps, slew 706 ps, flow report) and led to `47b862f` ([runs/012](runs/012-routed-buffer-eco.rst)).
+- The top's misses in [runs/014](runs/014-top-closure.rst), each in `signoff/pending`: hold -1.3 ps at TT and
+  -3.2 ps at FF on one scan input path, data slew on 3 pins at SS (worst 0.3243 ns), and the wire-length record,
+  which is recorded again once the top passes. `5346cea` gives the routed ECO a 10 ps hold margin at the top and
+  upsizes the drivers of slew nets that cannot be split; the top has not yet been signed off with it.
+- Flat timing across the levels fails on the same scan input path: hold -3.8 ps at FF.
+- In the routed ECO the Vt swaps run against the clock before the trunk's balance: in runs/014 they swapped 2,313
+  cells for misses that the balance then removed.
+- One `make signoff` from a clean checkout at one commit has not been run since runs/011.
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
 - The estimator's skew loop does not settle at the reset dwell of 512 tap samples on the model's band-limited signal.
   It settles with `DWELL` 1024, `TONE_STEP` 0x2000 and `SPECTRUM_SHIFT` 11 ([runs/002](runs/002-estimator-loop.rst)).
 - Flow tidying that waits for the next rebuild of both levels: `flow/settings/grid.tcl` says VDD is the lower M6
-  strap of a pair, where the databases show VSS; the partition's `route.tcl` keeps two unused layer settings; the
-  trunk's log prints -1 repeaters for a leg shorter than the pitch.
-- The reduced-outline revision, the hand-off and the pin comparison.
+  strap of a pair, where the databases show VSS.
+- The reduced revision has been routed and its pins compared, but its ECO, final stage and sign-off have not run.
+  Its die-area goal of at most 73,173 um2 is 0.31 um2 under its outline of exactly 90% of the base
+  (422.928 x 173.016 um, 73,173.31 um2), so that goal fails as written.
 
 ## Use
 
