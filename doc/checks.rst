@@ -164,7 +164,8 @@ all 487 as misses. In the ``make signoff`` run of ``runs/011`` (479 drivers with
 -10.0 ps at SS and hold -8.3 ps at SS and -13.6 ps at FF (-196.3 ps in all), worst on the scan input path from
 ``scan_in[38]`` that also misses in the top's sign-off. On the top's rebuild of ``runs/014`` setup is +5.2 ps and
 hold +15.6 ps at SS, and hold -3.8 ps at FF in both modes, on the scan input path to
-``u_link.response_data[6]_reg/SI`` that misses by 3.2 ps in the top's sign-off.
+``u_link.response_data[6]_reg/SI`` that misses by 3.2 ps in the top's sign-off. After the ECO of ``runs/015`` it
+passes: setup +5.2 ps and hold +28.1 ps at SS, hold +2.5 ps at FF, in both modes.
 
 We saw it fail on a bad input: the partition's SPEF with every second net left out
 (``--partition-views`` pointing at such a copy) gave 96,268 drivers with loads and without parasitics in each

@@ -157,3 +157,12 @@ Runs
      - 0
      - 0 router, DRC pass
      - 4,537 cells, 79,980 core
+   * - `015 <015-top-eco-margins.rst>`_
+     - deskew
+     - sign-off after the ECO with hold margin and upsizing, SIGNOFF PASS
+     - +10.2
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router, DRC pass
+     - 4,538 cells, 79,980 core

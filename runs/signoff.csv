@@ -2,18 +2,18 @@ name,figure,value
 deskew,bench_cycles,3993
 deskew,bench_latency_cycles,12
 deskew,bench_samples_per_cycle,48
-deskew,cell_area_um2,4527.95
+deskew,cell_area_um2,4538.04
 deskew,core_area_um2,79979.6
 deskew,die_area_um2,81303.7
 deskew,excepted_endpoints,0
 deskew,exceptions,1
-deskew,hold_slack_ns,-0.004075
+deskew,hold_slack_ns,0.0021
 deskew,period_ns,0.941
-deskew,power_mw,193.168
-deskew,setup_slack_ns,-0.000637
-deskew,synth_cells,28083
-deskew,timed_endpoints,20835
-deskew,wire_length_um,390515
+deskew,power_mw,192.748
+deskew,setup_slack_ns,0.01023
+deskew,synth_cells,28289
+deskew,timed_endpoints,20615
+deskew,wire_length_um,338863
 tributary,bench_cycles,3993
 tributary,bench_latency_cycles,12
 tributary,bench_samples_per_cycle,48

@@ -9,7 +9,7 @@ the tributary pairs and sets the delays and the orthogonalization coefficients. 
 
 ![tributary partition after detailed routing, fill and the routed buffer ECO (runs/012)](runs/tributary_route.png)
 
-![deskew top rebuilt in runs/014, with the four partitions as abstracts](runs/deskew_route.png)
+![deskew top of runs/015, with the four partitions as abstracts](runs/deskew_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in [doc/design_review.rst](doc/design_review.rst),
@@ -26,32 +26,35 @@ The partition's figures come from its whole sign-off (`signoff run signoff/tribu
 [runs/012](runs/012-routed-buffer-eco.rst): the `make signoff` run of [runs/011](runs/011-make-signoff.rst) at
 `a99bc13` through detailed routing, then the routed ECO of `e2dc34d` and the final stage, at `THREADS=6`. `47b862f`
 changes only which nets the ECO may split, and the partition's one split net still qualifies; its whole sign-off
-passed again at `825575b` with the die-area goal. The top's figures and the own checks come from the top's rebuild
-of [runs/014](runs/014-top-closure.rst), made by `make` at `0fb0aaa` through detailed route and `825575b` from the
-routed ECO on, against that partition. They are not yet from one `make signoff` of a clean checkout.
+passed again at `825575b` with the die-area goal. The top's figures and the own checks come from the top of
+[runs/015](runs/015-top-eco-margins.rst): the rebuild of [runs/014](runs/014-top-closure.rst), made by `make` at
+`0fb0aaa` through detailed route, and its routed ECO and later stages made again at `5346cea`, against that
+partition. They are not yet from one `make signoff` of a clean checkout at one commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 48 samples per cycle | 48 | signoff bench, `test=workload` |
 | latency, pin to pin | at most 13 cycles, all tributaries alike | 12 on every tributary, lane and setting | `make check-latency`, signoff bench |
 | core clock at SS, `tributary` | 941 ps | +5.2 ps setup, +5.1 ps hold | sign-off, [runs/012](runs/012-routed-buffer-eco.rst) |
-| core clock at SS, `deskew` | 941 ps | +10.2 ps setup; hold passes at SS, misses by 1.3 ps at TT and 3.2 ps at FF on one scan input path | sign-off, [runs/014](runs/014-top-closure.rst) |
+| core clock at SS, `deskew` | 941 ps | +10.2 ps setup, +2.1 ps hold (FF) | sign-off, [runs/015](runs/015-top-eco-margins.rst) |
 | scan shift clock | 100 MHz | mode `shift` passes setup at both levels; scan shift simulation passes on 8 partition chains and 40 top chains | sign-off, `make check-scan-shift-LEVEL` |
 | partition utilization | 54% | 53.1% | `make check-targets-tributary` |
 | SLVT share | at most 25% of cells | 18.0% `tributary`, 11.4% `deskew` | `make check-targets-LEVEL` |
 | outline | about 2.2:1 | 422.928 x 192.240 um, 2.20:1, frozen | [plan](doc/plan.rst) |
 | channels between partitions | at most 10 um | 9.77 and 6.46 um | `make check-targets-deskew` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.648% VDD, 0.646% VSS; top 1.826% and 1.850%; summed 2.474% and 2.496% | sign-off `ir`, `make check-ir-sum`, [runs/014](runs/014-top-closure.rst) |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.648% VDD, 0.646% VSS; top 1.826% and 1.850%; summed 2.474% and 2.496% | sign-off `ir`, `make check-ir-sum`, [runs/014](runs/014-top-closure.rst) (the ECO of runs/015 leaves it at 1.850%) |
 | north strip and pins (R8, N2) | no cell in the strip, north pins over the east column | 0 cells, 0 of 69 pins west of it | `make check-targets-deskew` |
-| size | estimate 26,000 cells a partition, 12,000 in the top, about 116,000 placed; corrected size about 230,000 placed, since the function takes twice the estimate at any tap count ([runs/001](runs/001-size.rst)) | at `ESTIMATOR_TAPS` 2: synthesized 46,564 a partition and 28,289 in the top; placed 48,205 and 35,838, 228,658 in all | sign-off figures `synth_cells`, `placed_cells`, [runs/011](runs/011-make-signoff.rst), [runs/014](runs/014-top-closure.rst) |
-| clock | tree built, port registers within 5% of the mean (47.05 ps) | partition: clock-pin slew 54.5 ps, port skew 12.6 ps; top: port skew 41.6 ps, clock-pin slew 54.9 ps at TT | sign-off `clocks`, [runs/014](runs/014-top-closure.rst) |
+| size | estimate 26,000 cells a partition, 12,000 in the top, about 116,000 placed; corrected size about 230,000 placed, since the function takes twice the estimate at any tap count ([runs/001](runs/001-size.rst)) | at `ESTIMATOR_TAPS` 2: synthesized 46,564 a partition and 28,289 in the top; placed 48,205 and 35,845, 228,665 in all | sign-off figures `synth_cells`, `placed_cells`, [runs/011](runs/011-make-signoff.rst), [runs/015](runs/015-top-eco-margins.rst) |
+| clock | tree built, port registers within 5% of the mean (47.05 ps) | partition: clock-pin slew 54.5 ps, port skew 12.6 ps; top: port skew 40.2 ps, clock-pin slew 54.9 ps at TT | sign-off `clocks`, [runs/015](runs/015-top-eco-margins.rst) |
 | mutants, coverage | sign-off bars | pass | top sign-off run |
 
 ## Status
 
-The partition `tributary` is signed off: SIGNOFF PASS on its whole run ([runs/012](runs/012-routed-buffer-eco.rst)),
-with `lock` run in the project, where it passes. The top is not. Open items with their figures stand in
-[signoff/pending](signoff/pending).
+The partition `tributary` passes its whole sign-off ([runs/012](runs/012-routed-buffer-eco.rst), again at
+`825575b`), and the top passes its whole sign-off on the top of [runs/015](runs/015-top-eco-margins.rst), with every
+own check. Both runs were made in clones, where no specification lock can be read, and `lock` passes in the
+project. The design is not yet signed off: that needs one `make signoff` from a clean checkout at one commit, which
+has not run since [runs/011](runs/011-make-signoff.rst). Open items stand in [signoff/pending](signoff/pending).
 
 Closed:
 
@@ -64,8 +67,9 @@ Closed:
   (Vt swaps, then buffers, split nets and hold repair with incremental routing), fill, GDS, LEF, Liberty for each
   corner, netlist, SPEF and SDC by mode.
 - Synthesis keeps the RTL's registers (`a99bc13`), and the top's RTL comparison passes.
-- The top's rebuild in [runs/014](runs/014-top-closure.rst) closes setup (+10.2 ps), port skew (41.6 ps), clock-pin
-  slew (54.9 ps) and hold at SS, and passes DRC, LVS, equivalence, the RTL comparison, gate-level simulation, IR,
+- The top's rebuild in [runs/014](runs/014-top-closure.rst) and its ECO in [runs/015](runs/015-top-eco-margins.rst)
+  close every class of [runs/011](runs/011-make-signoff.rst): setup, hold, data slew, port skew and clock-pin slew,
+  and pass DRC, LVS, equivalence, the RTL comparison, gate-level simulation, IR,
   power, routing, mutants and coverage. Its causes and fixes: the estimator's spread into the channel between the Y
   partitions (a soft blockage), the top's scan order (tours from pin to pin), slew repair with margin on global
   routes, and the trunk balanced again on extracted parasitics in the routed ECO.
@@ -77,11 +81,10 @@ Closed:
 
 Open:
 
-- The top's misses in [runs/014](runs/014-top-closure.rst), each in `signoff/pending`: hold -1.3 ps at TT and
-  -3.2 ps at FF on one scan input path, data slew on 3 pins at SS (worst 0.3243 ns), and the wire-length record,
-  which is recorded again once the top passes. `5346cea` gives the routed ECO a 10 ps hold margin at the top and
-  upsizes the drivers of slew nets that cannot be split; the top has not yet been signed off with it.
-- Flat timing across the levels fails on the same scan input path: hold -3.8 ps at FF.
+- One `make signoff` from a clean checkout at one commit, both levels and every own check, from which the design
+  would be signed off. The partition's database of runs/012 was made before `5346cea`, whose driver upsizing
+  would also take one net of the partition (`_44265_`, between 304 and 320 ps), so that run will build a partition
+  that differs from the one signed off here.
 - In the routed ECO the Vt swaps run against the clock before the trunk's balance: in runs/014 they swapped 2,313
   cells for misses that the balance then removed.
 - One `make signoff` from a clean checkout at one commit has not been run since runs/011.
