@@ -87,7 +87,9 @@ Open:
   that differs from the one signed off here.
 - In the routed ECO the Vt swaps run against the clock before the trunk's balance: in runs/014 they swapped 2,313
   cells for misses that the balance then removed.
-- One `make signoff` from a clean checkout at one commit has not been run since runs/011.
+- The top's hold margin at FF is small: +2.1 ps in sign-off and +2.5 ps in flat timing
+  ([runs/015](runs/015-top-eco-margins.rst)).
+- The reduced revision is not yet part of `make signoff`, and `make handoff` has built only the base's folder.
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
 - The estimator's skew loop does not settle at the reset dwell of 512 tap samples on the model's band-limited signal.
