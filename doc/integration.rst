@@ -123,7 +123,7 @@ the top's own chains.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the ``clk`` pin. The
 chip's clock at the deserializers' and the equalizer's flops must therefore be balanced against that latency. In
-the base's views (the database of run 016, views written without driving cells) the mean register latency is
+the base's views (the database of run 018, views written without driving cells) the mean register latency is
 426.5 ps at SS, 336.2 ps at TT and 283.7 ps at FF. The reduced revision keeps the base's clock tree.
 
 Reset
@@ -229,16 +229,16 @@ to those pins comes on top of the block's 3%.
 
    * - rail
      - share (partition + top)
-     - partition, run 016
-     - top, base, run 016
-     - sum, base, run 016
-     - top and sum, reduced, run 017
+     - partition, run 018
+     - top, base, run 018
+     - sum, base, run 018
+     - top and sum, reduced, run 018
    * - VDD
      - 1% + 2% = 3%
      - 0.648%
      - 1.827%
      - 2.475%
-     - 1.826%, 2.474%
+     - 1.827%, 2.475%
    * - VSS
      - 1% + 2% = 3%
      - 0.646%
@@ -302,7 +302,7 @@ revisions ship, and the reduced revision gives up the north 10% of the outline t
      - the same shapes
    * - pin comparison against the base
      -
-     - passes, run 017
+     - passes, run 018
 
 The reduced revision signs off against the same limits as the base.
 
@@ -357,32 +357,31 @@ Figures and their runs
      - base
      - reduced
    * - sign-off of the top
-     - SIGNOFF PASS, run 016
-     - every check passes but ``frozen`` (one upsized inverter moved a site, since fixed), ``record`` and the
-       die-area goal, run 017
+     - SIGNOFF PASS, also under ``--release``, run 018
+     - SIGNOFF OPEN: 30 checks pass, and only the die-area goal fails as written (pending), run 018
    * - setup at SS, top
-     - +10.5 ps, run 016
-     - +10.8 ps, run 017
+     - +10.5 ps, run 018
+     - +10.9 ps, run 018
    * - hold, top
-     - +8.1 ps at FF, run 016
-     - +7.3 ps at FF, run 017
-   * - port skew at SS, top
-     - 40.1 ps against 47.05 ps, run 016
-     - 40.2 ps, run 017
+     - +8.1 ps at FF, run 018
+     - +6.9 ps at FF, run 018
+   * - port skew at SS, TT, FF, top
+     - 39.7, 40.1, 38.6 ps against 47.05 ps, run 018
+     - 39.7, 40.1, 38.5 ps, run 018
    * - clock-pin slew at TT, top
-     - 54.8 ps against 60 ps, run 016
-     - 54.7 ps, run 017
+     - 54.8 ps against 60 ps, run 018
+     - 54.8 ps, run 018
    * - flat timing of top and partitions
-     - setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF, both modes, run 016
-     - setup +1.9 ps at SS, hold +6.9 ps at FF, run 017
+     - setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF, both modes, run 018
+     - setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF, both modes, run 018
    * - DRC and LVS, top
-     - pass, run 016
-     - pass, run 017
+     - pass, run 018
+     - pass, run 018
    * - mean register latency at SS, TT, FF
-     - 426.5, 336.2, 283.7 ps, views of the run 016 database
-     - the base's clock tree; no views written in run 017
+     - 426.5, 336.2, 283.7 ps, views of the run 018 database
+     - 426.5, 336.1, 283.6 ps, views of the run 018 database
    * - partition
-     - SIGNOFF PASS, setup +5.2 ps, hold +5.1 ps, run 016
+     - SIGNOFF PASS, also under ``--release``, setup +5.2 ps, hold +5.1 ps, run 018
      - the same database
    * - latency, pin to pin
      - 12 cycles on every tributary, lane and setting, ``make check-latency`` on the RTL
@@ -399,8 +398,9 @@ GDS, so no check has seen inside them.
 
 Not run or not yet done:
 
-- The reduced revision is not signed off. Its figures come from run 017, built by hand on the base of run 015,
-  and its die-area goal fails by 0.31 um2 as written. Its views, pin list and hand-off folder were not built.
+- The reduced revision is not signed off: its sign-off is SIGNOFF OPEN, since its die-area goal of at most
+  73,173 um2 fails by 0.31 um2 against the specified outline, and so ``signoff run --release`` cannot pass on it
+  while that item is open. Every other check passes.
 - The Liberty models were not timed against the layout in a chip-level run. Their ``min_clock_tree_path`` and
   ``max_clock_tree_path`` arcs read 362 and 231 ps (rise, SS) in the base's views, the wrong way round, and were
   not compared with the routed tree. Take the clock latency from the figure above.

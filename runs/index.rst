@@ -184,3 +184,13 @@ Runs
      - 0
      - 0 router, DRC pass (second ECO)
      - 4,575 cells, 72,254 core
+   * - `018 <018-release.rst>`_
+     - both, reduced
+     - release run, make signoff of a clean clone beside the project at 943644f: SIGNOFF PASS at both levels (also
+       under ``--release``), reduced revision SIGNOFF OPEN on its die-area goal only, every own check passes
+     - +10.5 (reduced +10.9)
+     - 0
+     - +8.1 (FF; reduced +6.9)
+     - 0
+     - 0 router, DRC pass
+     - 4,574 cells, 79,980 core; reduced 4,576 cells, 72,254 core
