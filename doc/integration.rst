@@ -399,8 +399,8 @@ GDS, so no check has seen inside them.
 Not run or not yet done:
 
 - The reduced revision is not signed off: its sign-off is SIGNOFF OPEN, since its die-area goal of at most
-  73,173 um2 fails by 0.31 um2 against the specified outline, and so ``signoff run --release`` cannot pass on it
-  while that item is open. Every other check passes.
+  73,173 um2 fails by 0.31 um2 against the specified outline, and ``signoff run --release`` fails on that item
+  alone (run 018). Every other check passes.
 - The Liberty models were not timed against the layout in a chip-level run. Their ``min_clock_tree_path`` and
   ``max_clock_tree_path`` arcs read 362 and 231 ps (rise, SS) in the base's views, the wrong way round, and were
   not compared with the routed tree. Take the clock latency from the figure above.

@@ -105,10 +105,13 @@ Verdicts
     deskew: SIGNOFF PASS deskew: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``signoff run signoff/deskew_reduced.toml --release`` started at 11:28, beside make's own sign-off of the
-revision, and had not ended when this record was written (12:16): 26 checks had passed (``frozen``, ``lvs``,
-``ir`` and ``gatesim`` among them), 2 were not applicable, and ``mutants``, ``drc``, ``goals`` and ``record``
-were still to come. With the die-area row open it cannot end in SIGNOFF PASS, since under ``--release`` an open
-item fails.
+revision, and was stopped with the session before it ended. It ran again on the same build from 12:41 to 13:28
+(``-j 8``), and failed on the open die-area row alone, since under ``--release`` an open item fails::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 73173 (at most 73173) [open: 73,173.31 um2 against at most 73,173: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL deskew_reduced (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
 
 Results
 -------

@@ -28,8 +28,8 @@ from the model's vectors and synthesis to the verdicts, with the specification's
   `signoff run --release` at both levels.
 - Reduced revision: SIGNOFF OPEN. 30 checks pass, `frozen` among them (the base's ports, logic, pin order,
   placement and clock tree kept), and only the die-area goal fails, which the specified outline cannot meet as
-  written (pending). The reduced revision is therefore not signed off, and its `signoff run --release` cannot pass
-  while that row is open.
+  written (pending). The reduced revision is therefore not signed off, and its `signoff run --release` ends in
+  SIGNOFF FAIL on that row alone (30 passed, failed: goals).
 - Every own check passes on both revisions, and so does the pin comparison. `make signoff` built the hand-off
   folders of both revisions (13 files each).
 
