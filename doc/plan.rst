@@ -576,12 +576,13 @@ Routed ECO
 ~~~~~~~~~~
 
 The last misses are mended on the routed database of each level, timed with its own extraction at SS, TT and FF.
-Footprint-preserving Vt swaps come first, one flavour faster on the failing setup paths, within the 25% SLVT share.
-They move no cell and change no wire. A buffer ECO follows:
+In the top, the trunk's groups are measured again and balanced first (clock tree, above). Routed, the east region
+had come 58 ps behind the west column at SS, and the port registers spread over 100 ps, against 5% of the period
+either side of their mean. Footprint-preserving Vt swaps follow, one flavour faster on the paths still failing
+setup, within the 25% SLVT share. They move no cell and change no wire. Made before the balance, they had swapped
+2,313 cells of the top for misses that the balance removed, and after it they swap 32 (``runs/``, run 019). A
+buffer ECO follows:
 
-- In the top, the trunk's groups are measured again and balanced (clock tree, above). Routed, the east region had
-  come 58 ps behind the west column at SS, and the port registers spread over 100 ps, against 5% of the period
-  either side of their mean.
 - ``repair_design`` mends slew and capacitance with a 10% margin.
 - A clock leaf whose sink slew at TT exceeds 56 ps (limit 60 ps) hands its far half of sinks to a copy of its driver,
   placed among them and fed from the same net, so the sinks keep their latency.

@@ -45,6 +45,36 @@ foreach inst [$block getInsts] {
     dict set footprints [$inst getName] [footprint [$inst getMaster]]
 }
 
+# TRUNK BALANCE
+# Balanced at the clock tree on placement estimates, the routed top had its east region 40 to 60 ps behind the
+# west column and the channels at every corner, and its port registers spread over 100 ps at SS. The trunk's
+# groups are measured again on the extracted parasitics, and the early ones take more delay stages. The global
+# router takes only nets changed after its incremental start, so the stages go in after it. The Vt swaps follow
+# the balance, so that they answer the clock that sign-off sees, and stay outside the router's incremental
+# session, as they were before the balance moved ahead of them.
+# The reduced revision keeps the base's placement and clock tree. Its trunk and leaves are left as they are, and
+# an old cell is resized only where the new size fits in its place.
+set_dont_use $dont_use_cells
+report_worst_slack -max -digits 1 > $reports/eco_slack.rpt
+remove_fillers
+set keep_layout [expr {[info exists ::env(KEEP_LAYOUT)] && $::env(KEEP_LAYOUT)}]
+if {[$block findInst clk_trunk_stage_0] ne "NULL" && !$keep_layout} {
+    global_route -start_incremental
+    source flow/clock_balance.tcl
+    set handle [open $partition_latency_file]
+    set partition_latency [string trim [read $handle]]
+    close $handle
+    balance_groups [trunk_groups] extracted
+    global_connect
+    foreach inst [$block getInsts] {
+        if {[string match clk_trunk_delay_* [$inst getName]] && ![$inst isDoNotTouch]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+    global_route -end_incremental
+    report_worst_slack -max -digits 1 >> $reports/eco_slack.rpt
+}
+
 # SETUP BY VT SWAP
 # Each round takes the cells on the failing paths one flavour faster, RVT to LVT and LVT to SLVT. The flavours
 # share a footprint, so no cell moves and no wire changes. repair_timing's own swap stops in the router's
@@ -59,8 +89,6 @@ proc faster_master {master} {
     return NULL
 }
 
-set_dont_use $dont_use_cells
-report_worst_slack -max -digits 1 > $reports/eco_slack.rpt
 set total 0
 for {set round 0} {$round < $eco_rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -group_path_count $eco_paths -slack_max $eco_setup_margin]
@@ -89,31 +117,7 @@ report_worst_slack -min -digits 1 >> $reports/eco_slack.rpt
 # Slew, capacitance, clock pin slew and hold are mended with new and resized cells. Old cells keep their
 # places.
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-remove_fillers
 global_route -start_incremental
-
-# TRUNK BALANCE
-# Balanced at the clock tree on placement estimates, the routed top had its east region 40 to 60 ps behind the
-# west column and the channels at every corner, and its port registers spread over 100 ps at SS. The trunk's
-# groups are measured again on the extracted parasitics, and the early ones take more delay stages. The global
-# router takes only nets changed after its incremental start, so the stages go in after it.
-# The reduced revision keeps the base's placement and clock tree. Its trunk and leaves are left as they are, and
-# an old cell is resized only where the new size fits in its place.
-set keep_layout [expr {[info exists ::env(KEEP_LAYOUT)] && $::env(KEEP_LAYOUT)}]
-if {[$block findInst clk_trunk_stage_0] ne "NULL" && !$keep_layout} {
-    source flow/clock_balance.tcl
-    set handle [open $partition_latency_file]
-    set partition_latency [string trim [read $handle]]
-    close $handle
-    balance_groups [trunk_groups] extracted
-    global_connect
-    foreach inst [$block getInsts] {
-        if {[string match clk_trunk_delay_* [$inst getName]] && ![$inst isDoNotTouch]} {
-            set_dont_touch [get_cells [$inst getName]]
-        }
-    }
-}
-
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # A net over its slew limit gives its far half of loads to a copy of its driver, placed among them and fed from
