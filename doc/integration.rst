@@ -350,6 +350,11 @@ Firmware can switch ``EST_CONTROL.AUTO_K`` off and write ``K_X`` and ``K_Y`` its
 Figures and their runs
 ----------------------
 
+The figures below are those of release 1.0 (run 018), whose views are the hand-off. After the release, the routed
+ECO balances the top's trunk before its Vt swaps (run 019). Built that way, the top reads setup +8.0 ps at SS and
+has 10.1% SLVT cells, the reduced revision reads setup +10.9 ps and hold +8.2 ps at FF, and every other figure in
+the table is unchanged. Views from that build are not part of the release.
+
 .. list-table::
    :header-rows: 1
 

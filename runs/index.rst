@@ -194,3 +194,14 @@ Runs
      - 0
      - 0 router, DRC pass
      - 4,574 cells, 79,980 core; reduced 4,576 cells, 72,254 core
+   * - `019 <019-eco-swap-order.rst>`_
+     - top, reduced
+     - routed ECO with the trunk balanced before the Vt swaps, then make signoff on the runs/018 build: 32 swaps in
+       place of 2,313, SIGNOFF PASS at both levels, reduced revision SIGNOFF OPEN on its die-area goal only, every
+       own check passes
+     - +8.0 (reduced +10.9)
+     - 0
+     - +8.1 (FF; reduced +8.2)
+     - 0
+     - 0 router, DRC pass
+     - 4,573 cells, 79,980 core; reduced 4,577 cells, 72,254 core

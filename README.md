@@ -22,7 +22,8 @@ the top's clock-tree report missed setup by 73.8 ps on that path ([runs/010](run
 
 Release 1.0 is the build of commit `943644f`: one `make -j2 THREADS=14 signoff` of a clean clone beside the project,
 from the model's vectors and synthesis to the verdicts, with the specification's lock read
-([runs/018](runs/018-release.rst)). The commits after it change only records, documents and the wording of the pending row.
+([runs/018](runs/018-release.rst)). The targets table below gives its figures. One flow change came after it
+(see below).
 
 - Base: SIGNOFF PASS at `tributary` (29 checks) and at `deskew` (30 checks), and again under
   `signoff run --release` at both levels.
@@ -32,6 +33,14 @@ from the model's vectors and synthesis to the verdicts, with the specification's
   SIGNOFF FAIL on that row alone (30 passed, failed: goals).
 - Every own check passes on both revisions, and so does the pin comparison. `make signoff` built the hand-off
   folders of both revisions (13 files each).
+
+After release 1.0, commit `efb5582` makes the routed ECO balance the top's trunk before its Vt swaps, so that
+the swaps answer the clock that sign-off sees ([runs/019](runs/019-eco-swap-order.rst), on the release build from
+the routed databases on). The top took 32 swaps in place of 2,313, its SLVT share fell from 11.2% to 10.1% and its
+setup slack at SS from +10.5 to +8.0 ps, with hold, slew, skew and IR drop unchanged. The verdicts are those of the
+release: SIGNOFF PASS at both levels of the base, SIGNOFF OPEN on the die-area goal alone for the reduced revision
+(setup +10.9 ps, hold +8.2 ps at FF), every own check and the pin comparison passing. That run was not a
+clean-clone release run.
 
 ## Targets
 
@@ -67,9 +76,9 @@ Closed:
   since at `49c3dc4` with its reason.
 - The flow from RTL to GDS and views at both levels: scan, clock trees (in the top a trunk with a tree for each
   region round the partitions, balanced against the partitions' latency), repair at SS and FF, global and detailed
-  routing with no overflow and no router violation, a routed ECO (Vt swaps, the trunk balanced again on extracted
-  parasitics, buffers, split nets, upsized drivers and hold repair with incremental routing), fill, GDS, LEF,
-  Liberty for each corner in a session of its own, netlist, SPEF and SDC by mode.
+  routing with no overflow and no router violation, a routed ECO (the trunk balanced again on extracted
+  parasitics, then Vt swaps, buffers, split nets, upsized drivers and hold repair with incremental routing), fill,
+  GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC by mode.
 - Every violation class of [runs/011](runs/011-make-signoff.rst), closed at its cause in
   [runs/014](runs/014-top-closure.rst) and [runs/015](runs/015-top-eco-margins.rst): the estimator's spread into the
   channel between the Y partitions (a soft blockage), the top's scan order (tours from pin to pin), slew repair with
@@ -92,8 +101,6 @@ Open:
   not SIGNOFF PASS. It stands in [signoff/pending](signoff/pending). For the same reason `make signoff` ends with an
   error after writing its summary, since only SIGNOFF PASS counts there.
 - The routed ECO's detailed route passes over the whole level: in runs/018 at 14 threads, 15 minutes for the partition and 24 for the top, and 32 for the reduced revision.
-- In the routed ECO the Vt swaps run against the clock before the trunk's balance: they swapped 2,313 cells for
-  misses that the balance then removed (runs/014, runs/016, runs/018).
 - `make -j2` hands its slots to whatever is ready, so own checks can hold up the next stage of the chain: in
   runs/018 the reduced revision's detailed route waited 31 minutes.
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
