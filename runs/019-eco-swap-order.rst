@@ -131,5 +131,8 @@ Not run
 
 - This was not a ``make signoff`` of a clean clone: the stages before the routed ECO came from ``runs/018``, and
   the top's ECO ran outside make. Release 1.0 stays the build of ``runs/018``.
-- ``signoff run --release`` was not run on these databases, and ``--record`` was not given, so
-  ``runs/signoff.csv`` keeps its rows. ``record`` passed against them.
+- ``signoff run --release`` ran on the top afterwards (``-j 8``, 16:28 to 17:12) and gave
+  ``SIGNOFF PASS deskew: 30 passed; not applicable: frozen, antenna, rebuilt, faults``. It was not run on the
+  partition, whose database did not change, nor on the reduced revision, which fails under it on the open
+  die-area row alone, as in ``runs/018``.
+- ``--record`` was not given, so ``runs/signoff.csv`` keeps its rows. ``record`` passed against them.
