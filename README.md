@@ -34,13 +34,13 @@ from the model's vectors and synthesis to the verdicts, with the specification's
 - Every own check passes on both revisions, and so does the pin comparison. `make signoff` built the hand-off
   folders of both revisions (13 files each).
 
-After release 1.0, commit `efb5582` makes the routed ECO balance the top's trunk before its Vt swaps, so that
-the swaps answer the clock that sign-off sees ([runs/019](runs/019-eco-swap-order.rst), on the release build from
-the routed databases on). The top took 32 swaps in place of 2,313, its SLVT share fell from 11.2% to 10.1% and its
-setup slack at SS from +10.5 to +8.0 ps, with hold, slew, skew and IR drop unchanged. The verdicts are those of the
-release: SIGNOFF PASS at both levels of the base (the top also under `--release`), SIGNOFF OPEN on the die-area goal alone for the reduced revision
-(setup +10.9 ps, hold +8.2 ps at FF), every own check and the pin comparison passing. That run was not a
-clean-clone release run.
+After release 1.0, commit `efb5582` makes the routed ECO balance the top's trunk before its Vt swaps, so that the
+swaps answer the clock that sign-off sees ([runs/019](runs/019-eco-swap-order.rst), on the release build from the
+routed databases on). The top took 32 swaps in place of 2,313, its SLVT share fell from 11.2% to 10.1% and its setup
+slack at SS from +10.5 to +8.0 ps, with hold, slew, skew and IR drop unchanged. The verdicts are those of the
+release: SIGNOFF PASS at both levels of the base (the top also under `--release`), SIGNOFF OPEN on the die-area goal
+alone for the reduced revision (setup +10.9 ps, hold +8.2 ps at FF), every own check and the pin comparison passing.
+That run was not a clean-clone release run.
 
 ## Targets
 
