@@ -105,7 +105,7 @@ Verdicts
     deskew: SIGNOFF PASS deskew: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``signoff run signoff/deskew_reduced.toml --release`` started at 11:28, beside make's own sign-off of the
-revision, and was stopped with the session before it ended. It ran again on the same build from 12:41 to 13:28
+revision, and was stopped before it ended. It ran again on the same build from 12:41 to 13:28
 (``-j 8``), and failed on the open die-area row alone, since under ``--release`` an open item fails::
 
     FAIL  goals        3 of 4 items passed, 0 s
