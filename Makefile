@@ -1,7 +1,13 @@
-THREADS := 8
+# One thread count for every tool run. make -j signoff runs at most two tools at a time, the chain's stage and a
+# check (flow/slot.py), so 7 threads keep 14 of a 15-core machine busy. CI runs alone and keeps 8 (see ci).
+THREADS := 7
 PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
-OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+# The chain's tool runs wait for the chain's slot, the verdicts for the check slot. A verdict's own make runs in
+# the check slot it holds, with CHAIN empty.
+CHAIN = $(PYTHON) flow/slot.py chain
+CHECK = $(PYTHON) flow/slot.py check
+OPENROAD = $(CHAIN) openroad -exit -no_splash -threads $(THREADS)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -37,7 +43,7 @@ build/%/synth.stamp: FORCE
 
 build/%/1_synth.v: build/%/synth.stamp
 	mkdir -p build/$*/reports build/$*/logs
-	DESIGN=$* BUILD_DIR=build/$* RTL_FILES="$(RTL)" yosys -q -l build/$*/logs/1_synth.log -c flow/synth.tcl
+	DESIGN=$* BUILD_DIR=build/$* RTL_FILES="$(RTL)" $(CHAIN) yosys -q -l build/$*/logs/1_synth.log -c flow/synth.tcl
 
 build/%/floorplan.stamp: FORCE | build/%/1_synth.v
 	$(PYTHON) flow/stamp.py $@ build/$*/1_synth.v $(FLOORPLAN_SETTINGS) $(LEVEL_INPUTS) flow/floorplan.tcl \
@@ -133,7 +139,7 @@ GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 define stream_gds
 $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
     --output build/$(1)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir build/$(1)
-GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=build/$(1)/6_final.def \
+GDS_ALLOW_EMPTY='fake.*' $(CHAIN) klayout -zz -rd design_name=$(2) -rd in_def=build/$(1)/6_final.def \
     -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd out_file=build/$(1)/6_final_part.gds -rd tech_file=build/$(1)/klayout.lyt \
     -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/6_gds.log 2>&1 || (cat build/$(1)/logs/6_gds.log; exit 1)
 mv build/$(1)/6_final_part.gds build/$(1)/6_final.gds
@@ -219,7 +225,9 @@ early-tributary: build/tributary/3_place.odb
 early-deskew: build/deskew/3_place.odb
 	signoff run signoff/deskew.toml --early build/deskew/3_place.odb
 
-# The test command of the README. The bench reads the model's vectors, so they come first.
+# The test command of the README. The bench reads the model's vectors, so they come first. CI runs nothing
+# beside it, and keeps the 8 threads that it was timed at.
+ci: THREADS := 8
 ci: vectors ci-flow build/deskew/1_synth.v
 	signoff run signoff/deskew.toml --only lock,design,bench
 	signoff run signoff/tributary.toml --only lock,design,bench --out build/signoff/tributary.bench
@@ -245,12 +253,12 @@ VERDICTS := $(foreach config,$(CONFIGS),build/verdicts/$(config).signoff) \
 
 build/verdicts/%.signoff: FORCE
 	mkdir -p build/verdicts
-	signoff run signoff/$*.toml -j $(THREADS) > build/verdicts/$*.log 2>&1; \
+	$(CHECK) signoff run signoff/$*.toml -j $(THREADS) > build/verdicts/$*.log 2>&1; \
 	echo "$*: $$(tail -n 1 build/verdicts/$*.log)" > $@
 
 build/verdicts/%.check: FORCE
 	mkdir -p build/verdicts
-	if $(MAKE) --no-print-directory $* > build/verdicts/$*.log 2>&1; then \
+	if $(CHECK) $(MAKE) -j1 --no-print-directory CHAIN= $* > build/verdicts/$*.log 2>&1; then \
 	    echo "$*: PASS" > $@; \
 	else \
 	    echo "$*: FAIL" > $@; \
@@ -273,8 +281,17 @@ build/verdicts/check-ir-sum-deskew_reduced.check: build/verdicts/tributary.signo
 $(foreach config,$(CONFIGS),build/verdicts/$(config).signoff) build/verdicts/check-four-state.check \
     build/verdicts/check-latency.check: vectors
 
+# The chain has ended once every level's results are built: checks may then take its slot too. A marker of an
+# earlier run is removed before make signoff looks at anything.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(shell rm -f build/slots/chain.done)
+endif
+build/slots/chain.done: $(LEVEL_RESULTS)
+	mkdir -p build/slots
+	touch $@
+
 .PHONY: signoff
-signoff: $(VERDICTS)
+signoff: build/slots/chain.done $(VERDICTS)
 	cat $(VERDICTS) > build/verdicts/summary.txt
 	cat build/verdicts/summary.txt
 	! grep -qv -e ': PASS$$' -e '^[a-z_]*: SIGNOFF PASS [a-z_]*: ' build/verdicts/summary.txt

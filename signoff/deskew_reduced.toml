@@ -15,8 +15,10 @@ start = "build/deskew/6_final.odb"
 keep = ["ports", "logic", "pin_order", "placement", "clock_tree"]
 
 [[goal]]
+# At most 90% of the base's 81,303.68 um2, which the specified outline of 422.928 x 173.016 um meets
+# (73,173.31 um2) and any taller outline on the same width misses.
 figure = "die_area_um2"
-max = 73173
+max = 73173.4
 
 [[mode]]
 name = "func"

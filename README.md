@@ -132,7 +132,7 @@ Icarus, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platf
 | `make check-LEVEL` | the floorplan and scan target checks on the placed level |
 | `make check-targets-LEVEL`, `make check-scan-shift-LEVEL`, `make check-four-state`, `make check-latency`, `make check-ir-sum`, `make check-flat-timing` | the own checks ([doc/checks.rst](doc/checks.rst)); targets, scan shift, summed IR and flat timing also have a `-deskew_reduced` form for the reduced revision |
 | `make reduced`, `make check-pins` | the reduced revision from the base top's final database, and the pin comparison of both revisions |
-| `make signoff` | both levels and the reduced revision to GDS and views, `signoff run` on each configuration, the own checks and the hand-off folders, a verdict file each in `build/verdicts/` (run it with `make -j2`) |
+| `make signoff` | both levels and the reduced revision to GDS and views, `signoff run` on each configuration, the own checks and the hand-off folders, a verdict file each in `build/verdicts/`. Run it with `make -j32 signoff`: every tool run takes one of two slots of 7 threads (`THREADS`, pinned), the chain's or the checks', so 14 of 15 cores stay busy, no stage of the chain waits behind a check, and `build/slots/log` gives each run's wait, start and end |
 | `make handoff`, `make handoff-deskew` | the hand-off folders of both revisions in `build/handoff/`, or of the base alone, with their views checked |
 
 `build/` holds every generated file. It is not committed.
