@@ -1,6 +1,8 @@
 Runs
 ====
 
+Each figure comes from the run's own record, and "not recorded" marks one that the record does not give.
+
 .. list-table::
    :header-rows: 1
 
@@ -12,7 +14,9 @@ Runs
      - hold
      - overflow
      - DRC
-     - area (um2)
+     - placed cells
+     - cell area (um2)
+     - core area (um2)
    * - `001 <001-size.rst>`_
      - both
      - synthesis
@@ -21,7 +25,9 @@ Runs
      - 
      - 
      - 
-     - tributary 6,813 (T = 2, first RTL)
+     - not placed (synthesized at ``T = 2``: tributary 46,426, top's own logic 27,755)
+     - not recorded
+     - no floorplan
    * - `002 <002-estimator-loop.rst>`_
      - model
      - closed loop
@@ -30,7 +36,9 @@ Runs
      - 
      - 
      - 
-     - 
+     - no netlist
+     - no netlist
+     - no floorplan
    * - `003 <003-tributary-place.rst>`_
      - tributary
      - detailed placement
@@ -39,7 +47,9 @@ Runs
      - not timed
      - not routed
      - not run
-     - 6,101 cells, 13,845 core
+     - 47,848
+     - 6,100.6
+     - 13,844.7
    * - `004 <004-deskew-place.rst>`_
      - deskew
      - detailed placement
@@ -48,7 +58,9 @@ Runs
      - not timed
      - not routed
      - not run
-     - 4,312 cells, 87,392 core
+     - 37,691
+     - not recorded
+     - not recorded (core 439.8 x 198.7 um)
    * - `005 <005-mutants.rst>`_
      - deskew
      - mutants, coverage
@@ -57,7 +69,9 @@ Runs
      - 
      - 
      - 
-     - 
+     - no netlist
+     - no netlist
+     - no floorplan
    * - `006 <006-north-strip.rst>`_
      - deskew
      - global placement (detailed placement failed)
@@ -66,7 +80,9 @@ Runs
      - 
      - 
      - 
-     - 
+     - not recorded
+     - not recorded
+     - not recorded
    * - `007 <007-tributary-first-route.rst>`_
      - tributary
      - global route (detailed route stopped)
@@ -75,7 +91,9 @@ Runs
      - +10.0
      - 0
      - 1451 after the first iteration (first pass)
-     - 6,328 cells, 12,811 core
+     - not recorded
+     - not recorded
+     - 12,811.3
    * - `008 <008-tributary-signoff.rst>`_
      - tributary
      - GDS, whole sign-off (fails ir only)
@@ -84,7 +102,9 @@ Runs
      - +2.6 (sign-off)
      - 0
      - 0 router, DRC pass
-     - 6,280 cells, 12,811 core
+     - 48,154
+     - not recorded
+     - not recorded
    * - `009 <009-deskew-first-pass.rst>`_
      - deskew
      - global route (repair stopped)
@@ -93,7 +113,9 @@ Runs
      - -15.9 (tree)
      - 0
      - not routed
-     - 4,732 cells, 79,980 core
+     - 36,860 at placement, 42,043 after the tree
+     - not recorded
+     - not recorded
    * - `010 <010-top-clock-regions.rst>`_
      - tributary
      - sign-off (2.7 um straps)
@@ -102,7 +124,9 @@ Runs
      - +4.8
      - 0
      - 0 router, DRC pass
-     - 6,282 cells, 12,811 core
+     - not recorded
+     - not recorded
+     - not recorded
    * - `010 <010-top-clock-regions.rst>`_
      - deskew
      - sign-off
@@ -111,7 +135,9 @@ Runs
      - -4.1
      - 0
      - 0 router, DRC pass
-     - 4,528 cells, 79,980 core
+     - not recorded
+     - not recorded
+     - not recorded
    * - `011 <011-make-signoff.rst>`_
      - tributary
      - make signoff, clean checkout
@@ -120,7 +146,9 @@ Runs
      - +4.8
      - 0
      - 0 router, DRC pass
-     - 6,282 cells, 12,811 core
+     - not recorded
+     - 6,281.7
+     - not recorded
    * - `011 <011-make-signoff.rst>`_
      - deskew
      - make signoff, clean checkout
@@ -129,7 +157,9 @@ Runs
      - -10.9
      - 0
      - 0 router, DRC pass
-     - 4,535 cells, 79,980 core
+     - not recorded
+     - 4,534.7
+     - not recorded
    * - `012 <012-routed-buffer-eco.rst>`_
      - tributary
      - sign-off after the buffer ECO, SIGNOFF PASS
@@ -138,7 +168,9 @@ Runs
      - +5.1
      - 0
      - 0 router, DRC pass
-     - 6,282 cells, 12,811 core
+     - 48,206
+     - 6,282
+     - not recorded
    * - `013 <013-pin-comparison.rst>`_
      - deskew reduced
      - detailed route of the reduced outline, pin comparison
@@ -147,7 +179,9 @@ Runs
      - not timed
      - 0
      - 0 router, DRC not run
-     - 73,173.3 die
+     - not recorded
+     - not recorded
+     - not recorded (die 73,173.3)
    * - `014 <014-top-closure.rst>`_
      - deskew
      - sign-off of the rebuilt top, SIGNOFF FAIL on hold and slew
@@ -156,7 +190,9 @@ Runs
      - -3.2 (FF)
      - 0
      - 0 router, DRC pass
-     - 4,537 cells, 79,980 core
+     - 35,838
+     - 4,537
+     - 79,980
    * - `015 <015-top-eco-margins.rst>`_
      - deskew
      - sign-off after the ECO with hold margin and upsizing, SIGNOFF PASS
@@ -165,7 +201,9 @@ Runs
      - +2.1 (FF)
      - 0
      - 0 router, DRC pass
-     - 4,538 cells, 79,980 core
+     - 35,845
+     - 4,538
+     - 79,980
    * - `016 <016-make-signoff.rst>`_
      - both
      - make signoff of a clean clone at 9c13a30, SIGNOFF PASS at both levels, every own check passes
@@ -174,7 +212,9 @@ Runs
      - +8.1 (FF)
      - 0
      - 0 router, DRC pass
-     - 4,574 cells, 79,980 core
+     - top 36,333, partition not recorded
+     - top 4,574, partition not recorded
+     - not recorded
    * - `017 <017-reduced-revision.rst>`_
      - deskew_reduced
      - reduced revision on the base of 015, all checks but the die-area goal pass
@@ -183,7 +223,9 @@ Runs
      - +7.3 (FF)
      - 0
      - 0 router, DRC pass (second ECO)
-     - 4,575 cells, 72,254 core
+     - 36,350
+     - 4,575
+     - 72,254
    * - `018 <018-release.rst>`_
      - both, reduced
      - release run, make signoff of a clean clone beside the project at 943644f: SIGNOFF PASS at both levels (also
@@ -193,7 +235,9 @@ Runs
      - +8.1 (FF; reduced +6.9)
      - 0
      - 0 router, DRC pass
-     - 4,574 cells, 79,980 core; reduced 4,576 cells, 72,254 core
+     - top 36,333, reduced 36,370, partition not recorded
+     - top 4,574, reduced 4,576, partition not recorded
+     - not recorded
    * - `019 <019-eco-swap-order.rst>`_
      - top, reduced
      - routed ECO with the trunk balanced before the Vt swaps, then make signoff on the runs/018 build: 32 swaps in
@@ -204,4 +248,6 @@ Runs
      - +8.1 (FF; reduced +8.2)
      - 0
      - 0 router, DRC pass
-     - 4,573 cells, 79,980 core; reduced 4,577 cells, 72,254 core
+     - top 36,331, reduced 36,371
+     - top 4,573, reduced not recorded
+     - not recorded
