@@ -150,6 +150,12 @@ build/%/6_final.gds: build/%/6_final.odb
 
 build/deskew/6_final.gds: build/tributary/6_final.gds
 
+# PICTURES
+# The placement pictures of runs/: logic cells by density, SRAMs and partitions as boxes.
+build/pictures/%_place.png: build/%/3_place.odb flow/place_picture.py
+	mkdir -p build/pictures
+	openroad -python -exit -no_splash flow/place_picture.py $< $@
+
 build/deskew/floorplan.stamp build/deskew/pdn.stamp build/deskew/global_place.stamp \
 build/deskew/detail_place.stamp build/deskew/cts.stamp build/deskew/global_route.stamp \
 build/deskew/detail_route.stamp build/deskew/eco.stamp build/deskew/final.stamp: | $(TRIBUTARY_VIEWS)

@@ -251,3 +251,14 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - top 36,331, reduced 36,371
      - top 4,573, reduced not recorded
      - not recorded
+   * - `020 <020-reduced-goal.rst>`_
+     - deskew_reduced
+     - sign-off of the runs/019 build with the die-area goal restated at 73,173.4 um2: SIGNOFF PASS, 31 checks
+     - +10.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router, DRC pass
+     - not recorded
+     - 4,576.5
+     - 72,254
