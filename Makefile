@@ -228,7 +228,7 @@ early-deskew: build/deskew/3_place.odb
 # The test command of the README. The bench reads the model's vectors, so they come first. CI runs nothing
 # beside it, and keeps the 8 threads that it was timed at.
 ci: THREADS := 8
-ci: vectors ci-flow build/deskew/1_synth.v
+ci: vectors check-signals ci-flow build/deskew/1_synth.v
 	signoff run signoff/deskew.toml --only lock,design,bench
 	signoff run signoff/tributary.toml --only lock,design,bench --out build/signoff/tributary.bench
 	signoff run signoff/deskew.toml --only mutants,coverage -j $(THREADS) --out build/signoff/deskew.mutants
@@ -327,6 +327,11 @@ check-flat-timing: build/deskew/6_final.v build/tributary/6_final.v build/deskew
 # Scan shift through every chain of the final netlist. The top is simulated flat with its four partitions.
 check-scan-shift-%:
 	$(PYTHON) scripts/scan_shift.py $*
+
+# The dual-polarization 16-QAM test signal: clock tone, independence, noise, band edge, skew, mixing and gains.
+.PHONY: check-signals
+check-signals:
+	$(PYTHON) scripts/check_signals.py tests/cases/signals/qam.json
 
 # Four-state run of the RTL from an unknown start, through reset at its minimum length.
 .PHONY: check-four-state

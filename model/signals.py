@@ -69,3 +69,58 @@ def impulse_beat(lane, value, tributaries=(0, 1, 2, 3)):
     for t in tributaries:
         beat[t, lane] = value
     return beat
+
+
+def root_raised_cosine(frequency, symbol_rate, roll_off):
+    """Amplitude response of the root-raised-cosine filter, frequency in cycles per sample."""
+    low = (1 - roll_off) * symbol_rate / 2
+    high = (1 + roll_off) * symbol_rate / 2
+    magnitude = np.abs(frequency)
+    response = np.zeros(np.shape(frequency))
+    response[magnitude <= low] = 1.0
+    edge = (magnitude > low) & (magnitude <= high)
+    response[edge] = np.sqrt(0.5 * (1 + np.cos(np.pi * (magnitude[edge] - low) / (roll_off * symbol_rate))))
+    return response
+
+
+def qam_tributaries(rng, cycles, delays, mixing, gains, roll_off, tone_center=0x714000, snr_db=15.0,
+                    rms=32.0, block_cycles=1 << 18):
+    """Dual-polarization 16-QAM: four independent 4-level symbol streams, one per tributary, at the
+    symbol rate tone_center / 2^24 cycles per sample, root-raised-cosine shaped.
+
+    Tributary t is gains[t] * (own + mixing[t] * partner), delayed by delays[t] samples (positive
+    lags) as a phase ramp, plus white Gaussian noise over the ADC band whose power within the
+    symbol-rate bandwidth is snr_db below the power of XI. Long signals are made of independent
+    blocks, each a whole number of symbols, exactly band-limited and periodic.
+    """
+    partner = (1, 0, 3, 2)
+    count = block_cycles * LANES
+    if (count * tone_center) % (1 << 24):
+        raise ValueError("a block of %d samples is not a whole number of symbols" % count)
+    symbols = count * tone_center >> 24
+    symbol_rate = tone_center / 2 ** 24
+    frequency = np.fft.rfftfreq(count)
+    shaping = root_raised_cosine(frequency, symbol_rate, roll_off)
+    used = np.nonzero(shaping)[0]
+    if used[-1] >= symbols:
+        raise ValueError("roll-off %.2f reaches the next image of the symbol spectrum" % roll_off)
+
+    blocks = []
+    scale = None
+    for _ in range(-(-cycles // block_cycles)):
+        levels = rng.choice(np.array([-3.0, -1.0, 1.0, 3.0]), size=(4, symbols))
+        streams = np.fft.fft(levels, axis=1)[:, used] * shaping[used]
+        waves = np.empty((4, count))
+        for t in range(4):
+            spectrum = np.zeros(len(frequency), dtype=complex)
+            spectrum[used] = (gains[t] * (streams[t] + mixing[t] * streams[partner[t]])
+                              * np.exp(-2j * np.pi * frequency[used] * delays[t]))
+            waves[t] = np.fft.irfft(spectrum, n=count)
+        power = np.mean(waves[0] ** 2)
+        noise = np.sqrt(power / (10 ** (snr_db / 10) * symbol_rate))
+        waves += noise * rng.normal(size=waves.shape)
+        if scale is None:
+            scale = rms / np.sqrt(np.mean(waves[0] ** 2))
+        samples, _ = quantize(waves, scale=scale)
+        blocks.append(to_beats(samples).astype(np.int16))
+    return np.concatenate(blocks)[:cycles]
