@@ -194,6 +194,23 @@ def sat16(values):
     return np.clip(values, -32768, 32767)
 
 
+def slope_residuals(cross, config):
+    """Residual delay of each pair in 1/32 sample from the phase slope of the averaged cross-spectra."""
+    sums = []
+    for p in range(4):
+        re_, im_ = [], []
+        for b in range(1, 64):
+            u_re, u_im = int(cross[p, b, 0]), int(cross[p, b, 1])
+            v_re, v_im = int(cross[p, b - 1, 0]), int(cross[p, b - 1, 1])
+            n = min(redundant_sign_bits(v) for v in (u_re, u_im, v_re, v_im))
+            u16r, u16i, v16r, v16i = ((v << n) >> 16 for v in (u_re, u_im, v_re, v_im))
+            re_.append((u16r * v16r + u16i * v16i) >> 8)
+            im_.append((u16i * v16r - u16r * v16i) >> 8)
+        sums.append(int((SLOPE_WEIGHTS * cordic(re_, im_)).sum()))
+    tone_step = config["tone_step"]
+    return [clamp(rdiv(512 * q, SLOPE_NORM * tone_step), -128, 127) for q in sums]
+
+
 def process_sweep(estimate, bins, moments, config, delays):
     """The top's processing of one recorded sweep, returning the new estimate."""
     new = estimate.copy()
@@ -214,19 +231,7 @@ def process_sweep(estimate, bins, moments, config, delays):
         new.auto = estimate.auto + ((power - estimate.auto) >> average)
         new.cross = estimate.cross + ((cross - estimate.cross) >> average)
 
-    sums = []
-    for p in range(4):
-        re_, im_ = [], []
-        for b in range(1, 64):
-            u_re, u_im = int(new.cross[p, b, 0]), int(new.cross[p, b, 1])
-            v_re, v_im = int(new.cross[p, b - 1, 0]), int(new.cross[p, b - 1, 1])
-            n = min(redundant_sign_bits(v) for v in (u_re, u_im, v_re, v_im))
-            u16r, u16i, v16r, v16i = ((v << n) >> 16 for v in (u_re, u_im, v_re, v_im))
-            re_.append((u16r * v16r + u16i * v16i) >> 8)
-            im_.append((u16i * v16r - u16r * v16i) >> 8)
-        sums.append(int((SLOPE_WEIGHTS * cordic(re_, im_)).sum()))
-    tone_step = config["tone_step"]
-    new.residual = [clamp(rdiv(512 * q, SLOPE_NORM * tone_step), -128, 127) for q in sums]
+    new.residual = config.get("residuals", slope_residuals)(new.cross, config)
 
     own = [m[0] for m in moments]
     crossed = [m[1] for m in moments]
