@@ -329,9 +329,15 @@ check-scan-shift-%:
 	$(PYTHON) scripts/scan_shift.py $*
 
 # The dual-polarization 16-QAM test signal: clock tone, independence, noise, band edge, skew, mixing and gains.
-.PHONY: check-signals
+.PHONY: check-signals bench-qam
 check-signals:
 	$(PYTHON) scripts/check_signals.py tests/cases/signals/qam.json
+
+# Two automatic updates on the QAM signal, RTL against the model. It stays out of ci and the sign-off's list of
+# runs, because the mutant check repeats every run of that list and ci has no time to spare.
+bench-qam:
+	$(PYTHON) scripts/bench_case.py tests/cases/qam/qam_loop.json --taps $(ESTIMATOR_TAPS) --threads $(THREADS) \
+	    --out build/checks/bench_qam
 
 # Four-state run of the RTL from an unknown start, through reset at its minimum length.
 .PHONY: check-four-state

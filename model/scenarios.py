@@ -653,6 +653,32 @@ def converge(p, taps):
     return b
 
 
+def qam_loop(p, taps):
+    # Two automatic updates on the dual-polarization 16-QAM signal at the firmware settings. Nothing is
+    # asked of the updates here: the model's closed-loop runs judge them, and the bench holds the RTL to
+    # the model on this signal.
+    cycles = p["cycles"]
+    rng = np.random.default_rng(p["seed"])
+    data = signals.qam_tributaries(rng, cycles, p["delays"], p["mixing"], p["gains"], p["roll_off"],
+                                   snr_db=p["snr_db"], rms=p["rms"])
+    valid, data = _stimulus(cycles, data)
+    b = Builder(valid, data, taps=taps)
+    b.write(dm.A_DWELL, p["dwell"], gap=0)
+    b.write(dm.A_TONE_STEP, p["tone_step"])
+    b.write(dm.A_EST_CONTROL, control_word(settle=1))
+    b.write(dm.A_SPECTRUM_SHIFT, p["spectrum_shift"])
+
+    for _ in range(p["updates"]):
+        b.run_to_update(60)
+        for t in range(4):
+            b.read(dm.A_DELAY + t)
+        for pair in range(4):
+            b.read(dm.A_RESIDUAL + pair)
+        for address in (dm.A_K_EST, dm.A_K_EST + 1, dm.A_IMBALANCE, dm.A_IMBALANCE + 1, dm.A_UPDATE_COUNT):
+            b.read(address)
+    return b.finish()
+
+
 SCENARIOS = {"workload": workload, "delay": delay, "gaps": gaps, "estimator": estimator,
              "phase180": phase180, "k_loop": k_loop, "link": link, "reset": reset,
-             "converge": converge}
+             "converge": converge, "qam_loop": qam_loop}
