@@ -105,8 +105,9 @@ def run_loop(arguments, data):
 def judge(model, target, k_target):
     """Settling update, residual skew and k errors of one run."""
     updates = model.update_log
-    errors = [[entry[1][t] - target[t] for t in (1, 2, 3)] for entry in updates]
-    pairs = [[xq, yi, yq - yi] for xq, yi, yq in errors]
+    # Rounded, so that a pair exactly at the need is not lost to the float error of the targets.
+    errors = [[round(entry[1][t] - target[t], 6) for t in (1, 2, 3)] for entry in updates]
+    pairs = [[xq, yi, round(yq - yi, 6)] for xq, yi, yq in errors]
     settled = None
     for index in range(len(updates) - 1, -1, -1):
         if max(abs(e) for e in pairs[index]) > SKEW_NEED:
@@ -196,11 +197,11 @@ def print_summary(results):
                  " ".join(text(v) for v in result["skew"]), " ".join(text(v, False) for v in result["skew_worst"]),
                  " ".join(text(v) for v in result["k_final"]), " ".join(text(v) for v in result["k_worst"])))
 
-    def spread(values):
+    def spread(values, form="%.1f"):
         values = [abs(v) for v in values if v is not None]
         if not values:
             return "-"
-        return "%.1f / %.1f" % (statistics.median(values), max(values))
+        return (form + " / " + form) % (statistics.median(values), max(values))
 
     settled = [r for _, r in results if r["settled"]]
     print("settled %d of %d; median / worst over seeds (absolute):" % (len(settled), len(results)))
@@ -212,8 +213,8 @@ def print_summary(results):
         print("  %s error final %s, worst after settling %s" % (name, spread(r["k_final"][p] for _, r in results),
                                                           spread(r["k_worst"][p] for _, r in results)))
     if settled:
-        print("  to settle: sweeps %s, cycles %s" % (spread(r["settle_sweeps"] for r in settled),
-                                                     spread(r["settle_cycles"] for r in settled)))
+        print("  to settle: sweeps %s, cycles %s" % (spread((r["settle_sweeps"] for r in settled), "%.0f"),
+                                                     spread((r["settle_cycles"] for r in settled), "%g")))
     print("need: XQ, YI against XI and YQ against YI within %d/32 sample, k within %d/1024; settled when "
           "met over the last %d updates or more"
           % (SKEW_NEED, K_NEED, SETTLED_UPDATES))
