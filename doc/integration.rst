@@ -309,11 +309,26 @@ The reduced revision signs off against the same limits as the base.
 Firmware settings for the estimator
 -----------------------------------
 
-The skew loop does not settle at the reset ``DWELL`` of 512 tap samples. At two estimator taps per cycle the taps
+The automatic skew loop does not correct a receiver's signal. On the model's dual-polarization 16-QAM signal (the
+specification, Estimator accuracy) no closed-loop run settled, at the reset settings or at the settings of the
+table below, at roll-off 0.1 or 0.3 (run 021). Its residuals read the ends of their range at almost every update
+and the delays ran to 0 or 127, which is worse than no correction. The squares of independent I and Q streams are
+coherent only in the clock tone's bin, and the phase slope over 64 bins is then noise. The bench gives the same
+residuals and delays as the model on that signal.
+
+Firmware should therefore write ``EST_CONTROL`` with ``AUTO_DELAY`` at 0 (0x4215 from the reset value 0x4217) and
+write the four delays itself. ``AUTO_K`` can stay on. With the delays left at reset and skews of 0.6, 0.45 and 0.3
+sample in the signal, ``k`` stayed within 29/1024 of its value in the model, against a need of 27, and with the
+delays right within 21 (run 021). The block does not find the delays on such a signal. The averaged cross-spectra
+that firmware can read at ``CROSS`` hold the clock tone's phase of each pair, from which the model's change in run
+021 takes its residual, but no firmware loop on them was run.
+
+The settings below are those of the model's tone-band signal, whose tributaries are one process at four phases.
+There the loop does not settle at the reset ``DWELL`` of 512 tap samples. At two estimator taps per cycle the taps
 decimate the squares by 6, which leaves 1/12 cycle per sample free of aliases, and at that dwell the 64 bins span
 1/16, so the baseband content of the squares folds onto them (the specification, Sweeps and bins). The model's
-open-loop residuals then read up to 127/32 sample at zero skew. With the settings below its closed loop on a
-band-limited signal settled within 5/32 sample (run 002, the estimator loop in the reference model).
+open-loop residuals then read up to 127/32 sample at zero skew. With the settings below its closed loop on the
+tone-band signal settled within 5/32 sample (run 002, the estimator loop in the reference model).
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +358,9 @@ band-limited signal settled within 5/32 sample (run 002, the estimator loop in t
 after reset, before the first ``sweep_start`` at edge 19, with ``EST_CONTROL`` at its reset value. A sweep then
 takes 32,768 cycles.
 
-The coefficient ``k`` of each pair moves towards its value but scatters by about 80 (in units of 1/1024), because
-every 1/32 sample of remaining skew moves it by about 20 on that signal. It is not yet within 10% of its value.
-Firmware can switch ``EST_CONTROL.AUTO_K`` off and write ``K_X`` and ``K_Y`` itself.
+On the tone-band signal the coefficient ``k`` of each pair moves towards its value but scatters by about 80 (in
+units of 1/1024), because every 1/32 sample of remaining skew moves it by about 20 there. Firmware can switch
+``EST_CONTROL.AUTO_K`` off and write ``K_X`` and ``K_Y`` itself.
 
 Figures and their runs
 ----------------------
@@ -411,4 +426,5 @@ Not run or not yet done:
   not compared with the routed tree. Take the clock latency from the figure above.
 - The Liberty has no power data, and the abstract has no antenna data. Current density is not judged.
 - The estimator settings rest on the reference model. The bench checks two automatic updates against the model bit
-  for bit, but cannot run the 1.6 million cycles of the model's closed loop.
+  for bit on each signal (``test=converge`` and ``make bench-qam``), but cannot run the 1.6 million cycles of the
+  model's closed loop. No firmware loop that sets the delays on a receiver's signal was run.

@@ -246,8 +246,9 @@ Note that the taps decimate the squares. At ``T = 2`` the taps are 6 samples apa
 free of aliases, and the baseband content of the squares folds onto the bins. At ``DWELL`` 512 the finest step on the
 grid makes the 64 bins span 1/16, which leaves too little room, and the model's closed loop does not settle on a
 band-limited signal. With ``DWELL`` 1024, ``TONE_STEP`` 0x2000 and ``SPECTRUM_SHIFT`` 11, written by firmware, it
-settles within 5/32 sample (the model's loop record in ``runs/``). The reset dwell stays at 512 tap samples, as the
-requirements state.
+settles within 5/32 sample on the model's tone-band signal (the model's loop record in ``runs/``). The reset dwell
+stays at 512 tap samples, as the requirements state. On a dual-polarization 16-QAM signal the loop settles at
+neither dwell (Estimator accuracy, below).
 
 Sweep timing and banks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -407,6 +408,121 @@ A sweep is stale if a delay write reaches a partition while it is recorded. Upda
 
 With ``SETTLE = 1`` an update follows every second sweep. The interface document gives the outcome where a firmware
 write meets an automatic one.
+
+Estimator accuracy
+------------------
+
+Accuracy needed
+~~~~~~~~~~~~~~~
+
+The corrected samples feed the dispersion equalizer, which is linear in the complex field of each polarization. A
+quadrature error left by ``k`` and an IQ skew left by the delays both leave an image of the signal, its conjugate,
+which the equalizer cannot remove and which adds to the noise. We allow each of them a penalty of 0.1 dB at a
+signal-to-noise ratio of 15 dB in the symbol-rate bandwidth (Es/N0), which is a 16-QAM signal near the receiver's
+sensitivity (bit error ratio about 4e-3 before the FEC). The image must then stay 31.3 dB below the signal.
+
+- Orthogonalization with ``k`` off its value by ``d`` (as a fraction of 1) leaves an image of ``d^2`` of the
+  signal, for a small IQ mixing. So ``k`` must be within 27/1024 of its value. For comparison, the IQ mixing of 0.15
+  used below (a quadrature error of 8.6 degrees) gives an image 22.5 dB down before correction.
+- An IQ skew of ``tau`` samples is a quadrature error of ``2 pi f tau`` at frequency ``f``. Over a flat band up to
+  half the symbol rate ``f_s`` its image is ``pi^2 tau^2 f_s^2 / 12`` of the signal. At ``f_s`` = 453/1024 cycle
+  per sample (``TONE_CENTER`` 0x714000, 5.640 GBd at 12.75 GS/s) a skew of 2/32 sample leaves the image 32.0 dB
+  down (0.085 dB) and 4/32 leaves it 26.0 dB down (0.33 dB). So XQ must be within 2/32 sample of XI and YQ within
+  2/32 of YI.
+- YI is held within 2/32 sample of XI as well, because the tributaries leave the block aligned for the
+  equalizer. The equalizer's polarization stage would accept more, but no figure is given for it.
+- The delays count as settled at the first update after which every update of the run meets the skew need,
+  provided at least three updates are counted.
+
+The amplitude imbalance is trimmed by firmware through the analog gain and is not part of this need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - need
+     - image, penalty at 15 dB
+   * - ``k_X``, ``k_Y``
+     - within 27/1024 of the value
+     - 31.6 dB down, 0.09 dB
+   * - XQ against XI, YQ against YI
+     - within 2/32 sample
+     - 32.0 dB down, 0.085 dB
+   * - YI against XI
+     - within 2/32 sample
+     - alignment only
+
+Test signal
+~~~~~~~~~~~
+
+The reference model's receiver-like signal is dual-polarization 16-QAM. Each tributary carries its own stream of
+4-level symbols, so I and Q and the two polarizations are independent. The symbols run at ``f_s`` above, whose clock
+tone falls at the reset ``TONE_CENTER``, with root-raised-cosine shaping of roll-off 0.1 or 0.3, and white Gaussian
+noise over the ADC band at 15 dB Es/N0. The samples are quantized to 8 bits at an rms of 32. The signal carries the
+skews, IQ mixing and gains of the tone-band signal of the model's first loop record (run 002): XQ lags XI by 0.6
+sample, YI leads by 0.45 and YQ lags by 0.3, XQ takes 0.15 of XI and YQ takes -0.1 of YI, and the gains are 1. ``k``
+is then 75.9 and -50.9. The noise adds to the moments' denominator, so ``k`` from the moments falls to 70.9 and
+-47.6 at 15 dB, an error of 5 and 3 within the need.
+
+The clock tone of a squared tributary comes from ``|s|^2``, the power of the polarization's field ``s``, because
+the term in ``s^2`` has no line for a circular constellation. That decides what the signal may leave out.
+
+- Laser frequency offset and phase noise rotate ``s`` and leave ``|s|^2`` as it is. They change neither the tone
+  nor the zero-lag moments of independent I and Q, so the signal leaves them out.
+- Polarization rotation mixes both fields into every tributary. Both polarizations are sent on one symbol clock, so
+  their tones add in phase and each tributary keeps its tone. A differential group delay between them would weaken
+  the tone where the rotation mixes them evenly and cancel it at half a symbol (89 ps), which is far above the
+  PMD of an access fiber. The signal leaves rotation out.
+- Chromatic dispersion lies ahead of the block. The tone is made by pairs of spectral lines one symbol rate apart,
+  and dispersion turns each pair by a phase that changes linearly across the roll-off band. At 17 ps/nm/km over
+  20 km that phase spans 0.16 rad across the band at roll-off 0.3 (0.05 rad at 0.1), so the tone loses less than
+  1%. The signal leaves dispersion out. At a reach where that span nears pi the tone fades and these results no
+  longer hold.
+
+Accuracy on the test signal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator as specified does not correct the QAM signal. In the model's closed loop (``runs/``, run 021:
+``ESTIMATOR_TAPS`` 2, ``EST_CONTROL`` at reset, seeds 1 to 5, 1.6 million cycles) no run settles, at the reset
+settings or at the firmware settings of the integration notes, at roll-off 0.1 or 0.3. The residuals read the ends
+of their range at almost every update, the delays run to 0 or 127, and ``k``, measured at those delays, misses its
+need by up to 97. The bench's run on this signal agrees with the model bit for bit.
+
+The phase slope needs cross-spectra that are coherent across the bins. The tone-band signal of run 002 has them,
+because its tributaries are one process at four phases. The squares of independent I and Q streams share only the
+clock tone, so their cross-spectra are coherent in the tone's bin alone (0.46 to 0.91 over 12 sweeps, against
+0.22 to 0.29 by chance in the other bins), and the slope over 63 steps is noise. The phase of the tone's bin does
+carry the skew.
+
+.. list-table:: Closed loop on the QAM signal, worst over the seeds (run 021)
+   :header-rows: 1
+
+   * - residual taken from
+     - settings
+     - roll-off
+     - settled
+     - worst pair skew after settling
+     - worst ``k`` error after settling
+   * - phase slope (as specified)
+     - reset or firmware
+     - 0.1, 0.3
+     - 0 of 20
+     - 151/32
+     - 97/1024
+   * - tone phase summed over the bins, ``TONE_STEP`` 0x800000 (model only)
+     - reset or firmware
+     - 0.1, 0.3
+     - 19 of 20 (seeds 1 to 5), 20 of 20 (seeds 6 to 10)
+     - 2/32 (2.2/32 in the one miss)
+     - 21/1024
+
+Taking the residual from the phase of the averaged cross-spectrum summed over the bins, with ``TONE_STEP``
+0x800000 so that every bin lies on the tone (at taps 6 samples apart ``f`` and ``f`` + 1/2 give the same products),
+meets both needs in the model. It settles in 20 to 85 sweeps (0.33 to 1.39 million cycles). In the top it would
+replace the weighted phase sum by two sums of the averaged cross-spectrum per pair, one CORDIC per pair and the
+divisor ``TONE_CENTER``, so it is a functional change that would go to both revisions as an ECO of its own. The
+tone's phase wraps at one symbol, so each pair would have to start within half a symbol (1.13 samples) of
+alignment, and the tone-band signal, whose tributaries differ in phase, could no longer serve the model's cases.
 
 Size, scan and physical plan
 ----------------------------

@@ -205,3 +205,13 @@ Runs
      - 0
      - 0 router, DRC pass
      - 4,573 cells, 79,980 core; reduced 4,577 cells, 72,254 core
+   * - `021 <021-estimator-qam.rst>`_
+     - model
+     - closed loop on a dual-polarization 16-QAM signal: 0 of 20 runs settle as specified at the reset and firmware
+       settings; the tone's phase summed over the bins (model only) settles 39 of 40; bench agrees with the model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

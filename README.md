@@ -105,9 +105,17 @@ Open:
   runs/018 the reduced revision's detailed route waited 31 minutes.
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
-- The estimator's skew loop does not settle at the reset dwell of 512 tap samples on the model's band-limited signal.
-  It settles with `DWELL` 1024, `TONE_STEP` 0x2000 and `SPECTRUM_SHIFT` 11 ([runs/002](runs/002-estimator-loop.rst)).
-  The coefficient `k` scatters by about 80 in 1/1024 around its value.
+- The estimator's skew loop does not correct a dual-polarization 16-QAM signal
+  ([runs/021](runs/021-estimator-qam.rst)). In the model none of 20 closed-loop runs settles, at the reset settings
+  or at `DWELL` 1024, `TONE_STEP` 0x2000 and `SPECTRUM_SHIFT` 11, at roll-off 0.1 or 0.3, because the squares of
+  independent I and Q streams are coherent only in the clock tone's bin. The bench agrees with the model there.
+  Against the specification's need (pair skews within 2/32 sample, `k` within 27/1024), firmware must keep
+  `EST_CONTROL.AUTO_DELAY` off and set the delays itself, and `k` then comes within 29/1024. A residual from the
+  tone's phase summed over the bins, with `TONE_STEP` 0x800000, meets the need in 39 of 40 model runs, with `k`
+  within 21/1024. That change of the top would be a functional ECO of its own and has not been made.
+- On the model's tone-band signal, whose tributaries are one process at four phases, the loop settles only with
+  `DWELL` 1024, `TONE_STEP` 0x2000 and `SPECTRUM_SHIFT` 11, and `k` scatters by about 80 in 1/1024 around its value
+  ([runs/002](runs/002-estimator-loop.rst)). That signal is kept as a known limit of the model's cases.
 
 ## Hand-off
 
