@@ -615,6 +615,22 @@ def reset(p, taps):
     return b.finish(cycles - 8)
 
 
+def _loop_updates(b, dwell, tone_step, spectrum_shift, updates, more_reads):
+    # Settings first, then the delays and residuals after every automatic update.
+    b.write(dm.A_DWELL, dwell, gap=0)
+    b.write(dm.A_TONE_STEP, tone_step)
+    b.write(dm.A_EST_CONTROL, control_word(settle=1))
+    b.write(dm.A_SPECTRUM_SHIFT, spectrum_shift)
+    for _ in range(updates):
+        b.run_to_update(60)
+        for t in range(4):
+            b.read(dm.A_DELAY + t)
+        for pair in range(4):
+            b.read(dm.A_RESIDUAL + pair)
+        for address in more_reads:
+            b.read(address)
+
+
 def converge(p, taps):
     # The dwell keeps beats_per_bin where the register allows it, and the step is the finest on
     # its grid. SPECTRUM_SHIFT follows the dwell so that bin 32 stays inside sat16.
@@ -628,18 +644,7 @@ def converge(p, taps):
                                           center=dm.TONE_CENTER_RESET / 2 ** 25, comb_step=tone_step / 2 ** 24)
     valid, data = _stimulus(cycles, data)
     b = Builder(valid, data, taps=taps)
-    b.write(dm.A_DWELL, dwell, gap=0)
-    b.write(dm.A_TONE_STEP, tone_step)
-    b.write(dm.A_EST_CONTROL, control_word(settle=1))
-    b.write(dm.A_SPECTRUM_SHIFT, spectrum_shift)
-
-    for _ in range(p["updates"]):
-        b.run_to_update(60)
-        for t in range(4):
-            b.read(dm.A_DELAY + t)
-        for pair in range(4):
-            b.read(dm.A_RESIDUAL + pair)
-        b.read(dm.A_UPDATE_COUNT)
+    _loop_updates(b, dwell, tone_step, spectrum_shift, p["updates"], [dm.A_UPDATE_COUNT])
     b.finish()
 
     # Every update must bring the lagging XQ and the leading YI closer to their settings.
@@ -663,19 +668,8 @@ def qam_loop(p, taps):
                                    snr_db=p["snr_db"], rms=p["rms"])
     valid, data = _stimulus(cycles, data)
     b = Builder(valid, data, taps=taps)
-    b.write(dm.A_DWELL, p["dwell"], gap=0)
-    b.write(dm.A_TONE_STEP, p["tone_step"])
-    b.write(dm.A_EST_CONTROL, control_word(settle=1))
-    b.write(dm.A_SPECTRUM_SHIFT, p["spectrum_shift"])
-
-    for _ in range(p["updates"]):
-        b.run_to_update(60)
-        for t in range(4):
-            b.read(dm.A_DELAY + t)
-        for pair in range(4):
-            b.read(dm.A_RESIDUAL + pair)
-        for address in (dm.A_K_EST, dm.A_K_EST + 1, dm.A_IMBALANCE, dm.A_IMBALANCE + 1, dm.A_UPDATE_COUNT):
-            b.read(address)
+    _loop_updates(b, p["dwell"], p["tone_step"], p["spectrum_shift"], p["updates"],
+                  [dm.A_K_EST, dm.A_K_EST + 1, dm.A_IMBALANCE, dm.A_IMBALANCE + 1, dm.A_UPDATE_COUNT])
     return b.finish()
 
 
