@@ -1,5 +1,5 @@
 021: the estimator on a dual-polarization 16-QAM signal
-======================================================
+=======================================================
 
 Run 002 measured the estimator on the model's tone-band signal, whose four tributaries are one narrow-band process
 at four phases. This run measures it on the receiver-like signal of the specification (Estimator accuracy): four
