@@ -262,3 +262,15 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - not recorded
      - 4,576.5
      - 72,254
+   * - `021 <021-estimator-qam.rst>`_
+     - model
+     - closed loop on a dual-polarization 16-QAM signal: 0 of 20 runs settle as specified at the reset and firmware
+       settings; the tone's phase summed over the bins (model only) settles 39 of 40; bench agrees with the model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no netlist
+     - no netlist
+     - no floorplan
