@@ -114,6 +114,22 @@ On the RTL of commit ``8cf7f1d`` every tributary gives 11 cycles from lane 0 and
 so the latency is 12 cycles on all four. A copy of the run logs with one figure raised to 14 and another removed
 fails on both, and on the lane and setting where the tributaries then differ.
 
+Test signal and its bench run
+-----------------------------
+
+``make check-signals`` draws the model's dual-polarization 16-QAM signal (``model/signals.py``) at each roll-off of
+``tests/cases/signals/qam.json`` and checks it against what the specification states for it: the clock tone on the
+symbol-rate bin, no correlation between I and Q of a polarization within 8 lags, the SNR, the band edge, the skew
+read from the tone's phase, ``k`` and the imbalance. It prints one line a check and fails on any miss. A copy with
+the mixing put on the in-phase tributary fails the imbalance checks, and a copy with XQ repeating XI one symbol later
+fails the check over 8 lags (``runs/021``).
+
+``make bench-qam`` writes the vectors of ``tests/cases/qam/qam_loop.json`` (two automatic updates at the firmware
+settings) and runs them on the top-level testbench, built as for the latency check, against the model bit for bit.
+It fails when the bench does not print ``BENCH PASS`` for the case, and was seen failing on a case longer than the
+bench's stimulus memory (``runs/021``). It stays out of ``make ci`` and out of the sign-off's bench runs, which the
+mutant check repeats for every mutant.
+
 Summed IR drop
 --------------
 

@@ -12,7 +12,7 @@ The signal
 ----------
 
 ``make check-signals`` passed (70 checks, about 5 s, now part of ``make ci``). It was seen failing on two copies of
-the project in ``/tmp`` whose generator was broken by hand. With the mixing term put on the in-phase tributary
+the project with a broken generator. With the mixing term put on the in-phase tributary
 (``streams[partner[t]] * mixing[partner[t]] + streams[t]``) the imbalance checks failed::
 
     roll-off 0.1 imbalance X                                  +0.2624 +0.178 +- 0.01  FAIL
@@ -340,7 +340,7 @@ firmware settings, ``SETTLE`` 1) and runs them on the top-level testbench built 
     test qam_loop: 131810 cycles, 131796 output beats, 26 responses, 0 impulses
     BENCH PASS
     - Verilator: $finish at 124us; walltime 2.863 s; speed 43.331 us/s
-    BENCH CASE PASS qam_loop, 3 s of simulation, log /work/est/build/checks/bench_qam/qam_loop.log
+    BENCH CASE PASS qam_loop, 3 s of simulation, log build/checks/bench_qam/qam_loop.log
 
 Every output beat and every read agreed with the model, among them the residuals 127, 127, -128, 127 and the
 delays 1, 127, 1 of XQ, YI and YQ after the first update, and the residuals 127, 127, -128, -128 after the second.
@@ -353,7 +353,7 @@ its 20 minutes.
 the bench's 140,000 cycles::
 
     %Error: .../build/checks/bench_qam/vectors/qam_loop/stim.hex:140000: $readmem file address beyond bounds of array
-    BENCH CASE FAIL qam_loop, 1 s of simulation, log /work/est/build/checks/bench_qam/qam_loop.log
+    BENCH CASE FAIL qam_loop, 1 s of simulation, log build/checks/bench_qam/qam_loop.log
 
 Not run
 -------

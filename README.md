@@ -133,12 +133,13 @@ Icarus, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platf
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: vectors, bench, coverage and mutants, the partition through global placement with its floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command: vectors, the test signal's check, bench, coverage and mutants, the partition through global placement with its floorplan check, and `signoff --early` on both levels |
 | `make vectors` | the model's test vectors in `build/vectors/` |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | the flow through each stage (LEVEL is `tributary` or `deskew`) |
 | `make gds-LEVEL`, `make views-LEVEL` | the GDS and the hand-off views |
 | `make check-LEVEL` | the floorplan and scan target checks on the placed level |
 | `make check-targets-LEVEL`, `make check-scan-shift-LEVEL`, `make check-four-state`, `make check-latency`, `make check-ir-sum`, `make check-flat-timing` | the own checks ([doc/checks.rst](doc/checks.rst)); targets, scan shift, summed IR and flat timing also have a `-deskew_reduced` form for the reduced revision |
+| `make check-signals`, `make bench-qam` | the check of the model's 16-QAM test signal (in `make ci`), and the bench run of the estimator on that signal against the model (outside `make ci`, [runs/021](runs/021-estimator-qam.rst)) |
 | `make reduced`, `make check-pins` | the reduced revision from the base top's final database, and the pin comparison of both revisions |
 | `make signoff` | both levels and the reduced revision to GDS and views, `signoff run` on each configuration, the own checks and the hand-off folders, a verdict file each in `build/verdicts/`. Run it with `make -j32 signoff`: every tool run takes one of two slots of 7 threads (`THREADS`, pinned), the chain's or the checks', so 14 of 15 cores stay busy, no stage of the chain waits behind a check, and `build/slots/log` gives each run's wait, start and end |
 | `make handoff`, `make handoff-deskew` | the hand-off folders of both revisions in `build/handoff/`, or of the base alone, with their views checked |
