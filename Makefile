@@ -1,5 +1,5 @@
 # One thread count for every tool run. make -j signoff runs at most two tools at a time, the chain's stage and a
-# check (flow/slot.py), so 7 threads keep 14 of a 15-core machine busy. CI runs alone and keeps 8 (see ci).
+# check (flow/slot.py), so 7 threads keep 14 of a 15-core machine busy. CI runs alone at 14 (see ci).
 THREADS := 7
 PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
@@ -232,8 +232,8 @@ early-deskew: build/deskew/3_place.odb
 	signoff run signoff/deskew.toml --early build/deskew/3_place.odb
 
 # The test command of the README. The bench reads the model's vectors, so they come first. CI runs nothing
-# beside it, and keeps the 8 threads that it was timed at.
-ci: THREADS := 8
+# beside it, so it takes 14 threads.
+ci: THREADS := 14
 ci: vectors check-signals ci-flow build/deskew/1_synth.v
 	signoff run signoff/deskew.toml --only lock,design,bench
 	signoff run signoff/tributary.toml --only lock,design,bench --out build/signoff/tributary.bench
