@@ -151,10 +151,15 @@ build/%/6_final.gds: build/%/6_final.odb
 build/deskew/6_final.gds: build/tributary/6_final.gds
 
 # PICTURES
-# The placement pictures of runs/: logic cells by density, SRAMs and partitions as boxes.
+# The layout pictures of runs/. Placement shows logic cells by density and SRAMs and partitions as boxes. KLayout
+# reads a LEF path from the DEF's folder, so the partition's abstract goes in by its absolute path.
 build/pictures/%_place.png: build/%/3_place.odb flow/place_picture.py
 	mkdir -p build/pictures
 	openroad -python -exit -no_splash flow/place_picture.py $< $@
+
+build/pictures/%_route.png: build/%/6_final.def flow/picture.py
+	mkdir -p build/pictures
+	$(PYTHON_EXE) flow/picture.py $< $@ $(if $(filter deskew%,$*),--lef $(abspath build/tributary/views/tributary.lef))
 
 build/deskew/floorplan.stamp build/deskew/pdn.stamp build/deskew/global_place.stamp \
 build/deskew/detail_place.stamp build/deskew/cts.stamp build/deskew/global_route.stamp \

@@ -59,7 +59,7 @@ summed = padded.cumsum(0).cumsum(1)
 summed = np.pad(summed, ((1, 0), (1, 0)))
 local = (summed[window:, window:] - summed[:-window, window:] - summed[window:, :-window]
          + summed[:-window, :-window]) / (window * window)
-density = np.clip(local / pixel_area, 0.0, 1.0)[..., None]
+density = (np.round(np.clip(local / pixel_area, 0.0, 1.0) * 8) / 8)[..., None]  # 8 shades keep the file small
 image = WHITE * (1.0 - density) + CELLS * density
 
 # MACROS

@@ -274,3 +274,33 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - no netlist
      - no netlist
      - no floorplan
+
+Layout pictures
+---------------
+
+The pictures are drawn from the build by ``make build/pictures/LEVEL_place.png`` (``flow/place_picture.py``) and
+``make build/pictures/LEVEL_route.png`` (``flow/picture.py``), and copied here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - what it shows
+     - build
+   * - `tributary_place.png <tributary_place.png>`_
+     - the partition after detailed placement: logic cells as density in green (taps left out), the two bin SRAMs
+       in orange
+     - release run of ``bcc6710``, identical to the placement of ``runs/018``
+   * - `deskew_place.png <deskew_place.png>`_
+     - the top after detailed placement: its own logic cells as density in green, its two SRAMs in orange, the four
+       partitions in blue, and no cell in the north strip
+     - release run of ``bcc6710``, identical to the placement of ``runs/018``
+   * - `tributary_route.png <tributary_route.png>`_
+     - the routed partition
+     - ``runs/018``, the same partition as in ``runs/012``
+   * - `deskew_route.png <deskew_route.png>`_
+     - the routed top with the partitions as abstracts
+     - ``runs/018``
+   * - `deskew_reduced_route.png <deskew_reduced_route.png>`_
+     - the routed reduced revision
+     - ``runs/018``
