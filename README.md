@@ -4,8 +4,9 @@ Psammite-Deskew is the blind skew and IQ-imbalance corrector of a coherent PON O
 samples per cycle on each of four ADC tributaries (XI, XQ, YI, YQ) at 1.0625 GHz, applies an integer and a cubic Farrow
 fractional delay and a symmetric orthogonalization to each, and returns them aligned, without stalls. A background
 estimator squares a few taps, accumulates 64 tone bins around the symbol-rate clock tone, averages the cross-spectra of
-the tributary pairs and sets the delays and the orthogonalization coefficients. It is built in ASAP7 as four hardened
-`tributary` partitions inside the `deskew` top.
+the tributary pairs and sets the delays and the orthogonalization coefficients. On a receiver-like 16-QAM signal the
+automatic delay update does not settle, and firmware sets the delays ([runs/021](runs/021-estimator-qam.rst)). It is
+built in ASAP7 as four hardened `tributary` partitions inside the `deskew` top.
 
 ![deskew top of the release run (runs/018), with the four partitions as abstracts](runs/deskew_route.png)
 
@@ -46,6 +47,22 @@ The reduced revision's die-area goal had been stated as at most 73,173 um2, 0.31
 exactly 90% of the base. It is now at most 73,173.4 um2, which that outline meets. On the build of runs/019 the
 reduced revision's whole sign-off gives SIGNOFF PASS with 31 checks, `frozen` among them
 ([runs/020](runs/020-reduced-goal.rst)), and `signoff/pending` is empty.
+
+## Release 1.1, in progress
+
+The release run of commit `bcc6710` is one `make -j32 signoff` of a clean clone beside the project, with every tool
+in one of two slots of 7 threads. It built the partition in 1 h 47 min, with no stage waiting behind a check, and
+the top to its final database in 2 h 02 min. Both placements equal those of release 1.0 to the byte, and the top's
+ECO gave the results of runs/019 (495 hold buffers, 1,086 nets routed again, SLVT 10.1%). So far:
+
+- `tributary`: SIGNOFF PASS (29 checks) from `make signoff`, and again under `signoff run --release`; its figures
+  are recorded in [runs/signoff.csv](runs/signoff.csv) (setup +5.2 ps, hold +5.1 ps at FF).
+- `deskew`: SIGNOFF PASS under `signoff run --release` (30 checks, setup +8.0 ps, hold +8.1 ps at FF, 192.74 mW).
+- The reduced revision was in its routed ECO (34 hold buffers, 98 nets to route again) when the run was stopped,
+  with the top's own checks and `make signoff`'s verdicts of the top and the reduced revision still to come.
+
+The run is to be taken up on the same build with the same command. Release 1.1 is declared only once every verdict
+of it, the pin comparison, the hand-off folders and the `--release` runs of all three configurations are in.
 
 ## Targets
 
@@ -109,6 +126,11 @@ Open:
   iterations and routes only the nets that lost their wires, but its first two iterations visit every clip of the
   level, and `detailed_route` has no option that limits them to some nets or a region. The partition's ECO of the
   release run routed 3 nets in 20 minutes at 7 threads, 17 of them in those two iterations.
+- In `make signoff` a recipe of several tool runs (a level's views, its clock reports) takes the chain's slot once
+  for each run, so the next level's stage can take the slot between two of them. In the release run of `bcc6710`
+  the top's TT and FF views waited 38 minutes behind the reduced revision's detailed route, and its last two views
+  again behind the reduced revision's ECO, while the top's checks waited for those views and the check slot stood
+  idle. Such a recipe should hold the slot for all its runs.
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
 - The estimator's skew loop does not correct a dual-polarization 16-QAM signal
