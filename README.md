@@ -51,18 +51,24 @@ reduced revision's whole sign-off gives SIGNOFF PASS with 31 checks, `frozen` am
 ## Release 1.1, in progress
 
 The release run of commit `bcc6710` is one `make -j32 signoff` of a clean clone beside the project, with every tool
-in one of two slots of 7 threads. It built the partition in 1 h 47 min, with no stage waiting behind a check, and
-the top to its final database in 2 h 02 min. Both placements equal those of release 1.0 to the byte, and the top's
-ECO gave the results of runs/019 (495 hold buffers, 1,086 nets routed again, SLVT 10.1%). So far:
+in one of two slots of 7 threads. Its chain built the partition in 1 h 47 min, the top to its final database in
+2 h 02 min and all three configurations to their views in 5 h 25 min (21:03 to 02:28), with no stage waiting behind
+a check. Both placements equal those of release 1.0 to the byte, and both routed ECOs gave the results of runs/019
+(top: 495 hold buffers, 1,086 nets routed again, SLVT 10.1%; reduced revision: 34 hold buffers, 98 nets, 10.1%).
+The verdicts so far:
 
-- `tributary`: SIGNOFF PASS (29 checks) from `make signoff`, and again under `signoff run --release`; its figures
-  are recorded in [runs/signoff.csv](runs/signoff.csv) (setup +5.2 ps, hold +5.1 ps at FF).
+- `tributary`: SIGNOFF PASS (29 checks) in `make signoff`, and again under `signoff run --release`. Its figures are
+  recorded in [runs/signoff.csv](runs/signoff.csv) (setup +5.2 ps, hold +5.1 ps at FF, 41.34 mW).
 - `deskew`: SIGNOFF PASS under `signoff run --release` (30 checks, setup +8.0 ps, hold +8.1 ps at FF, 192.74 mW).
-- The reduced revision was in its routed ECO (34 hold buffers, 98 nets to route again) when the run was stopped,
-  with the top's own checks and `make signoff`'s verdicts of the top and the reduced revision still to come.
+- Own checks passed so far: four-state, latency, the partition's targets and scan shift, the top's targets and flat
+  timing.
 
-The run is to be taken up on the same build with the same command. Release 1.1 is declared only once every verdict
-of it, the pin comparison, the hand-off folders and the `--release` runs of all three configurations are in.
+The run was stopped 6 minutes after its chain ended, while `make signoff` ran the remaining verdicts (the top's and
+the reduced revision's sign-off, scan shift, summed IR drop, the pin comparison and the hand-off). The reduced
+revision's scan shift, cut off by the stop after 340 of 912 cycles, is not a result. `make signoff` is to be run
+again on the same build at the same commit: its stages are up to date, and it runs every verdict afresh. Release
+1.1 is declared only once every verdict, the pin comparison, the hand-off folders and the `--release` runs of all
+three configurations are in.
 
 ## Targets
 
@@ -128,9 +134,9 @@ Open:
   release run routed 3 nets in 20 minutes at 7 threads, 17 of them in those two iterations.
 - In `make signoff` a recipe of several tool runs (a level's views, its clock reports) takes the chain's slot once
   for each run, so the next level's stage can take the slot between two of them. In the release run of `bcc6710`
-  the top's TT and FF views waited 38 minutes behind the reduced revision's detailed route, and its last two views
-  again behind the reduced revision's ECO, while the top's checks waited for those views and the check slot stood
-  idle. Such a recipe should hold the slot for all its runs.
+  the top's TT view and FF clock report waited 39 minutes behind the reduced revision's detailed route, and its two
+  SDC views 42 minutes behind the reduced revision's ECO, while the top's checks waited for those views and the
+  check slot stood idle. Such a recipe should hold the slot for all its runs.
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
 - The estimator's skew loop does not correct a dual-polarization 16-QAM signal
