@@ -7,6 +7,9 @@ PYTHON_EXE ?= $(PYTHON)
 # the check slot it holds, with CHAIN empty.
 CHAIN = $(PYTHON) flow/slot.py chain
 CHECK = $(PYTHON) flow/slot.py check
+# A verdict's own make. Named through a variable, so that make -n does not run it, as it would a line that names
+# MAKE itself, and write a verdict from a dry run.
+SUBMAKE = $(MAKE)
 OPENROAD = $(CHAIN) openroad -exit -no_splash -threads $(THREADS)
 
 .DELETE_ON_ERROR:
@@ -236,10 +239,22 @@ early-tributary: build/tributary/3_place.odb
 early-deskew: build/deskew/3_place.odb
 	signoff run signoff/deskew.toml --early build/deskew/3_place.odb
 
+# A dry run of make signoff writes no verdict and keeps the chain's marker. Seen failing on the Makefile of
+# bcc6710, whose dry run wrote a PASS verdict for each own check and removed the marker.
+.PHONY: check-dry-run
+check-dry-run:
+	mkdir -p build/verdicts build/slots
+	touch build/slots/chain.done build/slots/dry_run.mark
+	$(MAKE) -n --no-print-directory signoff > build/slots/dry_run.log 2>&1
+	written="$$(find build/verdicts build/slots -type f -newer build/slots/dry_run.mark ! -name dry_run.log)"; \
+	if [ -n "$$written" ] || [ ! -e build/slots/chain.done ]; then \
+	    echo "DRY RUN FAIL: written $$written; marker $$(ls build/slots/chain.done 2>&1)"; exit 1; fi; \
+	rm -f build/slots/chain.done build/slots/dry_run.mark; echo "DRY RUN PASS"
+
 # The test command of the README. The bench reads the model's vectors, so they come first. CI runs nothing
 # beside it, so it takes 14 threads.
 ci: THREADS := 14
-ci: vectors check-signals ci-flow build/deskew/1_synth.v
+ci: vectors check-signals check-dry-run ci-flow build/deskew/1_synth.v
 	signoff run signoff/deskew.toml --only lock,design,bench
 	signoff run signoff/tributary.toml --only lock,design,bench --out build/signoff/tributary.bench
 	signoff run signoff/deskew.toml --only mutants,coverage -j $(THREADS) --out build/signoff/deskew.mutants
@@ -269,7 +284,7 @@ build/verdicts/%.signoff: FORCE
 
 build/verdicts/%.check: FORCE
 	mkdir -p build/verdicts
-	if $(CHECK) $(MAKE) -j1 --no-print-directory CHAIN= $* > build/verdicts/$*.log 2>&1; then \
+	if $(CHECK) $(SUBMAKE) -j1 --no-print-directory CHAIN= $* > build/verdicts/$*.log 2>&1; then \
 	    echo "$*: PASS" > $@; \
 	else \
 	    echo "$*: FAIL" > $@; \
@@ -293,9 +308,11 @@ $(foreach config,$(CONFIGS),build/verdicts/$(config).signoff) build/verdicts/che
     build/verdicts/check-latency.check: vectors
 
 # The chain has ended once every level's results are built: checks may then take its slot too. A marker of an
-# earlier run is removed before make signoff looks at anything.
+# earlier run is removed before make signoff looks at anything, but not by a dry run.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifeq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
 $(shell rm -f build/slots/chain.done)
+endif
 endif
 build/slots/chain.done: $(LEVEL_RESULTS)
 	mkdir -p build/slots

@@ -488,3 +488,14 @@ We saw the checks fail on these inputs:
        intermediate file once its copy exists
    * - the reduced revision before its stage has run
      - make stops with ``No rule to make target 'build/deskew_reduced/views/deskew.lef'``
+
+Dry run of make signoff
+-----------------------
+
+``make check-dry-run``, part of ``make ci``, runs ``make -n signoff`` and fails when the dry run wrote any file
+under ``build/verdicts`` or ``build/slots`` other than its own log, or removed ``build/slots/chain.done``. A line of
+a recipe that names ``$(MAKE)`` runs even under ``make -n``, so the verdict rule of an own check, which runs the
+check's own make in the check slot, wrote ``PASS`` for every own check in a dry run and left the verdict there until
+the check ran. The rule now names the sub-make as ``$(SUBMAKE)``, and the marker of the chain's end is removed only
+outside a dry run. We saw the check fail on the Makefile of ``bcc6710``: the dry run wrote the lock files of
+``flow/slot.py``, 14 verdicts, each ``PASS``, with their logs, and removed the marker.

@@ -9,7 +9,12 @@ REDUCED_SETTINGS := flow/open.tcl flow/platform.tcl flow/settings/grid.tcl \
     $(foreach stage,synth floorplan place cts route,flow/settings/deskew/$(stage).tcl)
 REDUCED_INPUTS := $(REDUCED_SETTINGS) $(TRIBUTARY_VIEWS) constraints/deskew.func.sdc
 
-$(REDUCED)/reduce.stamp: FORCE | $(REDUCED_BASE) $(TRIBUTARY_VIEWS)
+# The cut waits for the base top's GDS, reports and views as well, which take the chain's slot for a few minutes
+# and which the top's checks read: taken first, they let those checks run beside the reduced revision's chain.
+REDUCED_AFTER := build/deskew/6_final.gds build/deskew/reports/final_func.rpt build/deskew/reports/final_shift.rpt \
+    build/deskew/reports/clock_regions.rpt build/deskew/views/deskew.lef
+
+$(REDUCED)/reduce.stamp: FORCE | $(REDUCED_BASE) $(TRIBUTARY_VIEWS) $(REDUCED_AFTER)
 	$(PYTHON) flow/stamp.py $@ $(REDUCED_BASE) $(REDUCED_INPUTS) flow/reduce.tcl
 
 $(REDUCED)/5_1_grt.odb: $(REDUCED)/reduce.stamp
