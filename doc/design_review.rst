@@ -69,7 +69,7 @@ First round
      - serious
      - M9 pin shapes cover only the south 90% in both revisions.
      - The pin comparison of the reduced revision against the base (``make check-pins``), whose 923 pins include the
-       two supply pins. It passes in the release run (``runs/018-release.rst``) and was seen to fail on a copy with
+       two supply pins. It passes in release 1.1 (``runs/022-release-1.1.rst``) and was seen to fail on a copy with
        one west pin moved 48 nm (``runs/013-pin-comparison.rst``).
    * - R9
      - The drop along the partition's M5 between the top's M6 landings was counted at neither level.
@@ -77,9 +77,9 @@ First round
      - The top's M6 pitch and offset over the partitions are fixed with the partition floorplan, and the partition's
        IR run is fed only at those crossings.
      - signoff ir at the partition, fed at those crossings (``signoff/tributary.power.toml``): 0.648% VDD and
-       0.646% VSS, within the 1% share (``runs/012-routed-buffer-eco.rst``). The release run's partition came out the
+       0.646% VSS, within the 1% share (``runs/012-routed-buffer-eco.rst``). Release 1.1's partition came out the
        same. The summed drop (``make check-ir-sum``) is 2.475% VDD and 2.496% VSS against 3% on both revisions
-       in the release run (``runs/018-release.rst``). The first partition run had read 1.135% and 1.184%
+       in release 1.1 (``runs/022-release-1.1.rst``). The first partition run had read 1.135% and 1.184%
        (``runs/008-tributary-signoff.rst``), and the M5 straps were then made twice as dense
        (``runs/010-top-clock-regions.rst``).
    * - R10

@@ -123,7 +123,7 @@ the top's own chains.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the ``clk`` pin. The
 chip's clock at the deserializers' and the equalizer's flops must therefore be balanced against that latency. In
-the base's views (the database of run 018, views written without driving cells) the mean register latency is
+the base's views (release 1.1, run 022, views written without driving cells) the mean register latency is
 426.5 ps at SS, 336.2 ps at TT and 283.7 ps at FF. The reduced revision keeps the base's clock tree.
 
 Reset
@@ -229,10 +229,10 @@ to those pins comes on top of the block's 3%.
 
    * - rail
      - share (partition + top)
-     - partition, run 018
-     - top, base, run 018
-     - sum, base, run 018
-     - top and sum, reduced, run 018
+     - partition, run 022
+     - top, base, run 022
+     - sum, base, run 022
+     - top and sum, reduced, run 022
    * - VDD
      - 1% + 2% = 3%
      - 0.648%
@@ -302,7 +302,7 @@ revisions ship, and the reduced revision gives up the north 10% of the outline t
      - the same shapes
    * - pin comparison against the base
      -
-     - passes, run 018
+     - passes, run 022
 
 The reduced revision signs off against the same limits as the base.
 
@@ -365,10 +365,9 @@ units of 1/1024), because every 1/32 sample of remaining skew moves it by about 
 Figures and their runs
 ----------------------
 
-The figures below are those of release 1.0 (run 018), whose views are the hand-off. After the release, the routed
-ECO balances the top's trunk before its Vt swaps (run 019). Built that way, the top reads setup +8.0 ps at SS and
-has 10.1% SLVT cells, the reduced revision reads setup +10.9 ps and hold +8.2 ps at FF, and every other figure in
-the table is unchanged. Views from that build are not part of the release.
+The figures below are those of release 1.1 (run 022), whose views are the hand-off. Against release 1.0 (run
+018), whose routed ECO swapped Vt before it balanced the top's trunk, the top reads 2.5 ps less setup at SS with
+399 fewer SLVT cells, the reduced revision 1.3 ps more hold at FF, and every other figure is the same.
 
 .. list-table::
    :header-rows: 1
@@ -377,32 +376,31 @@ the table is unchanged. Views from that build are not part of the release.
      - base
      - reduced
    * - sign-off of the top
-     - SIGNOFF PASS, also under ``--release``, run 018
-     - SIGNOFF OPEN in run 018 on the die-area goal alone, as then written; SIGNOFF PASS with the goal restated, on
-       the build of run 019 (run 020)
+     - SIGNOFF PASS, also under ``--release``, run 022
+     - SIGNOFF PASS, also under ``--release``, run 022
    * - setup at SS, top
-     - +10.5 ps, run 018
-     - +10.9 ps, run 018
+     - +8.0 ps, run 022
+     - +10.9 ps, run 022
    * - hold, top
-     - +8.1 ps at FF, run 018
-     - +6.9 ps at FF, run 018
+     - +8.1 ps at FF, run 022
+     - +8.2 ps at FF, run 022
    * - port skew at SS, TT, FF, top
-     - 39.7, 40.1, 38.6 ps against 47.05 ps, run 018
-     - 39.7, 40.1, 38.5 ps, run 018
+     - 39.7, 40.1, 38.6 ps against 47.05 ps, run 022
+     - 39.7, 40.1, 38.5 ps, run 022
    * - clock-pin slew at TT, top
-     - 54.8 ps against 60 ps, run 018
-     - 54.8 ps, run 018
+     - 54.8 ps against 60 ps, run 022
+     - 54.8 ps, run 022
    * - flat timing of top and partitions
-     - setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF, both modes, run 018
-     - setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF, both modes, run 018
+     - setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF, both modes, run 022
+     - setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF, both modes, run 022
    * - DRC and LVS, top
-     - pass, run 018
-     - pass, run 018
+     - pass, run 022
+     - pass, run 022
    * - mean register latency at SS, TT, FF
-     - 426.5, 336.2, 283.7 ps, views of the run 018 database
-     - 426.5, 336.1, 283.6 ps, views of the run 018 database
+     - 426.5, 336.2, 283.7 ps, views of run 022
+     - 426.5, 336.1, 283.6 ps, views of run 022
    * - partition
-     - SIGNOFF PASS, also under ``--release``, setup +5.2 ps, hold +5.1 ps, run 018
+     - SIGNOFF PASS, also under ``--release``, setup +5.2 ps, hold +5.1 ps, run 022
      - the same database
    * - latency, pin to pin
      - 12 cycles on every tributary, lane and setting, ``make check-latency`` on the RTL
@@ -419,9 +417,6 @@ GDS, so no check has seen inside them.
 
 Not run or not yet done:
 
-- The reduced revision is not yet signed off in a release run. In run 018 its die-area goal of at most 73,173 um2
-  failed by 0.31 um2 against the specified outline. The goal now reads at most 73,173.4 um2, and on the build of run
-  019 the revision's whole sign-off gives SIGNOFF PASS with 31 checks (run 020).
 - The Liberty models were not timed against the layout in a chip-level run. Their ``min_clock_tree_path`` and
   ``max_clock_tree_path`` arcs read 362 and 231 ps (rise, SS) in the base's views, the wrong way round, and were
   not compared with the routed tree. Take the clock latency from the figure above.

@@ -274,6 +274,19 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - no netlist
      - no netlist
      - no floorplan
+   * - `022 <022-release-1.1.rst>`_
+     - both, reduced
+     - release 1.1, make signoff of a clean clone beside the project at bcc6710, its verdicts from a second make
+       on the same build: SIGNOFF PASS at both levels and on the reduced revision, each also under ``--release``,
+       every own check and the pin comparison pass
+     - +8.0 (partition +5.2, reduced +10.9)
+     - 0
+     - +8.1 (FF; partition +5.1, reduced +8.2)
+     - 0
+     - 0 router, DRC pass
+     - partition 48,206, top 36,331, reduced 36,371
+     - partition 6,282.0, top 4,573.5, reduced 4,576.5
+     - partition 12,811.3, top 79,979.6, reduced 72,254.3
 
 Layout pictures
 ---------------
@@ -290,17 +303,17 @@ The pictures are drawn from the build by ``make build/pictures/LEVEL_place.png``
    * - `tributary_place.png <tributary_place.png>`_
      - the partition after detailed placement: logic cells as density in green (taps left out), the two bin SRAMs
        in orange
-     - release run of ``bcc6710``, identical to the placement of ``runs/018``
+     - release 1.1 (``runs/022``), identical to the placement of ``runs/018``
    * - `deskew_place.png <deskew_place.png>`_
      - the top after detailed placement: its own logic cells as density in green, its two SRAMs in orange, the four
        partitions in blue, and no cell in the north strip
-     - release run of ``bcc6710``, identical to the placement of ``runs/018``
+     - release 1.1 (``runs/022``), identical to the placement of ``runs/018``
    * - `tributary_route.png <tributary_route.png>`_
      - the routed partition
-     - ``runs/018``, the same partition as in ``runs/012``
+     - ``runs/018``, the same partition as in ``runs/012``; drawn again from release 1.1, byte for byte the same
    * - `deskew_route.png <deskew_route.png>`_
      - the routed top with the partitions as abstracts
-     - ``runs/018``
+     - ``runs/018``; drawn again from release 1.1, byte for byte the same
    * - `deskew_reduced_route.png <deskew_reduced_route.png>`_
      - the routed reduced revision
-     - ``runs/018``
+     - ``runs/018``; drawn again from release 1.1, byte for byte the same

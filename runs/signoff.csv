@@ -2,33 +2,33 @@ name,figure,value
 deskew,bench_cycles,3993
 deskew,bench_latency_cycles,12
 deskew,bench_samples_per_cycle,48
-deskew,cell_area_um2,4538.04
+deskew,cell_area_um2,4573.47
 deskew,core_area_um2,79979.6
 deskew,die_area_um2,81303.7
 deskew,excepted_endpoints,0
 deskew,exceptions,1
-deskew,hold_slack_ns,0.0021
+deskew,hold_slack_ns,0.008099
 deskew,period_ns,0.941
-deskew,power_mw,192.748
-deskew,setup_slack_ns,0.01023
+deskew,power_mw,192.74
+deskew,setup_slack_ns,0.008044
 deskew,synth_cells,28289
 deskew,timed_endpoints,20615
-deskew,wire_length_um,338863
+deskew,wire_length_um,339169
 deskew_reduced,bench_cycles,3993
 deskew_reduced,bench_latency_cycles,12
 deskew_reduced,bench_samples_per_cycle,48
-deskew_reduced,cell_area_um2,4574.99
+deskew_reduced,cell_area_um2,4576.52
 deskew_reduced,core_area_um2,72254.3
 deskew_reduced,die_area_um2,73173.3
 deskew_reduced,excepted_endpoints,0
 deskew_reduced,exceptions,1
-deskew_reduced,hold_slack_ns,0.007306
+deskew_reduced,hold_slack_ns,0.008151
 deskew_reduced,period_ns,0.941
-deskew_reduced,power_mw,192.802
-deskew_reduced,setup_slack_ns,0.010844
+deskew_reduced,power_mw,192.756
+deskew_reduced,setup_slack_ns,0.010895
 deskew_reduced,synth_cells,28289
 deskew_reduced,timed_endpoints,20615
-deskew_reduced,wire_length_um,337756
+deskew_reduced,wire_length_um,337838
 tributary,bench_cycles,3993
 tributary,bench_latency_cycles,12
 tributary,bench_samples_per_cycle,48

@@ -8,7 +8,7 @@ the tributary pairs and sets the delays and the orthogonalization coefficients. 
 automatic delay update does not settle, and firmware sets the delays ([runs/021](runs/021-estimator-qam.rst)). It is
 built in ASAP7 as four hardened `tributary` partitions inside the `deskew` top.
 
-![deskew top of the release run (runs/018), with the four partitions as abstracts](runs/deskew_route.png)
+![deskew top of release 1.1 (runs/022), with the four partitions as abstracts](runs/deskew_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in [doc/design_review.rst](doc/design_review.rst),
@@ -19,81 +19,55 @@ The RTL is frozen at commit `8cf7f1d`, with the outline of 422.928 x 192.240 um 
 change since, at `49c3dc4`: the estimator registers the divider's numerator before taking its magnitude, because
 the top's clock-tree report missed setup by 73.8 ps on that path ([runs/010](runs/010-top-clock-regions.rst)).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the build of commit `943644f`: one `make -j2 THREADS=14 signoff` of a clean clone beside the project,
-from the model's vectors and synthesis to the verdicts, with the specification's lock read
-([runs/018](runs/018-release.rst)). The targets table below gives its figures. One flow change came after it
-(see below).
+Release 1.1 is the build of commit `bcc6710`: one `make -j32 signoff` of a clean clone beside the project, from the
+model's vectors and synthesis to the views of all three configurations, with the specification's lock read, and
+its verdicts from a second `make -j32 signoff` on that build, which found every stage up to date and ran every
+verdict afresh, since the first was stopped after its chain ([runs/022](runs/022-release-1.1.rst)).
 
 - Base: SIGNOFF PASS at `tributary` (29 checks) and at `deskew` (30 checks), and again under
   `signoff run --release` at both levels.
-- Reduced revision: SIGNOFF OPEN. 30 checks pass, `frozen` among them (the base's ports, logic, pin order,
-  placement and clock tree kept), and only the die-area goal fails, which the specified outline cannot meet as
-  written (pending). The reduced revision is therefore not signed off, and its `signoff run --release` ends in
-  SIGNOFF FAIL on that row alone (30 passed, failed: goals).
-- Every own check passes on both revisions, and so does the pin comparison. `make signoff` built the hand-off
-  folders of both revisions (13 files each).
+- Reduced revision: SIGNOFF PASS (31 checks, `frozen` among them: the base's ports, logic, pin order, placement
+  and clock tree kept), and again under `signoff run --release`.
+- Every own check passes on both revisions, and so does the pin comparison. `make signoff` built and checked the
+  hand-off folders of both revisions (13 files each).
+- `signoff run --record` wrote the release's figures of all three configurations to
+  [runs/signoff.csv](runs/signoff.csv).
 
-After release 1.0, commit `efb5582` makes the routed ECO balance the top's trunk before its Vt swaps, so that the
-swaps answer the clock that sign-off sees ([runs/019](runs/019-eco-swap-order.rst), on the release build from the
-routed databases on). The top took 32 swaps in place of 2,313, its SLVT share fell from 11.2% to 10.1% and its setup
-slack at SS from +10.5 to +8.0 ps, with hold, slew, skew and IR drop unchanged. The verdicts are those of the
-release: SIGNOFF PASS at both levels of the base (the top also under `--release`), SIGNOFF OPEN on the die-area goal
-alone for the reduced revision (setup +10.9 ps, hold +8.2 ps at FF), every own check and the pin comparison passing.
-That run was not a clean-clone release run.
+Release 1.0 (`943644f`, [runs/018](runs/018-release.rst)) lacked the reduced revision's sign-off, which ended
+SIGNOFF OPEN on a die-area goal stated 0.31 um2 under its own outline, and its top's routed ECO swapped Vt before
+balancing the trunk ([runs/019](runs/019-eco-swap-order.rst)).
 
-The reduced revision's die-area goal had been stated as at most 73,173 um2, 0.31 um2 under its specified outline of
-exactly 90% of the base. It is now at most 73,173.4 um2, which that outline meets. On the build of runs/019 the
-reduced revision's whole sign-off gives SIGNOFF PASS with 31 checks, `frozen` among them
-([runs/020](runs/020-reduced-goal.rst)), and `signoff/pending` is empty.
-
-## Release 1.1, in progress
-
-The release run of commit `bcc6710` is one `make -j32 signoff` of a clean clone beside the project, with every tool
-in one of two slots of 7 threads. Its chain built the partition in 1 h 47 min, the top to its final database in
-2 h 02 min and all three configurations to their views in 5 h 25 min (21:03 to 02:28), with no stage waiting behind
-a check. Both placements equal those of release 1.0 to the byte, and both routed ECOs gave the results of runs/019
-(top: 495 hold buffers, 1,086 nets routed again, SLVT 10.1%; reduced revision: 34 hold buffers, 98 nets, 10.1%).
-The verdicts so far:
-
-- `tributary`: SIGNOFF PASS (29 checks) in `make signoff`, and again under `signoff run --release`. Its figures are
-  recorded in [runs/signoff.csv](runs/signoff.csv) (setup +5.2 ps, hold +5.1 ps at FF, 41.34 mW).
-- `deskew`: SIGNOFF PASS under `signoff run --release` (30 checks, setup +8.0 ps, hold +8.1 ps at FF, 192.74 mW).
-- Own checks passed so far: four-state, latency, the partition's targets and scan shift, the top's targets and flat
-  timing.
-
-The run was stopped 6 minutes after its chain ended, while `make signoff` ran the remaining verdicts (the top's and
-the reduced revision's sign-off, scan shift, summed IR drop, the pin comparison and the hand-off). The reduced
-revision's scan shift, cut off by the stop after 340 of 912 cycles, is not a result. `make signoff` is to be run
-again on the same build at the same commit: its stages are up to date, and it runs every verdict afresh. Release
-1.1 is declared only once every verdict, the pin comparison, the hand-off folders and the `--release` runs of all
-three configurations are in.
+After the release, `b0dd8c2` changed make alone: a dry run of `make signoff` no longer writes verdicts, and the
+reduced revision's cut waits for the base top's GDS, reports and views. No database or figure of the release
+depends on it.
 
 ## Targets
 
-Every figure comes from the release run at `943644f` ([runs/018](runs/018-release.rst)), unless the row names
-another run. The base's figures are the same to the last digit as those of the clean run at `9c13a30`
-([runs/016](runs/016-make-signoff.rst)), which used 8 threads a stage.
+Every figure comes from release 1.1, the release run at `bcc6710` ([runs/022](runs/022-release-1.1.rst)), unless
+the row names another run. The figures equal those of [runs/019](runs/019-eco-swap-order.rst) and
+[runs/020](runs/020-reduced-goal.rst) on the build that they share; against release 1.0 the top gave up 2.5 ps of
+setup at SS for 399 fewer SLVT cells, and the reduced revision gained 1.3 ps of hold at FF.
 
 | target | limit | base | reduced | run |
 |---|---|---|---|---|
 | throughput | 48 samples per cycle | 48 | 48 | signoff bench, `test=workload` |
 | latency, pin to pin | at most 13 cycles, all tributaries alike | 12 on every tributary, lane and setting | the same RTL | `make check-latency`, signoff bench |
 | core clock at SS, `tributary` | 941 ps | +5.2 ps setup, +5.1 ps hold (FF) | the same partition | sign-off |
-| core clock at SS, top | 941 ps | +10.5 ps setup, +8.1 ps hold (FF) | +10.9 ps setup, +6.9 ps hold (FF) | sign-off |
+| core clock at SS, top | 941 ps | +8.0 ps setup, +8.1 ps hold (FF) | +10.9 ps setup, +8.2 ps hold (FF) | sign-off |
 | flat timing, top with partitions | setup and hold not negative | setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF, both modes | setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF, both modes | `make check-flat-timing`, `make check-flat-timing-deskew_reduced` |
 | scan shift clock | 100 MHz | mode `shift` passes at both levels; scan shift passes on 8 partition chains and 40 top chains | mode `shift` passes; 40 chains | sign-off, `make check-scan-shift-LEVEL` |
 | partition utilization | 54% | 53.1% | the same partition | `make check-targets-tributary` |
-| SLVT share | at most 25% of cells | 18.0% `tributary`, 11.2% top | 11.2% | `make check-targets-LEVEL` |
+| SLVT share | at most 25% of cells | 18.0% `tributary`, 10.1% top | 10.1% | `make check-targets-LEVEL` |
 | outline | about 2.2:1, the reduced one 10% lower | 422.928 x 192.240 um, frozen | 422.928 x 173.016 um | [plan](doc/plan.rst) |
-| die area (goals) | at most 81,304 um2, reduced at most 73,173.4 um2 | 81,303.68 um2 | 73,173.31 um2 (passes on the runs/019 build, [runs/020](runs/020-reduced-goal.rst)) | sign-off `goals` |
+| die area (goals) | at most 81,304 um2, reduced at most 73,173.4 um2 | 81,303.68 um2 | 73,173.31 um2 | sign-off `goals` |
 | channels between partitions | at most 10 um | 9.77 and 6.46 um | the same | `make check-targets-deskew` |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.648% VDD, 0.646% VSS; top 1.827% and 1.850%; summed 2.475% and 2.496% | top 1.827% and 1.850%; summed 2.475% and 2.496% | sign-off `ir`, `make check-ir-sum`, `make check-ir-sum-deskew_reduced` |
 | north strip and pins (R8, N2) | no cell in the strip, north pins over the east column | 0 cells, 0 of 69 pins west of it | pins 19.224 um lower, all others unchanged | `make check-targets-deskew`, `make check-pins` |
-| size | estimate 26,000 cells a partition, 12,000 in the top, about 116,000 placed; corrected size about 230,000 placed, since the function takes twice the estimate at any tap count ([runs/001](runs/001-size.rst)) | at `ESTIMATOR_TAPS` 2: synthesized 46,564 a partition and 28,289 in the top; placed 48,206 and 36,333 | top 36,370 | sign-off figures `synth_cells`, `placed_cells` |
+| size | estimate 26,000 cells a partition, 12,000 in the top, about 116,000 placed; corrected size about 230,000 placed, since the function takes twice the estimate at any tap count ([runs/001](runs/001-size.rst)) | at `ESTIMATOR_TAPS` 2: synthesized 46,564 a partition and 28,289 in the top; placed 48,206 and 36,331 | top 36,371 | sign-off figures `synth_cells`, `placed_cells` |
 | clock | tree built, port registers within 5% of the mean (47.05 ps) | partition: port skew 12.6 ps, clock-pin slew 54.5 ps; top: port skew 40.1 ps, clock-pin slew 54.8 ps | port skew 40.1 ps, clock-pin slew 54.8 ps | sign-off `clocks` |
-| power at TT | none | top 192.8 mW, each partition counted at its own run | 192.8 mW | sign-off `power` |
+| power at TT | none | partition 41.34 mW; top 192.74 mW, each partition counted at its own run | 192.76 mW | sign-off `power` |
 | mutants, coverage | sign-off bars | pass | pass | sign-off |
 
 ## Status
@@ -114,9 +88,11 @@ Closed:
   that allows for what routing the hold buffers costs.
 - One `make signoff` of a clean clone at one commit gives SIGNOFF PASS at both levels of the base with every own
   check passing ([runs/016](runs/016-make-signoff.rst) at `9c13a30`, [runs/018](runs/018-release.rst) at
-  `943644f` with `lock` judged).
+  `943644f` with `lock` judged), and from release 1.1 on the reduced revision too
+  ([runs/022](runs/022-release-1.1.rst) at `bcc6710`, each configuration also under `--release`).
 - The reduced revision (`make reduced`), built by `make signoff` after the base with the base's placement and
-  clock tree kept, its own checks and the pin comparison (`make check-pins`, [runs/013](runs/013-pin-comparison.rst)
+  clock tree kept, signed off with its die-area goal of at most 73,173.4 um2, its own checks and the pin
+  comparison (`make check-pins`, [runs/013](runs/013-pin-comparison.rst)
   shows it failing on a moved pin).
 - Hand-off views of both revisions (`make handoff`) and the integration notes
   ([doc/integration.rst](doc/integration.rst)).
@@ -125,6 +101,9 @@ Closed:
   so at most 14 threads run on the 15 cores and no stage of the chain waits behind a check. In runs/018 (`make -j2
   THREADS=14`) two stages of 14 threads shared the cores, and the reduced revision's detailed route waited 31
   minutes behind checks.
+- A dry run, `make -n signoff`, runs no tool and writes no verdict (`make check-dry-run`, in `make ci`). Up to
+  `bcc6710` it wrote `PASS` for every own check, since the verdict rule named `$(MAKE)`, which make runs even in a
+  dry run.
 
 Open:
 
@@ -132,11 +111,14 @@ Open:
   iterations and routes only the nets that lost their wires, but its first two iterations visit every clip of the
   level, and `detailed_route` has no option that limits them to some nets or a region. The partition's ECO of the
   release run routed 3 nets in 20 minutes at 7 threads, 17 of them in those two iterations.
-- In `make signoff` a recipe of several tool runs (a level's views, its clock reports) takes the chain's slot once
-  for each run, so the next level's stage can take the slot between two of them. In the release run of `bcc6710`
-  the top's TT view and FF clock report waited 39 minutes behind the reduced revision's detailed route, and its two
-  SDC views 42 minutes behind the reduced revision's ECO, while the top's checks waited for those views and the
-  check slot stood idle. Such a recipe should hold the slot for all its runs.
+- In the release run of `bcc6710` the top's views and clock reports, each a tool run of its own, took the chain's
+  slot in turn with the reduced revision's detailed route and ECO: of the 90 minutes from the top's final stage to
+  its last view, 7.5 were its own runs, and the top's checks, which read the views, waited too. Since `b0dd8c2` the
+  reduced revision's cut waits for the top's GDS, reports and views (about 8 minutes), so that the top's checks run
+  beside the reduced revision's chain. That order has not run in a whole chain yet. The slots are not first come,
+  first served: a waiting run polls every 5 s, and in the second make of the release make's own sign-off of the
+  partition waited 1 h 58 min while `--release` and `--record` runs, started later beside make, took the slot as
+  it freed.
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
 - The estimator's skew loop does not correct a dual-polarization 16-QAM signal
@@ -157,7 +139,7 @@ Open:
 Each holds the GDS with the partitions merged in, the LEF abstract, Liberty at SS, TT and FF (each corner written
 in a session of its own, from an SDC without a driving cell on `clk`), the final netlist, SPEF at each corner (one
 extraction, since ASAP7 has one rule set), the SDC of each mode and a pin list (name, direction, edge, layer, x, y,
-width, height). `make signoff` built and checked both folders in runs/018.
+width, height). `make signoff` built and checked both folders in release 1.1 (runs/022).
 
 ## Use
 
