@@ -251,10 +251,15 @@ check-dry-run:
 	    echo "DRY RUN FAIL: written $$written; marker $$(ls build/slots/chain.done 2>&1)"; exit 1; fi; \
 	rm -f build/slots/chain.done build/slots/dry_run.mark; echo "DRY RUN PASS"
 
+# Checks take the slots first come, first served (flow/slot.py), tried on short sleeps in a folder of their own.
+.PHONY: check-slots
+check-slots:
+	$(PYTHON) flow/test_slot.py
+
 # The test command of the README. The bench reads the model's vectors, so they come first. CI runs nothing
 # beside it, so it takes 14 threads.
 ci: THREADS := 14
-ci: vectors check-signals check-dry-run ci-flow build/deskew/1_synth.v
+ci: vectors check-signals check-dry-run check-slots ci-flow build/deskew/1_synth.v
 	signoff run signoff/deskew.toml --only lock,design,bench
 	signoff run signoff/tributary.toml --only lock,design,bench --out build/signoff/tributary.bench
 	signoff run signoff/deskew.toml --only mutants,coverage -j $(THREADS) --out build/signoff/deskew.mutants

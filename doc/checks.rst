@@ -499,3 +499,15 @@ check's own make in the check slot, wrote ``PASS`` for every own check in a dry 
 the check ran. The rule now names the sub-make as ``$(SUBMAKE)``, and the marker of the chain's end is removed only
 outside a dry run. We saw the check fail on the Makefile of ``bcc6710``: the dry run wrote the lock files of
 ``flow/slot.py``, 14 verdicts, each ``PASS``, with their logs, and removed the marker.
+
+Slots of make signoff
+---------------------
+
+``make check-slots``, part of ``make ci``, runs ``flow/test_slot.py`` on ``flow/slot.py`` in a temporary folder,
+with short sleeps in place of tool runs and a short polling period. It fails when a check that waits while another
+holds the slot starts after a run that asked only when the holder ended, when the two oldest checks do not run side
+by side once the chain has ended or a third one runs beside them, when a ticket of a process that has ended holds
+back a check, or when a case does not end within a minute. In the second make of ``runs/022`` make's own sign-off
+of the partition waited 1 h 58 min while runs that asked later took the slot each time it freed, since each waiter
+polled every 5 s and the first to poll won. Checks now queue by ticket. We saw the test fail on ``flow/slot.py``
+with the ticket test taken out: the late run started 0.3 s before the waiter, and a stale ticket was left behind.

@@ -8,6 +8,11 @@ The chain (the partition, the top and the reduced revision, stage by stage) has 
 build/slots/chain.done exists, so that no stage of the chain waits behind a sign-off run or an own check. make -j
 then only needs more job slots than there are commands waiting. Each command's wait, start and end go to
 build/slots/log, one line each, so that a run's times by stage can be read from it.
+
+Checks take their slots first come, first served: each waiting check holds a ticket in build/slots/queue, and
+only the oldest live tickets, one for each slot that a check may take, try the locks. Without the tickets a run that
+asked again as soon as it ended took the slot ahead of checks that had polled for it for two hours.
+SLOT_DIR and SLOT_POLL_S replace the folder and the polling period, for flow/test_slot.py.
 """
 import fcntl
 import os
@@ -16,12 +21,40 @@ import subprocess
 import sys
 import time
 
-SLOTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'build', 'slots')
-POLL_S = 5
+SLOTS = os.environ.get('SLOT_DIR') or os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'build', 'slots')
+POLL_S = float(os.environ.get('SLOT_POLL_S', '5'))
 
 
 def stamp():
     return time.strftime('%Y-%m-%d %H:%M:%S')
+
+
+def alive(pid):
+    try:
+        os.kill(pid, 0)
+    except ProcessLookupError:
+        return False
+    except PermissionError:
+        pass
+    return True
+
+
+def waiting(queue):
+    """The live tickets, oldest first. A ticket whose process has ended is removed."""
+    tickets = []
+    for name in os.listdir(queue):
+        try:
+            stamp_ns, pid = (int(part) for part in name.split('-'))
+        except ValueError:
+            continue
+        if alive(pid):
+            tickets.append((stamp_ns, pid, name))
+        else:
+            try:
+                os.remove(os.path.join(queue, name))
+            except FileNotFoundError:
+                pass
+    return [name for _, _, name in sorted(tickets)]
 
 
 def take(kind, handles):
@@ -29,16 +62,25 @@ def take(kind, handles):
     if kind == 'chain':
         fcntl.flock(handles['chain'], fcntl.LOCK_EX)
         return 'chain'
-    while True:
-        for name in ('check', 'chain'):
-            if name == 'chain' and not os.path.exists(os.path.join(SLOTS, 'chain.done')):
-                continue
-            try:
-                fcntl.flock(handles[name], fcntl.LOCK_EX | fcntl.LOCK_NB)
-                return name
-            except BlockingIOError:
-                pass
-        time.sleep(POLL_S)
+    queue = os.path.join(SLOTS, 'queue')
+    os.makedirs(queue, exist_ok=True)
+    ticket = f'{time.time_ns():020d}-{os.getpid()}'
+    open(os.path.join(queue, ticket), 'w').close()
+    try:
+        while True:
+            names = ['check']
+            if os.path.exists(os.path.join(SLOTS, 'chain.done')):
+                names.append('chain')
+            if ticket in waiting(queue)[:len(names)]:
+                for name in names:
+                    try:
+                        fcntl.flock(handles[name], fcntl.LOCK_EX | fcntl.LOCK_NB)
+                        return name
+                    except BlockingIOError:
+                        pass
+            time.sleep(POLL_S)
+    finally:
+        os.remove(os.path.join(queue, ticket))
 
 
 def main(argv):

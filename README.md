@@ -115,10 +115,10 @@ Open:
   slot in turn with the reduced revision's detailed route and ECO: of the 90 minutes from the top's final stage to
   its last view, 7.5 were its own runs, and the top's checks, which read the views, waited too. Since `b0dd8c2` the
   reduced revision's cut waits for the top's GDS, reports and views (about 8 minutes), so that the top's checks run
-  beside the reduced revision's chain. That order has not run in a whole chain yet. The slots are not first come,
-  first served: a waiting run polls every 5 s, and in the second make of the release make's own sign-off of the
-  partition waited 1 h 58 min while `--release` and `--record` runs, started later beside make, took the slot as
-  it freed.
+  beside the reduced revision's chain. That order has not run in a whole chain yet. In the second make of the release,
+  make's own sign-off of the partition waited 1 h 58 min while `--release` and `--record` runs, started later
+  beside make, took the slot as it freed; checks now take the slots first come, first served (`make
+  check-slots`), which has not run in a release either.
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
 - The estimator's skew loop does not correct a dual-polarization 16-QAM signal
@@ -149,7 +149,7 @@ Icarus, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platf
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: vectors, the test signal's check, bench, coverage and mutants, the partition through global placement with its floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command: vectors, the test signal's check, the checks of `make signoff`'s dry run and slots, bench, coverage and mutants, the partition through global placement with its floorplan check, and `signoff --early` on both levels |
 | `make vectors` | the model's test vectors in `build/vectors/` |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | the flow through each stage (LEVEL is `tributary` or `deskew`) |
 | `make gds-LEVEL`, `make views-LEVEL` | the GDS and the hand-off views |
