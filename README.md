@@ -39,9 +39,9 @@ Release 1.0 (`943644f`, [runs/018](runs/018-release.rst)) lacked the reduced rev
 SIGNOFF OPEN on a die-area goal stated 0.31 um2 under its own outline, and its top's routed ECO swapped Vt before
 balancing the trunk ([runs/019](runs/019-eco-swap-order.rst)).
 
-After the release, `b0dd8c2` changed make alone: a dry run of `make signoff` no longer writes verdicts, and the
-reduced revision's cut waits for the base top's GDS, reports and views. No database or figure of the release
-depends on it.
+After the release only the order of make's runs changed: a dry run of `make signoff` no longer writes verdicts
+and the reduced revision's cut waits for the base top's GDS, reports and views (`b0dd8c2`), and checks take the
+slots first come, first served (`079d670`). No database or figure of the release depends on them.
 
 ## Targets
 
