@@ -287,6 +287,19 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - partition 48,206, top 36,331, reduced 36,371
      - partition 6,282.0, top 4,573.5, reduced 4,576.5
      - partition 12,811.3, top 79,979.6, reduced 72,254.3
+   * - `023 <023-reduced-after-top.rst>`_
+     - top, reduced
+     - make signoff at a01110e from the top's final stage on the release build: the reduced revision's cut after the
+       top's views, checks first come, first served; the top's checks ran beside the reduced revision's chain, 2 h
+       07 min from the top's final stage to the last verdict, every verdict and figure as in the release
+     - +8.0 (reduced +10.9)
+     - 0
+     - +8.1 (FF; reduced +8.2)
+     - 0
+     - 0 router, DRC pass
+     - top 36,331, reduced 36,371
+     - top 4,573.5, reduced 4,576.5
+     - top 79,979.6, reduced 72,254.3
 
 Layout pictures
 ---------------

@@ -111,14 +111,15 @@ Open:
   iterations and routes only the nets that lost their wires, but its first two iterations visit every clip of the
   level, and `detailed_route` has no option that limits them to some nets or a region. The partition's ECO of the
   release run routed 3 nets in 20 minutes at 7 threads, 17 of them in those two iterations.
-- In the release run of `bcc6710` the top's views and clock reports, each a tool run of its own, took the chain's
-  slot in turn with the reduced revision's detailed route and ECO: of the 90 minutes from the top's final stage to
-  its last view, 7.5 were its own runs, and the top's checks, which read the views, waited too. Since `b0dd8c2` the
-  reduced revision's cut waits for the top's GDS, reports and views (about 8 minutes), so that the top's checks run
-  beside the reduced revision's chain. That order has not run in a whole chain yet. In the second make of the release,
-  make's own sign-off of the partition waited 1 h 58 min while `--release` and `--record` runs, started later
-  beside make, took the slot as it freed; checks now take the slots first come, first served (`make
-  check-slots`), which has not run in a release either.
+- The order of runs in `make signoff` after release 1.1 has not run in a whole chain. In the release run the top's
+  views and clock reports, each a tool run of its own, took the chain's slot in turn with the reduced revision's
+  route and ECO, and the top's checks, which read the views, waited 90 minutes for them; and make's own sign-off of
+  the partition waited 1 h 58 min while runs started later took the check slot as it freed. Since `b0dd8c2` the
+  reduced revision's cut waits for the top's views, and since `079d670` checks take the slots first come, first
+  served (`make check-slots`). From the top's final stage on the release build, that order wrote the top's last
+  view 7 minutes after its final stage, ran the top's checks beside the reduced revision's chain, and reached the
+  last verdict in 2 h 07 min with every verdict and figure as in the release
+  ([runs/023](runs/023-reduced-after-top.rst)).
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
 - The estimator's skew loop does not correct a dual-polarization 16-QAM signal
