@@ -158,8 +158,9 @@ Registers are 32 bits wide. Unused bits read 0 and are ignored on write. Signed 
      - ``EST_CONTROL``
      - RW
      - 0x00004217
-     - [0] ``ENABLE``, [1] ``AUTO_DELAY``, [2] ``AUTO_K``, [6:4] ``LOOP_SHIFT``, [10:8] ``AVG_SHIFT``,
-       [15:12] ``SETTLE`` (1 to 15; 0 is rejected)
+     - [0] ``ENABLE``, [1] ``AUTO_DELAY``, [2] ``AUTO_K``, [3] ``TONE_PHASE`` (eco1 revisions only; not stored
+       in release 1.1, where it reads 0), [6:4] ``LOOP_SHIFT``, [10:8] ``AVG_SHIFT``, [15:12] ``SETTLE`` (1 to 15;
+       0 is rejected)
    * - 0x0004
      - ``EST_STATUS``
      - RO
@@ -239,7 +240,8 @@ Registers are 32 bits wide. Unused bits read 0 and are ignored on write. Signed 
 
 ``DELAY_*`` and ``K_*`` read back from the partitions. ``DWELL``, ``TONE_CENTER``, ``TONE_STEP`` and ``MOMENT_LOG2``
 are written to all four partitions at once and read back from the top's copy. They take effect at the next
-``sweep_start``. Fields of ``EST_CONTROL`` take effect at once.
+``sweep_start``. Fields of ``EST_CONTROL`` take effect at once, except ``TONE_PHASE``, which each processing takes
+when it starts (specification, Functional ECO eco1).
 
 .. list-table:: Partition window (offset from 0x0100 + 0x100 ``t``)
    :header-rows: 1
@@ -299,6 +301,13 @@ Where requests meet
    * - ``ENABLE`` written to 0 during a sweep or its processing
      - No further ``sweep_start``. The processing stops and its results are not kept, and a pending update is
        dropped. The averages keep their contents.
+   * - ``TONE_PHASE`` written during a sweep (eco1)
+     - The recording does not depend on it. The processing that starts after the next bank swap takes the new value.
+   * - ``TONE_PHASE`` written during a processing (eco1)
+     - That processing keeps the value it took when it started; the next processing takes the new value.
+   * - ``TONE_PHASE`` written with an update pending (eco1)
+     - The pending update, computed with the old value, is written at ``E_d + 1``. The averages, ``replace`` and
+       ``RUN_COUNT`` are kept.
    * - request during reset
      - Not taken, since ``cfg_req_ready`` is 0. Words taken in the three cycles after ``rst_n`` falls are lost.
 

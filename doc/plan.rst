@@ -524,6 +524,98 @@ divisor ``TONE_CENTER``, so it is a functional change that would go to both revi
 tone's phase wraps at one symbol, so each pair would have to start within half a symbol (1.13 samples) of
 alignment, and the tone-band signal, whose tributaries differ in phase, could no longer serve the model's cases.
 
+Functional ECO eco1: residual from the tone's phase
+---------------------------------------------------
+
+Release 1.1 ships the residual of the phase slope only. The revisions ``deskew_eco1`` and ``deskew_reduced_eco1``
+add a second residual, taken from the phase of the clock tone, as a functional ECO of each revision's routed top.
+The partitions do not change. Everything in this section holds for the eco1 revisions; release 1.1 behaves as the
+rest of this document states, and in it bit 3 of ``EST_CONTROL`` is not stored and reads 0.
+
+The field
+~~~~~~~~~
+
+``EST_CONTROL.TONE_PHASE`` (bit 3, reset 0) selects the residual. With 0 the residuals are those of the phase slope
+(Processing, above), and the block behaves exactly as release 1.1, cycle for cycle. With 1 they come from the
+tone's phase, below. The top takes the field into the processing when the processing of a sweep starts, after the
+bank swap at ``S``, and keeps it to that processing's end. The bins, the averages, the moments, ``k``, the imbalance
+and the rules of the automatic updates do not depend on it.
+
+The residual
+~~~~~~~~~~~~
+
+While a sweep is processed, each new average of the cross-spectrum ``A_p[b]`` (``p`` = 0 to 3, ``b`` = 0 to 63) is
+also added into two sums of the pair, which start at 0 with every processing:
+
+.. code-block:: none
+
+   T_re,p = sum over b = 0 .. 63 of A_re,p[b]
+   T_im,p = sum over b = 0 .. 63 of A_im,p[b]
+
+They are 38-bit signed and cannot overflow, because every component of an average lies within 2^30. After bin 63
+each sum is normalized and its phase taken by the CORDIC of Processing:
+
+.. code-block:: none
+
+   n      = min(rsb(T_re,p), rsb(T_im,p))
+   t16    = (T_p << n) >>> 22                      for each component, 16 bits signed
+   phi_p  = cordic(t16_re, t16_im)                  in 2^-20 turn
+   r_p    = clamp(rdiv(512 phi_p, TONE_CENTER), -128, 127)
+
+where ``rsb`` counts the redundant sign bits of a 38-bit value (the leading bits equal to bit 37, less one; 37 for 0
+and -1), the CORDIC takes ``t16`` sign-extended to 28 bits, ``rdiv`` is that of Processing and ``TONE_CENTER`` is
+the top's register when the division starts. A ``TONE_CENTER`` of 0 gives ``r_p`` = 0. A positive ``r_p`` means,
+as before, that the second tributary of the pair lags the first, and the residuals feed the automatic update
+unchanged (Automatic updates). ``RESIDUAL_p`` reads ``r_p`` of the last processed sweep, whichever residual the
+processing took.
+
+``phi_p`` is the phase of the clock tone between the squares of the pair's tributaries, summed over the bins. A lag
+of ``tau`` samples turns it by ``tau TONE_CENTER / 2^24`` turn, so ``tau`` is ``16 phi_p / TONE_CENTER`` samples,
+or ``512 phi_p / TONE_CENTER`` in 1/32 sample.
+
+Capture range
+~~~~~~~~~~~~~
+
+The tone's phase wraps at half a turn, that is at half a symbol: ``2^23 / TONE_CENTER`` samples, 1.13 samples
+(36.2/32) at the reset ``TONE_CENTER``. So every pair, (XI, XQ), (YI, YQ), (XI, YI) and (XQ, YQ), must start within
+half a symbol of alignment. At the reset ``TONE_CENTER`` no residual reaches the clamp, since ``|r_p|`` is at most
+36. A pair that starts further out reads a residual that points to the alignment one symbol away (2.26 samples,
+72.3/32, in the other direction): the loop then settles there if that lies within the delay range of 0 to 127, or
+stops at the end of the range. Either way the tributaries leave the block one symbol apart, which the need of
+Estimator accuracy rules out. Firmware therefore first writes the delays from the receiver's own calibration of its
+ADC and board skews, so that every pair is within half a symbol, and only then sets ``AUTO_DELAY`` with
+``TONE_PHASE``. The block cannot tell a start outside the range.
+
+Settings
+~~~~~~~~
+
+- ``TONE_STEP`` 0x800000. Bin ``b`` then lies on ``TONE_CENTER`` for even ``b`` and on ``TONE_CENTER`` + 1/2 cycle
+  per sample for odd ``b``. At ``T`` of 1, 2 and 3 the tap lanes are even, so both frequencies give the same
+  phases ``theta`` and every bin records the tone, and the sum gathers the whole sweep. At ``T = 4`` the lanes 3 and
+  9 are odd, only the even bins record the tone, and no step but 0, which is rejected, puts every bin on it. ``T =
+  4`` was not run.
+- ``TONE_CENTER`` on the symbol rate, as for the phase slope. ``DWELL`` and ``SPECTRUM_SHIFT`` at reset, or the
+  firmware settings of the integration notes (``DWELL`` 1024, ``SPECTRUM_SHIFT`` 11): the model's runs use both.
+- ``AVG_SHIFT``, ``LOOP_SHIFT`` and ``SETTLE`` at reset.
+
+Writes of the field
+~~~~~~~~~~~~~~~~~~~
+
+- Written during a sweep: the recording does not depend on the field. The processing that starts next takes the
+  new value.
+- Written during a processing: that processing keeps the value it took, and the next one takes the new value.
+- Written with an update pending: the pending update, computed with the old value, is written at ``E_d + 1`` as
+  usual. The averages, ``replace``, ``RUN_COUNT`` and the pending update are kept, since none of them depends on the
+  field. A write of ``EST_CONTROL`` that keeps ``ENABLE`` at 1 changes nothing else.
+- Every reset clears the field to 0, with the rest of ``EST_CONTROL``.
+
+Schedule
+~~~~~~~~
+
+With ``TONE_PHASE`` 0 the schedule is that of release 1.1. With 1, the two CORDIC units, once they have returned
+the last differential phase, take the tone sums of pairs 0 and 1 and then of pairs 2 and 3, and the divider then
+takes the four residuals. The processing takes longer by the two CORDIC passes and stays within its 2,900 cycles.
+
 Size, scan and physical plan
 ----------------------------
 
