@@ -564,7 +564,8 @@ each sum is normalized and its phase taken by the CORDIC of Processing:
 
 where ``rsb`` counts the redundant sign bits of a 38-bit value (the leading bits equal to bit 37, less one; 37 for 0
 and -1), the CORDIC takes ``t16`` sign-extended to 28 bits, ``rdiv`` is that of Processing and ``TONE_CENTER`` is
-the top's register when the division starts. A ``TONE_CENTER`` of 0 gives ``r_p`` = 0. A positive ``r_p`` means,
+the top's register when the division starts. A ``TONE_CENTER`` of 0 gives ``r_p`` = 0, and so do two sums of 0,
+whose CORDIC angle (0.277 turn) carries no skew: a sweep without signal then moves no delay. A positive ``r_p`` means,
 as before, that the second tributary of the pair lags the first, and the residuals feed the automatic update
 unchanged (Automatic updates). ``RESIDUAL_p`` reads ``r_p`` of the last processed sweep, whichever residual the
 processing took.
@@ -581,8 +582,10 @@ The tone's phase wraps at half a turn, that is at half a symbol: ``2^23 / TONE_C
 half a symbol of alignment. At the reset ``TONE_CENTER`` no residual reaches the clamp, since ``|r_p|`` is at most
 36. A pair that starts further out reads a residual that points to the alignment one symbol away (2.26 samples,
 72.3/32, in the other direction): the loop then settles there if that lies within the delay range of 0 to 127, or
-stops at the end of the range. Either way the tributaries leave the block one symbol apart, which the need of
-Estimator accuracy rules out. Firmware therefore first writes the delays from the receiver's own calibration of its
+stops at the end of the range. Because ``r_YQ`` sums all four pairs, YQ can follow XQ there, so a pair that started
+well inside the range, such as (YI, YQ), can also leave one symbol apart (run 024: XQ started 1.3 samples behind XI
+settled one symbol off on every seed, and YQ followed it on two of five). Either way the tributaries leave the
+block one symbol apart, which the need of Estimator accuracy rules out. Firmware therefore first writes the delays from the receiver's own calibration of its
 ADC and board skews, so that every pair is within half a symbol, and only then sets ``AUTO_DELAY`` with
 ``TONE_PHASE``. The block cannot tell a start outside the range.
 
@@ -612,9 +615,17 @@ Writes of the field
 Schedule
 ~~~~~~~~
 
-With ``TONE_PHASE`` 0 the schedule is that of release 1.1. With 1, the two CORDIC units, once they have returned
-the last differential phase, take the tone sums of pairs 0 and 1 and then of pairs 2 and 3, and the divider then
-takes the four residuals. The processing takes longer by the two CORDIC passes and stays within its 2,900 cycles.
+With ``TONE_PHASE`` 0 the schedule is that of release 1.1. With 1, the sums are complete once bin 63's averages
+are written, and the four passes of bin 63 through the normalization and the CORDIC units carry the pairs' tone
+sums in place of bin 63's differential products, in the same slots. The slope sums, which this mode does not use,
+then take the tone phases in place of bin 63's steps. The divider takes the four residuals at the same slot as in
+mode 0, so the processing keeps its length, and ``EST_STATUS.PROCESSING`` is the same in both modes.
+
+The sums are kept as a ring of eight registers that turns at every write of a cross average, so that the adders
+read its head and need no multiplexer. This relies on the fixed schedule, which writes the cross averages of each
+bin in pair order from the start of the processing. The normalization shifts a sum by a whole number of 16 bits,
+``16 n[5:4]``, and leaves ``n[3:0]`` to the normalizer of the differential products, whose reference factor is then
+``(2^(24 - n[3:0]), 0)``. The product and its shift of 8 then give ``t16`` exactly.
 
 Size, scan and physical plan
 ----------------------------

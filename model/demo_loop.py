@@ -26,40 +26,8 @@ def expected_k(mixing, gain):
     return 1024 * gain * mixing / (1 + gain * gain * (1 + mixing * mixing))
 
 
-def tone_phase(re, im):
-    """Angle of one complex sum in 2^-20 turn, scaled to 16 bits for the CORDIC."""
-    shift = max(max(abs(re).bit_length(), abs(im).bit_length()) - 15, 0)
-    return int(dm.cordic([re >> shift], [im >> shift])[0])
-
-
-def tone_residuals(cross, config, bins):
-    # The phase of one tone wraps at one symbol, so a pair further apart than half a symbol (1.13
-    # samples at the reset TONE_CENTER) is pulled the wrong way.
-    residuals = []
-    for p in range(4):
-        re = sum(int(cross[p, b, 0]) for b in bins)
-        im = sum(int(cross[p, b, 1]) for b in bins)
-        residuals.append(dm.clamp(dm.rdiv(512 * tone_phase(re, im), config["tone_center"]), -128, 127))
-    return residuals
-
-
-RESIDUALS = {
-    "slope": dm.slope_residuals,
-    "tone-bin": lambda cross, config: tone_residuals(cross, config, [32]),
-    "tone-sum": lambda cross, config: tone_residuals(cross, config, range(64)),
-}
-
-
-class ToneModel(dm.DeskewModel):
-    """The model with the residuals taken from the phase of the clock tone, a change of the top."""
-
-    residuals = None
-
-    def _config(self):
-        config = super()._config()
-        config["residuals"] = self.residuals
-        config["tone_center"] = self.top_copy["tone_center"]
-        return config
+# EST_CONTROL.TONE_PHASE of the eco1 revision
+TONE_PHASE = 0x8
 
 
 def make_signal(arguments, seed, delays, mixing, gains):
@@ -67,7 +35,9 @@ def make_signal(arguments, seed, delays, mixing, gains):
     if arguments.signal == "qam":
         return signals.qam_tributaries(rng, arguments.cycles, delays, mixing, gains, arguments.roll_off,
                                        tone_center=arguments.tone_center, snr_db=arguments.snr,
-                                       rms=arguments.rms)
+                                       rms=arguments.rms, frequency_offset=arguments.frequency_offset,
+                                       polarization_angle=np.radians(arguments.polarization_rotation),
+                                       polarization_phase=np.radians(arguments.polarization_phase))
     step = arguments.tone_step / 2 ** 24
     half_width = 32 * step if arguments.half_width is None else arguments.half_width
     return signals.tone_band_tributaries(rng, arguments.cycles, delays, np.radians([0, 90, 30, 120]), mixing,
@@ -80,11 +50,7 @@ def run_loop(arguments, data):
     valid = np.ones(arguments.cycles, dtype=np.int64)
     valid[:3] = 0
     data[:3] = 0
-    if arguments.residuals == "slope":
-        model = dm.DeskewModel(valid, data, estimator_taps=arguments.taps)
-    else:
-        model = ToneModel(valid, data, estimator_taps=arguments.taps)
-        model.residuals = RESIDUALS[arguments.residuals]
+    model = dm.DeskewModel(valid, data, estimator_taps=arguments.taps, revision=arguments.revision)
 
     # Settings written before the first sweep_start at edge 19
     if arguments.dwell != dm.DWELL_RESET:
@@ -252,9 +218,17 @@ def main():
     parser.add_argument("--roll-off", type=float, default=0.1, help="QAM root-raised-cosine roll-off")
     parser.add_argument("--snr", type=float, default=15.0,
                         help="QAM signal over noise in the symbol-rate bandwidth, dB")
-    parser.add_argument("--residuals", choices=sorted(RESIDUALS), default="slope",
-                        help="the specified phase slope, or (a change of the top, in the model only) the phase "
-                             "of the tone bin 32 or of the sum over all bins")
+    parser.add_argument("--residuals", choices=("slope", "tone-sum"), default="slope",
+                        help="the phase slope, or the phase of the tone summed over the bins (revision eco1 "
+                             "with EST_CONTROL.TONE_PHASE set in the control word written)")
+    parser.add_argument("--revision", choices=dm.REVISIONS,
+                        help="the model's revision, eco1 where --residuals tone-sum is given, else base")
+    parser.add_argument("--frequency-offset", type=float, default=0.0,
+                        help="QAM carrier frequency offset in cycles per sample, on both polarizations")
+    parser.add_argument("--polarization-rotation", type=float, default=0.0,
+                        help="QAM polarization rotation angle in degrees (45 mixes X and Y evenly)")
+    parser.add_argument("--polarization-phase", type=float, default=0.0,
+                        help="QAM phase between the two fields in the rotation, degrees")
     parser.add_argument("--diagnose", action="store_true",
                         help="coherence and phase of the cross-spectra and k from the moments, over the sweeps "
                              "recorded before the first delay update")
@@ -265,6 +239,16 @@ def main():
     for name, value in defaults.items():
         if getattr(arguments, name) is None:
             setattr(arguments, name, value)
+    if arguments.residuals == "tone-sum":
+        if arguments.revision == "base":
+            parser.error("--residuals tone-sum needs revision eco1")
+        arguments.revision = "eco1"
+        arguments.control |= TONE_PHASE
+    elif arguments.revision is None:
+        arguments.revision = "base"
+    impaired = (arguments.frequency_offset or arguments.polarization_rotation or arguments.polarization_phase)
+    if impaired and arguments.signal != "qam":
+        parser.error("frequency offset and polarization rotation apply to the QAM signal only")
 
     delays = [0.0] + list(arguments.delays)
     mixing = [0.0, arguments.mixing[0], 0.0, arguments.mixing[1]]
@@ -278,6 +262,13 @@ def main():
           % (arguments.taps, arguments.dwell, arguments.control, arguments.spectrum_shift,
              arguments.tone_center, arguments.tone_step, signal, arguments.cycles,
              arguments.residuals))
+    if arguments.revision != "base":
+        print("model revision %s" % arguments.revision)
+    if arguments.frequency_offset:
+        print("carrier offset %g cycle per sample" % arguments.frequency_offset)
+    if arguments.polarization_rotation or arguments.polarization_phase:
+        print("polarization rotated by %g degrees, %g degrees between the fields"
+              % (arguments.polarization_rotation, arguments.polarization_phase))
     print("injected skew XQ %+.3f, YI %+.3f, YQ %+.3f samples; settings to reach XQ %.1f, YI %.1f, YQ %.1f"
           % (delays[1], delays[2], delays[3], target[1], target[2], target[3]))
 

@@ -23,6 +23,8 @@ READ_WINDOW_AFTER = 70
 BLOCK_ID = 0xD35C0001
 EST_CONTROL_RESET = 0x00004217
 EST_CONTROL_FIELDS = 0xF777
+EST_CONTROL_FIELDS_ECO1 = 0xF77F   # TONE_PHASE stored
+REVISIONS = ("base", "eco1")
 SPECTRUM_SHIFT_RESET = 10
 DWELL_RESET = 512
 TONE_CENTER_RESET = 0x714000
@@ -99,8 +101,8 @@ def rdiv(numerator, denominator):
     return -magnitude if numerator < 0 else magnitude
 
 
-def redundant_sign_bits(value):
-    return 31 - (value if value >= 0 else ~value).bit_length()
+def redundant_sign_bits(value, bits=32):
+    return bits - 1 - (value if value >= 0 else ~value).bit_length()
 
 
 def cordic(x, y):
@@ -211,6 +213,23 @@ def slope_residuals(cross, config):
     return [clamp(rdiv(512 * q, SLOPE_NORM * tone_step), -128, 127) for q in sums]
 
 
+def tone_residuals(cross, config):
+    """Residual delay of each pair in 1/32 sample from the phase of its cross-spectrum summed over the bins."""
+    residuals = []
+    for p in range(4):
+        sums = [int(cross[p, :, c].sum()) for c in (0, 1)]
+        if any(not -(1 << 37) <= value < 1 << 37 for value in sums):
+            raise AssertionError("tone sum of pair %d beyond 38 bits" % p)
+        if sums == [0, 0]:
+            residuals.append(0)
+            continue
+        n = min(redundant_sign_bits(value, 38) for value in sums)
+        t16_re, t16_im = ((value << n) >> 22 for value in sums)
+        phase = int(cordic([t16_re], [t16_im])[0])
+        residuals.append(clamp(rdiv(512 * phase, config["tone_center"]), -128, 127))
+    return residuals
+
+
 def process_sweep(estimate, bins, moments, config, delays):
     """The top's processing of one recorded sweep, returning the new estimate."""
     new = estimate.copy()
@@ -231,7 +250,8 @@ def process_sweep(estimate, bins, moments, config, delays):
         new.auto = estimate.auto + ((power - estimate.auto) >> average)
         new.cross = estimate.cross + ((cross - estimate.cross) >> average)
 
-    new.residual = config.get("residuals", slope_residuals)(new.cross, config)
+    residuals = tone_residuals if config.get("tone_phase") else slope_residuals
+    new.residual = residuals(new.cross, config)
 
     own = [m[0] for m in moments]
     crossed = [m[1] for m in moments]
@@ -285,7 +305,11 @@ class Sweep:
 class DeskewModel:
     """Cycle-level model of deskew as seen at its ports and registers."""
 
-    def __init__(self, valid, samples, resets=(), estimator_taps=2, end=None):
+    def __init__(self, valid, samples, resets=(), estimator_taps=2, end=None, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %r" % revision)
+        self.revision = revision
+        self.control_fields = EST_CONTROL_FIELDS_ECO1 if revision == "eco1" else EST_CONTROL_FIELDS
         self.taps = estimator_taps
         self.dwell_min = 48 * estimator_taps
         self.valid = np.asarray(valid, dtype=np.int64)
@@ -419,7 +443,7 @@ class DeskewModel:
     def control(self, name):
         value = self.est_control
         return {"enable": value & 1, "auto_delay": (value >> 1) & 1, "auto_k": (value >> 2) & 1,
-                "loop_shift": (value >> 4) & 7, "avg_shift": (value >> 8) & 7,
+                "tone_phase": (value >> 3) & 1, "loop_shift": (value >> 4) & 7, "avg_shift": (value >> 8) & 7,
                 "settle": (value >> 12) & 15}[name]
 
     def _config(self):
@@ -532,7 +556,7 @@ class DeskewModel:
             self.error &= ~(data & 0xF)
             return
         if name == "est_control":
-            value = data & EST_CONTROL_FIELDS
+            value = data & self.control_fields
             if (value >> 12) & 15 == 0:
                 self.error |= ERR_VALUE
                 return
@@ -556,6 +580,9 @@ class DeskewModel:
                 self.error |= ERR_VALUE
                 return
             if name == "tone_step" and self.processing is not None:
+                self.uncertain = True
+            # The tone residual's division takes TONE_CENTER late in the processing, at a cycle not modelled.
+            if name == "tone_center" and self.processing is not None and self.processing["tone_phase"]:
                 self.uncertain = True
             self.top_copy[name] = value
             self._forward(a + 1, ("copy", name, value))
@@ -683,7 +710,7 @@ class DeskewModel:
         if (done is not None and done is old and done.completed and not done.stale
                 and done.enable_epoch == self.enable_epoch and self.control("enable")):
             self.processing = {"sweep": done, "start": e, "end": e + PROCESSING_CYCLES,
-                               "cache": None}
+                               "tone_phase": self.control("tone_phase"), "cache": None}
         self.last_completed = None
 
     def _moments(self, sweep, t):
@@ -734,9 +761,12 @@ class DeskewModel:
         if process["cache"] is None:
             sweep = process["sweep"]
             moments = self.moment_results
+            config = self._config()
+            config["tone_phase"] = process["tone_phase"]
+            config["tone_center"] = self.top_copy["tone_center"]
             process["cache"] = process_sweep(self.estimate, sweep.bins,
                                              [(m[0], m[1]) for m in moments],
-                                             self._config(), self.delay)
+                                             config, self.delay)
         return process["cache"]
 
     def _commit(self):

@@ -84,7 +84,8 @@ def root_raised_cosine(frequency, symbol_rate, roll_off):
 
 
 def qam_tributaries(rng, cycles, delays, mixing, gains, roll_off, tone_center=0x714000, snr_db=15.0,
-                    rms=32.0, block_cycles=1 << 18):
+                    rms=32.0, block_cycles=1 << 18, frequency_offset=0.0, polarization_angle=0.0,
+                    polarization_phase=0.0):
     """Dual-polarization 16-QAM: four independent 4-level symbol streams, one per tributary, at the
     symbol rate tone_center / 2^24 cycles per sample, root-raised-cosine shaped.
 
@@ -92,6 +93,12 @@ def qam_tributaries(rng, cycles, delays, mixing, gains, roll_off, tone_center=0x
     lags) as a phase ramp, plus white Gaussian noise over the ADC band whose power within the
     symbol-rate bandwidth is snr_db below the power of XI. Long signals are made of independent
     blocks, each a whole number of symbols, exactly band-limited and periodic.
+
+    Before the mixing and the skews the fields X = XI + j XQ and Y = YI + j YQ can be rotated in
+    polarization, X' = c X + s e^{j phase} Y and Y' = -s e^{-j phase} X + c Y with c, s the cosine
+    and sine of polarization_angle (radians), and then turned by a carrier offset,
+    e^{j 2 pi frequency_offset n}. The offset is rounded to a whole number of cycles per block so
+    that every block stays periodic.
     """
     partner = (1, 0, 3, 2)
     count = block_cycles * LANES
@@ -105,17 +112,29 @@ def qam_tributaries(rng, cycles, delays, mixing, gains, roll_off, tone_center=0x
     if used[-1] >= symbols:
         raise ValueError("roll-off %.2f reaches the next image of the symbol spectrum" % roll_off)
 
+    impaired = bool(frequency_offset or polarization_angle or polarization_phase)
+    if impaired:
+        turns = round(frequency_offset * count)
+        carrier = np.exp(2j * np.pi * turns * np.arange(count) / count)
+        cosine, sine = np.cos(polarization_angle), np.sin(polarization_angle)
+        turn = np.exp(1j * polarization_phase)
+        shift = np.exp(-2j * np.pi * frequency[None, :] * np.asarray(delays, dtype=float)[:, None])
+
     blocks = []
     scale = None
     for _ in range(-(-cycles // block_cycles)):
         levels = rng.choice(np.array([-3.0, -1.0, 1.0, 3.0]), size=(4, symbols))
         streams = np.fft.fft(levels, axis=1)[:, used] * shaping[used]
-        waves = np.empty((4, count))
-        for t in range(4):
-            spectrum = np.zeros(len(frequency), dtype=complex)
-            spectrum[used] = (gains[t] * (streams[t] + mixing[t] * streams[partner[t]])
-                              * np.exp(-2j * np.pi * frequency[used] * delays[t]))
-            waves[t] = np.fft.irfft(spectrum, n=count)
+        if impaired:
+            waves = _impaired_waves(streams, used, count, partner, delays, mixing, gains, carrier,
+                                    cosine, sine, turn, shift)
+        else:
+            waves = np.empty((4, count))
+            for t in range(4):
+                spectrum = np.zeros(len(frequency), dtype=complex)
+                spectrum[used] = (gains[t] * (streams[t] + mixing[t] * streams[partner[t]])
+                                  * np.exp(-2j * np.pi * frequency[used] * delays[t]))
+                waves[t] = np.fft.irfft(spectrum, n=count)
         power = np.mean(waves[0] ** 2)
         noise = np.sqrt(power / (10 ** (snr_db / 10) * symbol_rate))
         waves += noise * rng.normal(size=waves.shape)
@@ -124,3 +143,22 @@ def qam_tributaries(rng, cycles, delays, mixing, gains, roll_off, tone_center=0x
         samples, _ = quantize(waves, scale=scale)
         blocks.append(to_beats(samples).astype(np.int16))
     return np.concatenate(blocks)[:cycles]
+
+
+def _impaired_waves(streams, used, count, partner, delays, mixing, gains, carrier, cosine, sine, turn, shift):
+    spectra = np.zeros((4, count // 2 + 1), dtype=complex)
+    spectra[:, used] = streams
+    plain = np.fft.irfft(spectra, n=count, axis=1)
+
+    # Polarization rotation and carrier offset on the complex fields
+    x = plain[0] + 1j * plain[1]
+    y = plain[2] + 1j * plain[3]
+    x, y = (cosine * x + sine * turn * y) * carrier, (-sine * np.conj(turn) * x + cosine * y) * carrier
+    fields = np.fft.rfft(np.stack([x.real, x.imag, y.real, y.imag]), axis=1)
+
+    # IQ mixing, gains and skews
+    waves = np.empty((4, count))
+    for t in range(4):
+        spectrum = gains[t] * (fields[t] + mixing[t] * fields[partner[t]]) * shift[t]
+        waves[t] = np.fft.irfft(spectrum, n=count)
+    return waves
