@@ -127,7 +127,9 @@ build/%/reports/clock_regions.rpt: build/%/6_final.odb flow/clock_report.tcl con
 	    flow/clock_report.tcl &&) true
 	cat $(foreach corner,SS TT FF,build/$*/reports/clock_regions_$(corner).rpt) > $@
 
+include flow/revision.mk
 include flow/reduced.mk
+include flow/eco1.mk
 
 # GDS
 # KLayout streams the DEF with the platform's layer map and merges the cells' layouts. The fake SRAMs have

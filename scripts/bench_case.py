@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--rtl", default="rtl", help="the RTL folder, for a patched copy")
     arguments = parser.parse_args()
 
     name = pathlib.Path(arguments.case).stem
@@ -34,7 +35,7 @@ def main():
         print(f"BENCH CASE FAIL vectors of {name}")
         return 1
     try:
-        binary = build_bench(out, arguments.threads)
+        binary = build_bench(out, arguments.threads, arguments.rtl)
     except (RuntimeError, OSError, subprocess.TimeoutExpired) as error:
         print(f"BENCH CASE FAIL {error}")
         return 1

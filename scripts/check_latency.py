@@ -48,8 +48,9 @@ def impulse_vectors(case, tributary, lane, setting, taps, folder):
 
 
 # BENCH
-def build_bench(out, threads):
-    listed = subprocess.run([sys.executable, "flow/rtl_files.py", "deskew"], cwd=ROOT, capture_output=True, text=True)
+def build_bench(out, threads, rtl="rtl"):
+    listed = subprocess.run([sys.executable, "flow/rtl_files.py", "deskew", "--rtl", rtl], cwd=ROOT,
+                            capture_output=True, text=True)
     if listed.returncode != 0 or not listed.stdout.split():
         raise RuntimeError(f"flow/rtl_files.py deskew failed: {listed.stderr.strip()}")
     flow_home = os.environ.get("FLOW_HOME")
@@ -146,6 +147,7 @@ def main():
     parser.add_argument("--out", default="build/checks/latency")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--logs", help="judge the run logs in this folder, without simulating")
+    parser.add_argument("--rtl", default="rtl", help="the RTL folder, for a patched copy")
     arguments = parser.parse_args()
 
     out = ROOT / arguments.out
@@ -159,7 +161,7 @@ def main():
         logs = out / "runs"
         logs.mkdir(exist_ok=True)
         try:
-            binary = build_bench(out, arguments.threads)
+            binary = build_bench(out, arguments.threads, arguments.rtl)
             for name in case["tributaries"]:
                 tributary = dm.TRIBUTARIES.index(name)
                 for lane in case["lanes"]:

@@ -1,0 +1,291 @@
+diff --git a/rtl/deskew.sv b/rtl/deskew.sv
+index d4bb3b0..ff35e8f 100644
+--- a/rtl/deskew.sv
++++ b/rtl/deskew.sv
+@@ -247,12 +247,14 @@ module deskew #(
+   logic        enable;
+   logic        auto_delay;
+   logic        auto_k;
++  logic        tone_phase;
+   logic [2:0]  loop_shift;
+   logic [2:0]  avg_shift;
+   logic [3:0]  settle;
+   logic        enable_rise;
+   logic        enable_fall;
+   logic [4:0]  spectrum_shift;
++  logic [23:0] tone_center;
+   logic [23:0] tone_step;
+   logic [31:0] est_status;
+   logic [31:0] update_count;
+@@ -282,12 +284,14 @@ module deskew #(
+     .enable(enable),
+     .auto_delay(auto_delay),
+     .auto_k(auto_k),
++    .tone_phase(tone_phase),
+     .loop_shift(loop_shift),
+     .avg_shift(avg_shift),
+     .settle(settle),
+     .enable_rise(enable_rise),
+     .enable_fall(enable_fall),
+     .spectrum_shift(spectrum_shift),
++    .tone_center(tone_center),
+     .tone_step(tone_step)
+   );
+ 
+@@ -392,6 +396,8 @@ module deskew #(
+     .avg_shift(avg_shift),
+     .loop_shift(loop_shift),
+     .tone_step(tone_step),
++    .tone_phase(tone_phase),
++    .tone_center(tone_center),
+     .delay_settings(delay_settings),
+     .processing(processing),
+     .done(processing_done),
+diff --git a/rtl/register_file.sv b/rtl/register_file.sv
+index e664149..5d5ce73 100644
+--- a/rtl/register_file.sv
++++ b/rtl/register_file.sv
+@@ -27,18 +27,20 @@ module register_file #(
+   output logic        enable,
+   output logic        auto_delay,
+   output logic        auto_k,
++  output logic        tone_phase,
+   output logic [2:0]  loop_shift,
+   output logic [2:0]  avg_shift,
+   output logic [3:0]  settle,
+   output logic        enable_rise,
+   output logic        enable_fall,
+   output logic [4:0]  spectrum_shift,
++  output logic [23:0] tone_center,
+   output logic [23:0] tone_step
+ );
+ 
+   localparam logic [31:0] BLOCK_ID = 32'hD35C_0001;
+   localparam logic [31:0] BUILD = {16'd0, 12'(48 * ESTIMATOR_TAPS), 4'(ESTIMATOR_TAPS)};
+-  localparam logic [15:0] CONTROL_FIELDS = 16'hF777;
++  localparam logic [15:0] CONTROL_FIELDS = 16'hF77F;
+ 
+   // CLOCK GATES
+   // Reset is ORed into every enable, so the registers clear whether or not they are written.
+@@ -64,7 +66,6 @@ module register_file #(
+   // REGISTERS
+   logic [15:0] est_control;
+   logic [10:0] dwell;
+-  logic [23:0] tone_center;
+   logic [4:0]  moment_log2;
+ 
+   always_ff @(posedge gated_clk[0]) begin
+@@ -118,6 +119,7 @@ module register_file #(
+   assign enable = est_control[0];
+   assign auto_delay = est_control[1];
+   assign auto_k = est_control[2];
++  assign tone_phase = est_control[3];
+   assign loop_shift = est_control[6:4];
+   assign avg_shift = est_control[10:8];
+   assign settle = est_control[15:12];
+diff --git a/rtl/spectral_estimator.sv b/rtl/spectral_estimator.sv
+index b10fd8c..ca6c16c 100644
+--- a/rtl/spectral_estimator.sv
++++ b/rtl/spectral_estimator.sv
+@@ -1,4 +1,4 @@
+-// Per-bin processing of a recorded sweep: spectra, averages, differential phases, slopes and moments.
++// Per-bin processing of a recorded sweep: spectra, averages, differential and tone phases, slopes and moments.
+ module spectral_estimator (
+   input  logic         clk,
+   input  logic         rst_n,
+@@ -12,6 +12,8 @@ module spectral_estimator (
+   input  logic [2:0]   avg_shift,
+   input  logic [2:0]   loop_shift,
+   input  logic [23:0]  tone_step,
++  input  logic         tone_phase,
++  input  logic [23:0]  tone_center,
+   input  logic [20:0]  delay_settings,     // XQ, YI, YQ
+   output logic         processing,
+   output logic         done,
+@@ -110,10 +112,12 @@ module spectral_estimator (
+   assign processing = active;
+ 
+   logic replace_active;
++  logic tone_phase_active;
+ 
+   always_ff @(posedge clk) begin
+     if (start) begin
+       replace_active <= replace;
++      tone_phase_active <= tone_phase;
+     end
+   end
+ 
+@@ -235,6 +239,24 @@ module spectral_estimator (
+     end
+   end
+ 
++  // Tone passes
++  // With TONE_PHASE the passes of bin 63 take each pair's tone sum in place of its new averages, since the slope
++  // sums are then not used. Each pair's last cross average is added to its sums before its pass reads them.
++  logic       tone_pass;
++  logic [4:2] tone_valid;
++
++  assign tone_pass = tone_phase_active && period == 7'(LAST_BIN_PERIOD - 1) && norm_valid[1];
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      tone_valid <= 3'd0;
++    end else if (!active) begin
++      tone_valid <= 3'd0;
++    end else begin
++      tone_valid <= {tone_valid[3:2], tone_pass};
++    end
++  end
++
+   function automatic logic [4:0] sign_bits(input logic [31:0] value);
+     logic [30:0] difference;
+     difference = value[30:0] ^ {31{value[31]}};
+@@ -260,13 +282,15 @@ module spectral_estimator (
+   logic [4:0]  norm_shift;
+   logic [31:0] u_normal;       // {im, re}
+   logic [31:0] v_normal;
++  logic [63:0] tone_vector;    // a tone sum, shifted by whole 16 bits
++  logic [63:0] tone_reference;
+ 
+   always_ff @(posedge clk) begin
+     if (norm_valid[3]) begin
+-      u_average <= cross_capture;
++      u_average <= tone_valid[3] ? tone_vector : cross_capture;
+     end
+     if (norm_valid[4]) begin
+-      v_average <= cross_capture;
++      v_average <= tone_valid[4] ? tone_reference : cross_capture;
+     end
+     if (norm_valid[5]) begin
+       norm_shift <= smaller(smaller(sign_bits(u_average[31:0]), sign_bits(u_average[63:32])),
+@@ -494,6 +518,82 @@ module spectral_estimator (
+     end
+   end
+ 
++  // TONE SUMS
++  // The sums form a ring that turns at every SRAM write of a cross average, which is added from the write data
++  // register. The writes come in pair order, four a period, so the head always holds the pair being written and
++  // the adders need no read port. A pass reads its pair at position 3, where the pair's last write leaves it, but
++  // pair 2 at position 2, since the write of pair 3 comes before its pass.
++  logic signed [37:0] tone_sum_re [4];
++  logic signed [37:0] tone_sum_im [4];
++  logic               tone_second;
++  logic signed [37:0] tone_read_re;
++  logic signed [37:0] tone_read_im;
++
++  always_ff @(posedge clk) begin
++    if (start) begin
++      for (int p = 0; p < 4; p++) begin
++        tone_sum_re[p] <= 38'sd0;
++        tone_sum_im[p] <= 38'sd0;
++      end
++    end else if (cross_write) begin
++      for (int p = 0; p < 3; p++) begin
++        tone_sum_re[p] <= tone_sum_re[p + 1];
++        tone_sum_im[p] <= tone_sum_im[p + 1];
++      end
++      tone_sum_re[3] <= tone_sum_re[0] + 38'($signed(cross_write_data[31:0]));
++      tone_sum_im[3] <= tone_sum_im[0] + 38'($signed(cross_write_data[63:32]));
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    tone_second <= (norm_valid[1] ? norm_pair[1] : norm_start_pair) == 2'd2;
++  end
++
++  assign tone_read_re = tone_second ? tone_sum_re[2] : tone_sum_re[3];
++  assign tone_read_im = tone_second ? tone_sum_im[2] : tone_sum_im[3];
++
++  // Normalization of a tone sum
++  // The shift n is registered a cycle ahead. The sum enters as u shifted by 16 n[5:4], and v as (2^(24 - s), 0)
++  // with s = n[3:0]. The normalizer then shifts both by s, because u has s redundant sign bits and v has 6 + s
++  // (or u is 0, and so is D). So v16 is (256, 0), the six bits dropped below u stay below u16, u16 is the sum's
++  // t16 and D >>> 8 is exactly t16.
++  function automatic logic [5:0] tone_sign_bits(input logic [37:0] re, input logic [37:0] im);
++    logic [36:0] sign_change;     // min(rsb(re), rsb(im)) counts to the first bit set here
++    sign_change = (re[36:0] ^ {37{re[37]}}) | (im[36:0] ^ {37{im[37]}});
++    tone_sign_bits = 6'd37;
++    for (int i = 0; i < 37; i++) begin
++      if (sign_change[i]) begin
++        tone_sign_bits = 6'(36 - i);
++      end
++    end
++  endfunction
++
++  function automatic logic [31:0] tone_normal(input logic [37:0] value, input logic [1:0] step);
++    case (step)
++      2'd0: tone_normal = value[37:6];
++      2'd1: tone_normal = {value[21:0], 10'd0};
++      default: tone_normal = {value[5:0], 26'd0};
++    endcase
++  endfunction
++
++  logic [5:0]         tone_shift;
++  logic [3:0]         tone_zero;     // the pair's sums are both 0
++
++  always_ff @(posedge clk) begin
++    if (tone_pass) begin
++      tone_shift <= tone_sign_bits(tone_read_re, tone_read_im);
++      tone_zero[norm_pair[1]] <= tone_read_re == 38'sd0 && tone_read_im == 38'sd0;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (tone_valid[2]) begin
++      tone_vector <= {tone_normal(tone_read_im, tone_shift[5:4]), tone_normal(tone_read_re, tone_shift[5:4])};
++    end
++  end
++
++  assign tone_reference = {32'd0, 32'h0100_0000 >> tone_shift[3:0]};
++
+   // DIFFERENTIAL PHASES
+   logic [24:0] difference_re;
+   logic        load_a;
+@@ -587,6 +687,18 @@ module spectral_estimator (
+     end
+   end
+ 
++  // Tone phases, the results of bin 63
++  logic signed [19:0] tone_angle [4];
++
++  always_ff @(posedge clk) begin
++    if (result_a && period == 7'(LAST_BIN_PERIOD)) begin
++      tone_angle[{tag_a[12], 1'b0}] <= phase_a;
++    end
++    if (result_b && period == 7'(LAST_BIN_PERIOD)) begin
++      tone_angle[{tag_b[12], 1'b1}] <= phase_b;
++    end
++  end
++
+   // AVERAGE MEMORY PORTS
+   // The estimator's accesses come from the fixed schedule; a firmware read takes a cycle they leave free.
+   logic auto_next;
+@@ -782,7 +894,7 @@ module spectral_estimator (
+     case (job_next)
+       3'd0, 3'd2: numerator = moment;
+       3'd1, 3'd3: numerator = own_difference;
+-      default: numerator = 41'(slope_sum[job_next[1:0]]);
++      default: numerator = tone_phase_active ? 41'(tone_angle[job_next[1:0]]) : 41'(slope_sum[job_next[1:0]]);
+     endcase
+   end
+ 
+@@ -811,7 +923,7 @@ module spectral_estimator (
+   assign numerator_magnitude = divider_numerator[40] ? 41'(-divider_numerator) : divider_numerator;
+   assign negative_next = numerator[40];
+ 
+-  // The divider returns floor(2 |n| / d) for n = 1024 cross, 32768 (own_I - own_Q) and 512 Q_p, as
++  // The divider returns floor(2 |n| / d) for n = 1024 cross, 32768 (own_I - own_Q) and 512 Q_p (or 512 phi_p), as
+   // the dividends |cross| 2^11, |difference| 2^16 and |Q_p| 2^10 split above their lowest 11, 17 and 9 bits.
+   always_comb begin
+     dividend_low = 17'd0;
+@@ -834,8 +946,8 @@ module spectral_estimator (
+ 
+   always_comb begin
+     if (job_next[2]) begin
+-      divisor = {2'd0, tone_span};
+-      zero_divisor_next = tone_step == 24'd0;
++      divisor = tone_phase_active ? {18'd0, tone_center} : {2'd0, tone_span};
++      zero_divisor_next = tone_phase_active ? tone_center == 24'd0 || tone_zero[job_next[1:0]] : tone_step == 24'd0;
+     end else begin
+       divisor = {1'b0, own_sum};
+       zero_divisor_next = own_sum <= 41'sd0;

@@ -1,0 +1,27 @@
+# ECO1 RTL
+# The eco1 revisions take the frozen RTL with eco/eco1/rtl.patch applied, in a folder of their own. The copy is
+# made afresh whenever a file of rtl/ or the patch changes, and a hunk that does not apply exactly stops make.
+ECO1_RTL := build/eco1/rtl
+ECO1_SOURCES := $(wildcard rtl/*.sv rtl/sim/*)
+ECO1_RTL_FILES = $(shell $(PYTHON) flow/rtl_files.py deskew --rtl $(ECO1_RTL))
+
+build/eco1/rtl.stamp: $(ECO1_SOURCES) eco/eco1/rtl.patch
+	rm -rf $(ECO1_RTL)
+	mkdir -p $(ECO1_RTL)/sim
+	cp rtl/*.sv $(ECO1_RTL)/
+	cp rtl/sim/* $(ECO1_RTL)/sim/
+	patch -p1 -f --fuzz=0 --no-backup-if-mismatch -d build/eco1 < eco/eco1/rtl.patch
+	touch $@
+
+.PHONY: eco1-rtl
+eco1-rtl: build/eco1/rtl.stamp ;
+
+# SYNTHESIS
+# The patched top is still the module deskew, synthesized by the frozen script and settings.
+build/deskew_eco1/synth.stamp: FORCE | build/eco1/rtl.stamp
+	$(PYTHON) flow/stamp.py $@ $(ECO1_RTL_FILES) flow/synth.tcl flow/platform.tcl flow/settings/deskew/synth.tcl
+
+build/deskew_eco1/1_synth.v: build/deskew_eco1/synth.stamp
+	mkdir -p build/deskew_eco1/reports build/deskew_eco1/logs
+	DESIGN=deskew BUILD_DIR=build/deskew_eco1 RTL_FILES="$(ECO1_RTL_FILES)" $(CHAIN) yosys -q \
+	    -l build/deskew_eco1/logs/1_synth.log -c flow/synth.tcl
