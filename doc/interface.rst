@@ -302,12 +302,16 @@ Where requests meet
      - No further ``sweep_start``. The processing stops and its results are not kept, and a pending update is
        dropped. The averages keep their contents.
    * - ``TONE_PHASE`` written during a sweep (eco1)
-     - The recording does not depend on it. The processing that starts after the next bank swap takes the new value.
+     - The recording does not depend on it. The processing that starts at the next bank swap takes the new value if
+       the data word is taken at or before ``E_s - 1``, and keeps the old one if it is taken at ``E_s``.
    * - ``TONE_PHASE`` written during a processing (eco1)
      - That processing keeps the value it took when it started; the next processing takes the new value.
    * - ``TONE_PHASE`` written with an update pending (eco1)
      - The pending update, computed with the old value, is written at ``E_d + 1``. The averages, ``replace`` and
        ``RUN_COUNT`` are kept.
+   * - ``TONE_STEP`` (field at 0) or ``TONE_CENTER`` (field at 1, eco1) written during the residual divisions
+     - Each division takes the register when it starts, so one processing's residuals may use either value. The
+       order is free.
    * - request during reset
      - Not taken, since ``cfg_req_ready`` is 0. Words taken in the three cycles after ``rst_n`` falls are lost.
 

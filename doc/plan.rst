@@ -537,8 +537,9 @@ The field
 
 ``EST_CONTROL.TONE_PHASE`` (bit 3, reset 0) selects the residual. With 0 the residuals are those of the phase slope
 (Processing, above), and the block behaves exactly as release 1.1, cycle for cycle. With 1 they come from the
-tone's phase, below. The top takes the field into the processing when the processing of a sweep starts, after the
-bank swap at ``S``, and keeps it to that processing's end. The bins, the averages, the moments, ``k``, the imbalance
+tone's phase, below. The top takes the field into the processing at the bank swap at ``S``, and keeps it to that
+processing's end. Since ``EST_CONTROL`` takes a word one edge after the link, a word taken at or before
+``E_s - 1`` counts for that processing, and a word taken at ``E_s`` or later for the next. The bins, the averages, the moments, ``k``, the imbalance
 and the rules of the automatic updates do not depend on it.
 
 The residual
@@ -618,8 +619,10 @@ Schedule
 With ``TONE_PHASE`` 0 the schedule is that of release 1.1. With 1, the sums are complete once bin 63's averages
 are written, and the four passes of bin 63 through the normalization and the CORDIC units carry the pairs' tone
 sums in place of bin 63's differential products, in the same slots. The slope sums, which this mode does not use,
-then take the tone phases in place of bin 63's steps. The divider takes the four residuals at the same slot as in
-mode 0, so the processing keeps its length, and ``EST_STATUS.PROCESSING`` is the same in both modes.
+then take the tone phases in place of bin 63's steps. The divider starts the four residuals at the same slot as in
+mode 0. A division that saturates ends early, in either mode, so the end of the processing and of
+``EST_STATUS.PROCESSING`` moves by up to 72 cycles with the number of saturated residuals, and stays within the
+2,900 cycles.
 
 The sums are kept as a ring of eight registers that turns at every write of a cross average, so that the adders
 read its head and need no multiplexer. This relies on the fixed schedule, which writes the cross averages of each

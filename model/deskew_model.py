@@ -402,6 +402,7 @@ class DeskewModel:
         self.in_reset = False
         self.error = 0
         self.est_control = EST_CONTROL_RESET
+        self.control_write = None
         self.spectrum_shift = SPECTRUM_SHIFT_RESET
         self.top_copy = {"dwell": DWELL_RESET, "tone_center": TONE_CENTER_RESET,
                          "tone_step": TONE_STEP_RESET, "moment_log2": MOMENT_LOG2_RESET}
@@ -601,6 +602,7 @@ class DeskewModel:
         was = self.est_control & 1
         old = self.est_control
         self.est_control = value
+        self.control_write = (a, old)
         if (old ^ value) & 0x0776 and self.processing is not None:
             self.uncertain = True
         if was and not value & 1:
@@ -710,8 +712,16 @@ class DeskewModel:
         if (done is not None and done is old and done.completed and not done.stale
                 and done.enable_epoch == self.enable_epoch and self.control("enable")):
             self.processing = {"sweep": done, "start": e, "end": e + PROCESSING_CYCLES,
-                               "tone_phase": self.control("tone_phase"), "cache": None}
+                               "tone_phase": self._tone_phase_at_swap(e), "cache": None}
         self.last_completed = None
+
+    def _tone_phase_at_swap(self, e):
+        # The register takes a word one edge after the link, so a word taken at E_s, the edge before the swap,
+        # is too late for this processing.
+        value = self.est_control
+        if self.control_write is not None and self.control_write[0] >= e - 1:
+            value = self.control_write[1]
+        return (value >> 3) & 1
 
     def _moments(self, sweep, t):
         if sweep.completed:
