@@ -17,6 +17,7 @@ OPENROAD = $(CHAIN) openroad -exit -no_splash -threads $(THREADS)
 .PHONY: FORCE
 
 -include model/vectors.mk
+include flow/eco1_tests.mk
 
 # INPUTS
 RTL = $(shell $(PYTHON) flow/rtl_files.py $*)
@@ -130,6 +131,7 @@ build/%/reports/clock_regions.rpt: build/%/6_final.odb flow/clock_report.tcl con
 include flow/revision.mk
 include flow/reduced.mk
 include flow/eco1.mk
+include flow/eco1_layout.mk
 
 # GDS
 # KLayout streams the DEF with the platform's layer map and merges the cells' layouts. The fake SRAMs have
@@ -272,15 +274,18 @@ ci: vectors check-signals check-dry-run check-slots ci-flow build/deskew/1_synth
 # Every level and the reduced revision to GDS and views, the whole sign-off of each configuration and every own
 # check, each into a verdict file of its own as soon as its inputs are built, so that make -j runs a level's
 # checks while the next one builds. A check that fails is recorded and the rest still run.
-CONFIGS := tributary deskew deskew_reduced
+CONFIGS := tributary deskew deskew_reduced deskew_eco1 deskew_reduced_eco1
+ECO1_REVISIONS := deskew_eco1 deskew_reduced_eco1
 OWN_CHECKS := check-four-state check-latency check-scan-shift-tributary check-targets-tributary \
     check-scan-shift-deskew check-targets-deskew check-ir-sum check-flat-timing check-pins \
     check-scan-shift-deskew_reduced check-targets-deskew_reduced check-ir-sum-deskew_reduced \
-    check-flat-timing-deskew_reduced handoff
-LEVEL_RESULTS = $(foreach level,tributary deskew deskew_reduced,build/$(level)/6_final.gds \
+    check-flat-timing-deskew_reduced check-four-state-eco1 check-latency-eco1 check-pins-eco1 \
+    $(foreach revision,$(ECO1_REVISIONS),check-scan-shift-$(revision) check-targets-$(revision) \
+    check-ir-sum-$(revision) check-flat-timing-$(revision)) handoff
+LEVEL_RESULTS = $(foreach level,tributary deskew deskew_reduced $(ECO1_REVISIONS),build/$(level)/6_final.gds \
     build/$(level)/reports/final_func.rpt build/$(level)/reports/final_shift.rpt \
     build/$(level)/reports/clock_regions.rpt) build/tributary/views/tributary.lef build/deskew/views/deskew.lef \
-    build/deskew_reduced/views/deskew.lef
+    build/deskew_reduced/views/deskew.lef $(foreach revision,$(ECO1_REVISIONS),build/$(revision)/views/deskew.lef)
 VERDICTS := $(foreach config,$(CONFIGS),build/verdicts/$(config).signoff) \
     $(foreach check,$(OWN_CHECKS),build/verdicts/$(check).check)
 
@@ -307,12 +312,23 @@ build/verdicts/deskew.signoff build/verdicts/check-scan-shift-deskew.check build
 build/verdicts/check-flat-timing.check: $(TRIBUTARY_RESULTS) $(DESKEW_RESULTS)
 build/verdicts/deskew_reduced.signoff build/verdicts/check-pins.check \
 build/verdicts/check-scan-shift-deskew_reduced.check build/verdicts/check-targets-deskew_reduced.check \
-build/verdicts/check-flat-timing-deskew_reduced.check build/verdicts/handoff.check: $(TRIBUTARY_RESULTS) $(DESKEW_RESULTS) $(REDUCED_RESULTS)
+build/verdicts/check-flat-timing-deskew_reduced.check: $(TRIBUTARY_RESULTS) $(DESKEW_RESULTS) $(REDUCED_RESULTS)
 build/verdicts/check-ir-sum.check: build/verdicts/tributary.signoff build/verdicts/deskew.signoff
 build/verdicts/check-ir-sum-deskew_reduced.check: build/verdicts/tributary.signoff \
     build/verdicts/deskew_reduced.signoff
 $(foreach config,$(CONFIGS),build/verdicts/$(config).signoff) build/verdicts/check-four-state.check \
     build/verdicts/check-latency.check: vectors
+
+# The eco1 revisions also read their release databases, their patched RTL and its cases' vectors.
+ECO1_RESULTS := $(filter $(foreach revision,$(ECO1_REVISIONS),build/$(revision)/%),$(LEVEL_RESULTS))
+$(foreach revision,$(ECO1_REVISIONS),build/verdicts/$(revision).signoff build/verdicts/check-scan-shift-$(revision).check \
+    build/verdicts/check-targets-$(revision).check build/verdicts/check-flat-timing-$(revision).check) \
+build/verdicts/check-pins-eco1.check build/verdicts/handoff.check: $(TRIBUTARY_RESULTS) $(DESKEW_RESULTS) \
+    $(REDUCED_RESULTS) $(ECO1_RESULTS)
+$(foreach revision,$(ECO1_REVISIONS),build/verdicts/check-ir-sum-$(revision).check): \
+build/verdicts/check-ir-sum-%.check: build/verdicts/tributary.signoff build/verdicts/%.signoff
+$(foreach revision,$(ECO1_REVISIONS),build/verdicts/$(revision).signoff) build/verdicts/check-four-state-eco1.check \
+    build/verdicts/check-latency-eco1.check: eco1-rtl eco1-vectors
 
 # The chain has ended once every level's results are built: checks may then take its slot too. A marker of an
 # earlier run is removed before make signoff looks at anything, but not by a dry run.

@@ -832,6 +832,15 @@ def main():
     for name in eco.removed_names:
         say(f"  {name}")
 
+    # The nets with other pins lose their wires, so that the global route takes them with the new nets.
+    unwired = 0
+    for name in changed:
+        wire = block.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+            unwired += 1
+    say(f"wires removed from {unwired} nets with other pins")
+
     # check_placement returns its error code (DPL-0033) on a violation.
     violations = str(design.evalTclString("check_placement -verbose")).strip()
     say("check_placement: " + (violations or "legal"))

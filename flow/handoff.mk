@@ -73,6 +73,8 @@ endef
 
 $(eval $(call handoff_revision,deskew,deskew))
 $(eval $(call handoff_revision,deskew_reduced,deskew))
+$(eval $(call handoff_revision,deskew_eco1,deskew))
+$(eval $(call handoff_revision,deskew_reduced_eco1,deskew))
 
 .PHONY: handoff
-handoff: handoff-deskew handoff-deskew_reduced
+handoff: handoff-deskew handoff-deskew_reduced handoff-deskew_eco1 handoff-deskew_reduced_eco1

@@ -55,7 +55,9 @@ def main():
     parser.add_argument("case", help="tests/cases/NAME.json")
     parser.add_argument("--taps", type=int, default=2)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--revision", choices=scenarios.dm.REVISIONS, default="base", help="the model's revision")
     arguments = parser.parse_args()
+    scenarios.REVISION = arguments.revision
 
     name = os.path.splitext(os.path.basename(arguments.case))[0]
     with open(arguments.case) as handle:

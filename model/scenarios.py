@@ -12,9 +12,12 @@ IMPULSE_SPACING = 24
 
 EST_CONTROL_MANUAL = 0x4211     # enabled, automatic delay and k off
 
+# The model's revision for every Builder, set by make_vectors.py
+REVISION = "base"
 
-def control_word(enable=1, auto_delay=1, auto_k=1, loop_shift=1, avg_shift=2, settle=4):
-    return (enable | auto_delay << 1 | auto_k << 2 | loop_shift << 4 | avg_shift << 8
+
+def control_word(enable=1, auto_delay=1, auto_k=1, loop_shift=1, avg_shift=2, settle=4, tone_phase=0):
+    return (enable | auto_delay << 1 | auto_k << 2 | tone_phase << 3 | loop_shift << 4 | avg_shift << 8
             | settle << 12)
 
 
@@ -31,7 +34,7 @@ class Builder:
     """Schedules link actions while the model runs, so each one lands where the link is ready."""
 
     def __init__(self, valid, samples, resets=(), taps=2, first=4):
-        self.model = dm.DeskewModel(valid, samples, resets, taps)
+        self.model = dm.DeskewModel(valid, samples, resets, taps, revision=REVISION)
         self.taps = taps
         self.resets = list(resets)
         self.actions = []
@@ -615,11 +618,11 @@ def reset(p, taps):
     return b.finish(cycles - 8)
 
 
-def _loop_updates(b, dwell, tone_step, spectrum_shift, updates, more_reads):
+def _loop_updates(b, dwell, tone_step, spectrum_shift, updates, more_reads, tone_phase=0):
     # Settings first, then the delays and residuals after every automatic update.
     b.write(dm.A_DWELL, dwell, gap=0)
     b.write(dm.A_TONE_STEP, tone_step)
-    b.write(dm.A_EST_CONTROL, control_word(settle=1))
+    b.write(dm.A_EST_CONTROL, control_word(settle=1, tone_phase=tone_phase))
     b.write(dm.A_SPECTRUM_SHIFT, spectrum_shift)
     for _ in range(updates):
         b.run_to_update(60)
@@ -673,6 +676,195 @@ def qam_loop(p, taps):
     return b.finish()
 
 
+# ECO1: RESIDUAL FROM THE TONE'S PHASE
+
+def _eco1(b):
+    if b.model.revision != "eco1":
+        raise RuntimeError("the case needs the model at revision eco1 (make_vectors.py --revision eco1)")
+
+
+def _qam_signal(p, cycles):
+    rng = np.random.default_rng(p["seed"])
+    data = signals.qam_tributaries(rng, cycles, p["delays"], p["mixing"], p["gains"], p["roll_off"],
+                                   snr_db=p["snr_db"], rms=p["rms"])
+    return _stimulus(cycles, data)
+
+
+def _pulled_in(b, target, tributaries, need=2):
+    # Each update must bring every listed tributary closer to its setting, or leave it within the need.
+    settings = [[dm.DELAY_RESET] * 4] + [entry[1] for entry in b.model.update_log]
+    for before, after in zip(settings, settings[1:]):
+        for t in tributaries:
+            error = abs(after[t] - target[t])
+            if error > need and error >= abs(before[t] - target[t]):
+                raise RuntimeError("update from %s to %s does not pull %s in towards %.1f"
+                                   % (before, after, dm.TRIBUTARIES[t], target[t]))
+
+
+def tone_loop(p, taps):
+    # qam_loop with TONE_PHASE set and every bin on the tone.
+    valid, data = _qam_signal(p, p["cycles"])
+    b = Builder(valid, data, taps=taps)
+    _eco1(b)
+    _loop_updates(b, p["dwell"], p["tone_step"], p["spectrum_shift"], p["updates"],
+                  [dm.A_K_EST, dm.A_K_EST + 1, dm.A_IMBALANCE, dm.A_IMBALANCE + 1, dm.A_UPDATE_COUNT,
+                   dm.A_EST_CONTROL], tone_phase=1)
+    b.finish()
+    _pulled_in(b, [64 - 32 * delay for delay in p["delays"]], (1, 2, 3))
+    return b
+
+
+def tone_capture(p, taps):
+    # XQ starts more than half a symbol behind XI, so its tone phase points to the alignment one symbol
+    # away, and every update must move XQ towards that one and YI and YQ towards their own settings.
+    valid, data = _qam_signal(p, p["cycles"])
+    b = Builder(valid, data, taps=taps)
+    _eco1(b)
+    _loop_updates(b, p["dwell"], p["tone_step"], p["spectrum_shift"], p["updates"],
+                  [dm.A_K_EST, dm.A_UPDATE_COUNT], tone_phase=1)
+    b.finish()
+    symbol = 2 ** 24 / dm.TONE_CENTER_RESET
+    target = [64 - 32 * delay for delay in p["delays"]]
+    if p["delays"][1] <= symbol / 2:
+        raise RuntimeError("XQ lags XI by %.2f samples, within half a symbol" % p["delays"][1])
+    target[1] = 64 - 32 * (p["delays"][1] - symbol)
+    _pulled_in(b, target, (1, 2, 3))
+    return b
+
+
+def _processing(b, offset=0):
+    """Advance to offset cycles into the processing now running, or else the next one."""
+    while True:
+        b._prepare(b.cursor)
+        if b.model.processing is not None:
+            b.at(b.model.processing["start"] + offset)
+            return b.model.processing
+        b.wait(32)
+
+
+def _processed(b, tone_phase):
+    """Advance past the end of the processing now running, or the next one, and read its residuals.
+
+    The processing must have taken the given TONE_PHASE, and the other residual of the same averages
+    must differ, so that the reads tell which one it took."""
+    process = _processing(b)
+    if process["tone_phase"] != tone_phase:
+        raise RuntimeError("processing from %d took TONE_PHASE %d" % (process["start"], process["tone_phase"]))
+    b.run_to_processing_end()
+    b._prepare(b.cursor)
+    model = b.model
+    config = {"tone_center": model.top_copy["tone_center"], "tone_step": model.top_copy["tone_step"]}
+    tone = dm.tone_residuals(model.estimate.cross, config)
+    slope = dm.slope_residuals(model.estimate.cross, config)
+    if model.estimate.residual != (tone if tone_phase else slope) or tone == slope:
+        raise RuntimeError("processing from %d: residuals %s, tone %s, slope %s"
+                           % (process["start"], model.estimate.residual, tone, slope))
+    for pair in range(4):
+        b.read(dm.A_RESIDUAL + pair)
+    b.read(dm.A_EST_STATUS)
+
+
+def _tone_settings(b, dwell, tone_step):
+    # Back to back, so that both reach the partitions before the first sweep_start.
+    b.write(dm.A_DWELL, dwell, gap=0)
+    b.write(dm.A_TONE_STEP, tone_step)
+
+
+def _reset_at(b, start, length, check, what):
+    """Hold the state that the reset at start must meet, and advance to the first accepted cycle after it."""
+    if b.cursor > start - dm.READ_WINDOW_AFTER - 8:
+        raise RuntimeError("schedule reaches cycle %d, too near the reset at %d" % (b.cursor, start))
+    b.model.run_until(start + dm.RESET_STAGES - 1)
+    if not check(b.model):
+        raise RuntimeError("reset at %d does not come %s" % (start, what))
+    b.at(start + length + 4)
+
+
+def _clean_tone(p, cycles):
+    position = np.arange(cycles * signals.LANES)
+    frequency = dm.TONE_CENTER_RESET / 2 ** 25
+    waves = np.array([amplitude * np.cos(2 * np.pi * frequency * (position - skew))
+                      for amplitude, skew in zip(p["tone_amplitudes"], p["tone_skews"])])
+    return signals.to_beats(np.round(waves).astype(np.int64))
+
+
+def tone_control(p, taps):
+    cycles = p["cycles"]
+    valid, data = _qam_signal(p, cycles)
+    data[p["tone_from"]:] = _clean_tone(p, cycles - p["tone_from"])
+    length = p["reset_length"]
+    resets = [(p["first_reset"], length), (p["second_reset"], length)]
+    b = Builder(valid, data, resets=resets, taps=taps)
+    _eco1(b)
+    dwell = p["beats_per_bin"] * taps
+    control = control_word(settle=2)
+    tone = control_word(settle=2, tone_phase=1)
+    _tone_settings(b, dwell, p["tone_step"])
+    b.write(dm.A_SPECTRUM_SHIFT, p["spectrum_shift"])
+    b.write(dm.A_EST_CONTROL, control)
+
+    # Set during a processing, which keeps the slope. The next one takes the tone.
+    _processing(b, p["into_processing"])
+    b.write(dm.A_EST_CONTROL, tone)
+    b.read(dm.A_EST_CONTROL)
+    _processed(b, 0)
+    _processed(b, 1)
+
+    # Cleared with an update pending: the update of the tone's residuals is written at E_d + 1.
+    pending = b.model.estimate.pending_delay
+    if pending is None:
+        raise RuntimeError("no update pending after the second processing")
+    b.write(dm.A_EST_CONTROL, control)
+    b.read(dm.A_EST_CONTROL)
+    b.read(dm.A_EST_STATUS)
+    b.run_to_event("done", 60)
+    for t in (1, 2, 3):
+        b.read(dm.A_DELAY + t)
+    b.read(dm.A_UPDATE_COUNT)
+    if b.model.update_log[-1][1] != pending:
+        raise RuntimeError("update %s written in place of the pending %s" % (b.model.update_log[-1][1], pending))
+
+    # The sweep after the update is stale, and the next processing takes the slope. Set again between
+    # processings, with RUN_COUNT at 1: the next one averages on and takes the tone.
+    _processed(b, 0)
+    b.write(dm.A_EST_CONTROL, tone)
+    b.read(dm.A_EST_STATUS)
+    _processed(b, 1)
+
+    # First reset with that update pending, second one in a processing that took the tone. After each
+    # the field reads 0 and the first processing takes the slope.
+    _reset_at(b, resets[0][0], length,
+              lambda model: model.estimate.pending_delay is not None and model.control("tone_phase"),
+              "with an update pending and TONE_PHASE set")
+    _tone_settings(b, dwell, p["tone_step"])
+    b.read(dm.A_EST_CONTROL)
+    _processed(b, 0)
+    b.write(dm.A_EST_CONTROL, control_word(tone_phase=1))
+    _processing(b, p["into_processing"])
+    _reset_at(b, resets[1][0], length,
+              lambda model: model.processing is not None and model.processing["tone_phase"],
+              "in a processing that took TONE_PHASE 1")
+    _tone_settings(b, dwell, p["tone_step"])
+    b.read(dm.A_EST_CONTROL)
+    b.read(dm.A_EST_STATUS)
+    _processed(b, 0)
+
+    # Normalization of the tone sums. From tone_from on XI, XQ and YI carry one clean sine at half the symbol
+    # rate, skewed so that the real part of the tone sum leads in pair 0 and the imaginary part in pair 2, and
+    # YQ is silent, so that the sums of pairs 1 and 3 are 0 and their residuals must read 0. Each processing
+    # takes another SPECTRUM_SHIFT, which moves the sums by two octaves, from near full scale down to a few units.
+    b.write(dm.A_EST_CONTROL, control_word(auto_delay=0, auto_k=0, avg_shift=0, settle=1, tone_phase=1))
+    b.run_through_processing()
+    for shift in p["tone_spectrum_shifts"]:
+        b.write(dm.A_SPECTRUM_SHIFT, shift)
+        _processed(b, 1)
+        zero = [b.model.estimate.cross[pair].sum(axis=0).tolist() == [0, 0] for pair in range(4)]
+        if zero[0] or not zero[1] or not zero[3]:
+            raise RuntimeError("tone sums at SPECTRUM_SHIFT %d: pairs %s are 0" % (shift, zero))
+    return b.finish()
+
+
 SCENARIOS = {"workload": workload, "delay": delay, "gaps": gaps, "estimator": estimator,
              "phase180": phase180, "k_loop": k_loop, "link": link, "reset": reset,
-             "converge": converge, "qam_loop": qam_loop}
+             "converge": converge, "qam_loop": qam_loop, "tone_loop": tone_loop, "tone_control": tone_control,
+             "tone_capture": tone_capture}

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--rtl", default="rtl", help="the RTL folder, for a patched copy")
+    parser.add_argument("--revision", default="base", help="the model's revision")
     arguments = parser.parse_args()
 
     name = pathlib.Path(arguments.case).stem
@@ -29,7 +30,8 @@ def main():
     log.unlink(missing_ok=True)
     vectors = out / "vectors"
     made = subprocess.run([sys.executable, "model/make_vectors.py", arguments.case, "--taps", str(arguments.taps),
-                           "--out", str(vectors / name)], cwd=ROOT, capture_output=True, text=True)
+                           "--revision", arguments.revision, "--out", str(vectors / name)], cwd=ROOT,
+                          capture_output=True, text=True)
     print(made.stdout + made.stderr, end="")
     if made.returncode != 0:
         print(f"BENCH CASE FAIL vectors of {name}")
