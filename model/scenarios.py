@@ -762,6 +762,20 @@ def _processed(b, tone_phase):
     for pair in range(4):
         b.read(dm.A_RESIDUAL + pair)
     b.read(dm.A_EST_STATUS)
+    return process
+
+
+def _swap_edge(b, offset, control, taken):
+    """Write EST_CONTROL with its data word taken at offset from the next E_s, then read the residuals of the
+    processing that this sweep_start begins, which must take the given TONE_PHASE."""
+    start = b.run_to_event("start", offset - 1)
+    if b.cursor != start + offset - 1:
+        raise RuntimeError("write for E_s %+d cannot start at %d, E_s is %d" % (offset, b.cursor, start))
+    edge = b.write(dm.A_EST_CONTROL, control, exact=True)
+    process = _processed(b, taken)
+    if edge != start + offset or process["start"] != start + 1 or b.model.control_write[0] != edge:
+        raise RuntimeError("EST_CONTROL taken at %d, model write at %d, processing from %d, for E_s %d %+d"
+                           % (edge, b.model.control_write[0], process["start"], start, offset))
 
 
 def _tone_settings(b, dwell, tone_step):
@@ -861,6 +875,15 @@ def tone_control(p, taps):
         zero = [b.model.estimate.cross[pair].sum(axis=0).tolist() == [0, 0] for pair in range(4)]
         if zero[0] or not zero[1] or not zero[3]:
             raise RuntimeError("tone sums at SPECTRUM_SHIFT %d: pairs %s are 0" % (shift, zero))
+
+    # Edge of the swap. The field is toggled with its data word taken at E_s - 1, E_s and E_s + 1 of three
+    # sweeps in a row. The first processing takes the new value, the other two keep the old one.
+    b.write(dm.A_SPECTRUM_SHIFT, p["edge_spectrum_shift"])
+    tone_phase = 1
+    for offset, taken in ((-1, 0), (0, 0), (1, 1)):
+        tone_phase ^= 1
+        control = control_word(auto_delay=0, auto_k=0, avg_shift=0, settle=1, tone_phase=tone_phase)
+        _swap_edge(b, offset, control, taken)
     return b.finish()
 
 
