@@ -9,8 +9,116 @@ set_parasitics
 set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set block [ord::get_db_block]
 set reports $out/reports
+
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# REPAIR OF THE NEW LOGIC
+# The copied cones come unbuffered from synthesis: the ring's enable drove 417 loads and one inverter 195, and
+# the global route timed the ring's paths at -6.9 ns. Only the nets without wires, those that the ECO made or gave
+# other pins, are open to the repair. An old cell may take another size where it fits in its place, and keeps
+# its place.
+set handle [open $reports/eco1_new_cells.txt]
+set new_cells [dict create]
+foreach name [split [string trim [read $handle]] \n] {
+    dict set new_cells $name 1
+}
+close $handle
+set old_masters {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        dict set old_masters [$inst getName] [$inst getMaster]
+    }
+}
+set signatures {}
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set signatures [$net getName] [net_signature $net]
+    if {[$net getWire] ne "NULL"} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/eco1_repair.rpt
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+report_worst_slack -max -digits 1 >> $reports/eco1_repair.rpt
+foreach net $held {
+    $net setDoNotTouch 0
+}
+
+proc fits_in_place {inst master} {
+    set block [ord::get_db_block]
+    set x0 [[$inst getBBox] xMin]
+    set y0 [[$inst getBBox] yMin]
+    set x1 [expr {$x0 + [$master getWidth]}]
+    set y1 [expr {$y0 + [$master getHeight]}]
+    if {$x1 > [[$block getCoreArea] xMax]} {
+        return 0
+    }
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![dict exists $::old_masters [$other getName]]} continue
+        set box [$other getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set resized 0
+set restored 0
+set locked {}
+dict for {name master} $old_masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 124 "the repair removed the old cell $name"
+    }
+    if {[$inst getMaster] ne $master} {
+        if {[fits_in_place $inst [$inst getMaster]]} {
+            incr resized
+        } else {
+            $inst swapMaster $master
+            incr restored
+        }
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+utl::info FLW 125 "repair of the new logic: $resized old cells resized in place, $restored kept their size for want of room"
+
+set rewired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+}
+if {$rewired} {
+    utl::error FLW 123 "the repair changed $rewired nets that it was to leave alone"
+}
 
 # FILL
 filler_placement $fill_cells
@@ -48,5 +156,6 @@ report_worst_slack -max -digits 1 > $reports/eco1_grt_slack.rpt
 report_worst_slack -min -digits 1 >> $reports/eco1_grt_slack.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 > $reports/eco1_grt_worst_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco1_grt_electrical.rpt
 report_stage eco1_grt
 write_db $out/5_1_grt.odb

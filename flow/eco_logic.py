@@ -11,6 +11,9 @@ PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_TIEHIGH", "CORE_TIELOW", 
                   "ENDCAP_PRE", "ENDCAP_POST", "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT",
                   "ENDCAP_BOTTOMRIGHT"}
 SCAN_PINS = {"SE", "SI"}
+# The top's global placement settings (flow/settings/deskew/place.tcl and flow/global_place.tcl)
+PLACE_DENSITY = 0.60
+PLACE_PADDING = 1
 
 
 class EcoError(Exception):
@@ -686,7 +689,12 @@ class Eco:
             if inst.getName() not in new and inst.getPlacementStatus() == "PLACED":
                 inst.setPlacementStatus("LOCKED")
                 locked.append(inst)
+        # Legalized straight from their targets, the new cells stood as one block round the estimator's
+        # registers, and its global route kept overflow after 60 iterations. The global placer spreads them
+        # among the locked cells at the density and padding of the top's own placement.
         try:
+            design.evalTclString(f"global_placement -skip_initial_place -density {PLACE_DENSITY} "
+                                 f"-pad_left {PLACE_PADDING} -pad_right {PLACE_PADDING}")
             design.evalTclString("detailed_placement")
         finally:
             for inst in locked:
@@ -706,6 +714,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--new-cells", required=True, help="file for the names of the new cells, one a line")
     arguments = parser.parse_args()
 
     lines = []
@@ -848,6 +857,8 @@ def main():
         handle.write("\n".join(lines) + "\n")
     if violations not in ("", "0"):
         sys.exit("eco_logic: the placement is not legal, no database written")
+    with open(arguments.new_cells, "w") as handle:
+        handle.write("".join(f"{inst.getName()}\n" for inst in sorted(eco.new_insts, key=lambda inst: inst.getName())))
     design.writeDb(arguments.out)
 
 
