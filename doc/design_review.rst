@@ -135,3 +135,58 @@ Second round
        the ``replace`` flag at every update and every firmware delay write.
      - Bench runs ``test=estimator`` (``SETTLE`` 1 and 3) and ``test=converge``, and the model's loop record
        (``runs/002-estimator-loop.rst``). The loop settles only at ``DWELL`` 1024 there.
+
+Functional ECO eco1
+-------------------
+
+The change of ``EST_CONTROL.TONE_PHASE`` (specification, Functional ECO eco1) was reviewed by a reviewer who had no
+part in it and had the requirements, the specification and the patch. Bench cases were run on the patched RTL
+against the model at revision eco1, and a static timing run of the eco1 netlist at SS without wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A word setting ``TONE_PHASE`` taken exactly at ``E_s``: the model gave that processing the new value and read
+       ``RESIDUAL_0`` 0x12, the RTL kept the old value and read 0. ``EST_CONTROL`` takes a word one edge after the
+       link, and the processing takes the field at the swap.
+     - moderate
+     - The specification and the interface name the edge (a word at or before ``E_s - 1`` counts for that
+       processing, one at ``E_s`` for the next), and the model takes the field as the RTL does.
+     - Bench run ``test=tone_control``: words at ``E_s - 1``, ``E_s`` and ``E_s + 1``. It fails on RTL that takes the
+       field a cycle late or early, and with the model's old edge.
+   * - E2
+     - The new logic is deeper than any release path: in the eco1 netlist at SS without wires the ring's adder has
+       +18.9 ps and the shift count +41.9 ps, against +21.5 ps for the release netlist's worst path, and the top
+       lost 24 to 66 ps per path between synthesis and sign-off in release 1.1.
+     - moderate
+     - None in the RTL yet. The ECO buffers and sizes the copied cones before routing, and the routed ECO's Vt swaps
+       and repair follow. Splitting the adder at bit 19 with a registered carry and counting the shift in two
+       cycles would give both paths a second cycle, and is the change to make if the routed ECO misses.
+     - The eco1 sign-off's timing at SS on both revisions.
+   * - E3
+     - The eco1 section gave no physical plan: 464 new flops, about 2,600 more synthesized cells, in an east column
+       whose bands are 50 to 57% used, on clock leaves of at most 21 sinks and 8 scan chains of about 440 flops.
+     - moderate
+     - The specification's section The ECO on the routed tops: where the cells go, how they are spread, the leaf and
+       chain rules and the paths to watch.
+     - ``make check-targets``, ``check-scan-shift`` and the sign-off's ``clocks`` on both eco1 revisions.
+   * - E4
+     - "The processing keeps its length in both modes" is false: a saturated residual division ends 18 cycles
+       early, so at ``TONE_CENTER`` 0x10000 mode 1 took 2,652 to 2,688 cycles against 2,688 in mode 0.
+     - minor
+     - The specification says that saturated divisions shorten a processing in either mode, by up to 72 cycles,
+       within the 2,900.
+     - Documentation. The model bounds the processing at 2,900 cycles, so the bench does not see its end.
+   * - E5
+     - ``TONE_CENTER`` written during the residual divisions: each division takes the register when it starts, so
+       one processing's pairs can use two values. The interface had no row for it, nor for ``TONE_STEP`` in mode 0.
+     - minor
+     - A row of Where requests meet: either value, the order is free.
+     - Documentation. The model marks the state uncertain there, so no read depends on it.

@@ -31,8 +31,20 @@ Revisions and hand-off
      - y = 173.016, the base less 19.224 um
      - ``build/handoff/deskew_reduced``
      - ``deskew_reduced.pins.csv``
+   * - base, eco1
+     - as the base
+     - as the base
+     - ``build/handoff/deskew_eco1``
+     - ``deskew_eco1.pins.csv``
+   * - reduced, eco1
+     - as the reduced revision
+     - as the reduced revision
+     - ``build/handoff/deskew_reduced_eco1``
+     - ``deskew_reduced_eco1.pins.csv``
 
-Both revisions carry the cell name ``deskew``. ``make handoff`` writes each folder from that revision's final
+The eco1 revisions are the two release tops with ``EST_CONTROL.TONE_PHASE`` added by a functional ECO. Each keeps
+the pins, outline and partitions of the revision it comes from, so it drops into the same place in the chip.
+Every revision carries the cell name ``deskew``. ``make handoff`` writes each folder from that revision's final
 database, and ``make handoff-deskew`` writes the base alone. Every folder holds the same views:
 
 - the GDS, with the four partitions merged in. The fake SRAMs (``fakeram_256x64`` in the top, ``fakeregfile_64x64``
@@ -308,6 +320,32 @@ The reduced revision signs off against the same limits as the base.
 
 Firmware settings for the estimator
 -----------------------------------
+
+Two residuals are available, depending on the revision. The release 1.1 revisions (``deskew``,
+``deskew_reduced``) have the phase slope only, and firmware must set the delays itself on a receiver's signal
+(below). The eco1 revisions (``deskew_eco1``, ``deskew_reduced_eco1``) also have the tone's phase, which corrects the
+model's 16-QAM signal. The same firmware runs on both revisions of an outline, since bit 3 of ``EST_CONTROL`` is not
+stored and reads 0 in release 1.1: firmware can read ``EST_CONTROL`` back after setting the bit to tell them apart.
+
+The sequence for the eco1 revisions, after reset and with ``ENABLE`` at 0 (``EST_CONTROL`` 0x4216):
+
+#. Write ``DELAY_XQ``, ``DELAY_YI`` and ``DELAY_YQ`` from the receiver's own calibration of its ADC and board skews,
+   so that every pair, (XI, XQ), (YI, YQ), (XI, YI) and (XQ, YQ), starts within half a symbol of alignment
+   (``2^23 / TONE_CENTER`` samples, 1.13 samples or 36/32 at the reset ``TONE_CENTER``). The block cannot tell a
+   start outside that range: a pair started 1.3 samples out settled one symbol off, and YQ can follow it there
+   (run 024).
+#. Write ``TONE_STEP`` 0x800000, so that every bin records the tone at ``T`` of 1, 2 and 3. ``DWELL`` and
+   ``SPECTRUM_SHIFT`` may stay at reset or take 1024 and 11, which the model ran too.
+#. Write ``EST_CONTROL`` 0x421F: ``ENABLE``, ``AUTO_DELAY``, ``AUTO_K`` and ``TONE_PHASE`` with the reset
+   ``LOOP_SHIFT``, ``AVG_SHIFT`` and ``SETTLE``.
+
+In the model's closed loop on the QAM signal at 15 dB (run 024) the delays settled in 20 to 85 sweeps (0.33 to 1.39
+million cycles) in 39 of 40 runs, within 2/32 sample, with ``k`` within 21/1024. With a carrier offset every run settled, and
+with a polarization rotation that mixes both fields evenly every run settled with ``k`` within 23/1024. The one miss ran out of updates at the firmware
+settings. ``TONE_PHASE`` may be changed at any time: the processing that starts at the next bank swap takes it
+(interface, Where requests meet).
+
+The rest of this section is for release 1.1, or for the eco1 revisions with ``TONE_PHASE`` at 0.
 
 The automatic skew loop does not correct a receiver's signal. On the model's dual-polarization 16-QAM signal (the
 specification, Estimator accuracy) no closed-loop run settled, at the reset settings or at the settings of the

@@ -630,6 +630,33 @@ bin in pair order from the start of the processing. The normalization shifts a s
 ``16 n[5:4]``, and leaves ``n[3:0]`` to the normalizer of the differential products, whose reference factor is then
 ``(2^(24 - n[3:0]), 0)``. The product and its shift of 8 then give ``t16`` exactly.
 
+The ECO on the routed tops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL, bench and scripts stay as they are, so make still rebuilds release 1.1. ``eco/eco1/rtl.patch``
+makes the eco1 RTL in ``build/eco1/rtl``, which the frozen script synthesizes. The ECO then runs the same stages on
+the release database of each revision, with the partitions, SRAMs, pins, outline, power grid, north strip and
+the soft blockage between the Y partitions unchanged:
+
+- ``flow/eco_compare.py`` finds every flop, macro pin and output port whose function differs between the release
+  netlist and the eco1 netlist, by random patterns and, for the sinks that agree, an ABC proof. Register names
+  match between the netlists, gate and net names do not. The author's list of changed registers
+  (``eco/eco1/changed_registers.txt``) is checked against the result.
+- ``flow/eco_logic.py`` copies the eco1 cones of those sinks and of the new registers into the database, sweeps the
+  gates that no longer drive anything, and places the new cells among the locked old ones with the global placer
+  at the top's density (0.60) and padding, then legalizes them. New flops take the nearest clock leaf with room
+  (at most 1.5 times the largest leaf of the release) and the nearest top scan chain under the mean length.
+- ``flow/eco1_grt.tcl`` buffers and sizes the copied cones on placement estimates, with every net that kept its
+  wires held, and routes the nets without wires round those that have them.
+- The back end of the revisions follows: detailed routing, the routed ECO with its setup, hold and slew repair at
+  SS and FF and the frozen flow's margins, fill, the final database, GDS and views.
+
+The ECO adds 465 flops and removes one, whose bit synthesis keeps under another name. The copied logic is 4,195
+cells against 850 swept, since cones are copied whole and reuse no old gate. The new cells lie in the east column
+round the estimator, x 380 to 421 um. Synthesized alone, the ring's adder and the shift count of the tone sums have
++18.9 and +41.9 ps of setup at SS before wires, against +21.5 ps for the release netlist's worst path, and they
+are the paths to watch in the routed ECO. Figures of the ECO by revision are in the run record of the ECO.
+
 Size, scan and physical plan
 ----------------------------
 

@@ -5,8 +5,11 @@ samples per cycle on each of four ADC tributaries (XI, XQ, YI, YQ) at 1.0625 GHz
 fractional delay and a symmetric orthogonalization to each, and returns them aligned, without stalls. A background
 estimator squares a few taps, accumulates 64 tone bins around the symbol-rate clock tone, averages the cross-spectra of
 the tributary pairs and sets the delays and the orthogonalization coefficients. On a receiver-like 16-QAM signal the
-automatic delay update does not settle, and firmware sets the delays ([runs/021](runs/021-estimator-qam.rst)). It is
-built in ASAP7 as four hardened `tributary` partitions inside the `deskew` top.
+automatic delay update of release 1.1 does not settle, and firmware sets the delays
+([runs/021](runs/021-estimator-qam.rst)). The eco1 revisions add `EST_CONTROL.TONE_PHASE`, which takes the residual
+from the phase of the clock tone and settles on that signal in the model ([runs/024](runs/024-tone-phase-model.rst)),
+as a functional ECO of each revision's routed top. It is built in ASAP7 as four hardened `tributary` partitions inside
+the `deskew` top.
 
 ![deskew top of release 1.1 (runs/022), with the four partitions as abstracts](runs/deskew_route.png)
 
@@ -42,6 +45,31 @@ balancing the trunk ([runs/019](runs/019-eco-swap-order.rst)).
 After the release only the order of make's runs changed: a dry run of `make signoff` no longer writes verdicts
 and the reduced revision's cut waits for the base top's GDS, reports and views (`b0dd8c2`), and checks take the
 slots first come, first served (`079d670`). No database or figure of the release depends on them.
+
+## ECO eco1: the residual from the tone's phase
+
+The eco1 revisions, `deskew_eco1` and `deskew_reduced_eco1`, are the release 1.1 tops of both outlines with one
+functional change in the estimator (specification, Functional ECO eco1). Set, `EST_CONTROL.TONE_PHASE` (bit 3)
+takes each pair's residual from the phase of its averaged cross-spectrum summed over the bins, in place of the phase
+slope. At reset the field is 0 and the block behaves as release 1.1. The partitions do not change.
+
+Firmware's settings for the new residual (integration notes): with `ENABLE` at 0, write the delays from the
+receiver's own skew calibration so that every pair is within half a symbol (1.13 samples at the reset
+`TONE_CENTER`), then `TONE_STEP` 0x800000, and then `EST_CONTROL` 0x421F (`ENABLE`, `AUTO_DELAY`, `AUTO_K` and
+`TONE_PHASE` with the reset fields). `DWELL` and `SPECTRUM_SHIFT` may stay at reset or take the firmware settings
+(`DWELL` 1024, `SPECTRUM_SHIFT` 11).
+
+- Specification, interface, model and review: the field, its formula, capture range, settings and the outcomes of
+  its writes are specified; the model carries it bit for bit ([runs/024](runs/024-tone-phase-model.rst): 39 of 40
+  QAM runs settle, 20 of 20 with a carrier offset and 20 of 20 with a polarization rotation, worst `k` error
+  22.1/1024);
+  review findings E1 to E5 are in [doc/design_review.rst](doc/design_review.rst).
+- RTL and tests: `eco/eco1/rtl.patch` changes 8 registers and adds 464 flops; the frozen RTL, bench and scripts are
+  unchanged, so make still rebuilds release 1.1. Three new bench cases (`tone_loop`, `tone_control`,
+  `tone_capture`) pass bit for bit with the model and fail on the release RTL; every case of `tests/cases` passes on
+  the patched RTL; mutants 28 of 30 and coverage 99.71% of lines, 99.14% of branches on the patched RTL.
+- Layout: `make deskew_eco1` and `make deskew_reduced_eco1` run the ECO on each revision's release database
+  (specification, The ECO on the routed tops). Its sign-off and release 1.2 are open (Status).
 
 ## Targets
 
