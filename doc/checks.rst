@@ -436,6 +436,41 @@ We saw each check fail on a bad input:
      - ``chain 38 ... FAIL the scan path ends after \u_csr.csr_wdata[39]_reg``, 177 flops on no chain,
        ``SCAN SHIFT FAIL 2 faults``
 
+Functional ECO eco1
+-------------------
+
+The eco1 revisions are built by ``flow/eco1_layout.mk`` in ``build/deskew_eco1`` and ``build/deskew_reduced_eco1``
+from the release databases, and the base's checks run on them with the folder's files passed by option, as for the
+reduced revision. Two more checks read the patched RTL, and one compares pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - result in ``build/checks``
+   * - ``check-targets-deskew_eco1``, ``check-targets-deskew_reduced_eco1``
+     - the revision's final database, with ``REVISION=reduced`` for the reduced one
+     - ``targets_REVISION``
+   * - ``check-ir-sum-REVISION``, ``check-flat-timing-REVISION``, ``check-scan-shift-REVISION``
+     - as for the reduced revision, from the revision's folder (``flow/revision.mk``)
+     - ``ir_sum_REVISION``, ``flat_timing_REVISION``, ``scan_shift_REVISION``
+   * - ``check-four-state-eco1``
+     - the patched files of ``build/eco1/rtl`` in place of their originals (``--replace``)
+     - ``four_state_eco1``
+   * - ``check-latency-eco1``
+     - the patched RTL (``--rtl build/eco1/rtl``)
+     - ``latency_eco1``
+   * - ``check-pins-eco1``
+     - each eco1 revision's final database against its release's, with no strip, and the two eco1 revisions
+       against each other with the reduced revision's strip
+     - printed
+
+The four-state and latency checks passed on the patched RTL (run 025). ``flow/eco_compare.py``, which decides what
+the ECO copies, was seen to find no change between the release netlist and itself (8,661 sinks proved equal), and
+to find the changed sinks of one gate swapped by hand (131 sinks, 14 of them only by the ABC proof, and the 41
+other sinks of the gate's fan-out proved equal).
+
 Hand-off views
 --------------
 
