@@ -120,36 +120,6 @@ if {$rewired} {
     utl::error FLW 123 "the repair changed $rewired nets that it was to leave alone"
 }
 
-# NETS ROUND THE NEW CELLS
-# Routed round the old wires, which the router keeps for its first three passes, the changed nets left 10,266
-# violations after the first pass, mostly shorts on M2 and M3 among the new cells. Every net with a pin within
-# 2 um of a new cell therefore loses its wires as well, and is routed afresh with the changed nets.
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {2 * $dbu}]
-set near [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $old_masters [$inst getName]] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    for {set i [expr {[$box xMin] / $bin - 1}]} {$i <= [$box xMax] / $bin + 1} {incr i} {
-        for {set j [expr {[$box yMin] / $bin - 1}]} {$j <= [$box yMax] / $bin + 1} {incr j} {
-            dict set near $i,$j 1
-        }
-    }
-}
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {$found && [dict exists $near [expr {$x / $bin}],[expr {$y / $bin}]]} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-            break
-        }
-    }
-}
-utl::info FLW 126 "nets round the new cells: $cleared lose their wires"
-
 # FILL
 filler_placement $fill_cells
 global_connect

@@ -14,6 +14,9 @@ gds = "build/deskew_eco1/6_final.gds"
 start = "build/deskew/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
+# No goal on the QAM loop's settled skew: the bench holds 140,000 cycles, and the loop of case tone_loop settles in
+# the model only at its fourth update, after 262,316 cycles, so the bench prints no settled figure.
+
 [[mode]]
 name = "func"
 sdc = ["constraints/deskew.func.sdc"]
