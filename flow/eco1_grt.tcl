@@ -28,8 +28,7 @@ proc net_signature {net} {
 # REPAIR OF THE NEW LOGIC
 # The copied cones come unbuffered from synthesis: the ring's enable drove 417 loads and one inverter 195, and
 # the global route timed the ring's paths at -6.9 ns. Only the nets without wires, those that the ECO made or gave
-# other pins, are open to the repair. An old cell may take another size where it fits in its place, and keeps
-# its place.
+# other pins, are open to the repair.
 set handle [open $reports/eco1_new_cells.txt]
 set new_cells [dict create]
 foreach name [split [string trim [read $handle]] \n] {
@@ -62,26 +61,8 @@ foreach net $held {
     $net setDoNotTouch 0
 }
 
-proc fits_in_place {inst master} {
-    set block [ord::get_db_block]
-    set x0 [[$inst getBBox] xMin]
-    set y0 [[$inst getBBox] yMin]
-    set x1 [expr {$x0 + [$master getWidth]}]
-    set y1 [expr {$y0 + [$master getHeight]}]
-    if {$x1 > [[$block getCoreArea] xMax]} {
-        return 0
-    }
-    foreach other [$block getInsts] {
-        if {$other eq $inst || ![dict exists $::old_masters [$other getName]]} continue
-        set box [$other getBBox]
-        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-            return 0
-        }
-    }
-    return 1
-}
-
-set resized 0
+# An old cell that the repair resized takes its old size back: its wires would no longer reach its pins. The routed
+# ECO sizes old cells where they fit, and reroutes their nets.
 set restored 0
 set locked {}
 dict for {name master} $old_masters {
@@ -90,12 +71,8 @@ dict for {name master} $old_masters {
         utl::error FLW 124 "the repair removed the old cell $name"
     }
     if {[$inst getMaster] ne $master} {
-        if {[fits_in_place $inst [$inst getMaster]]} {
-            incr resized
-        } else {
-            $inst swapMaster $master
-            incr restored
-        }
+        $inst swapMaster $master
+        incr restored
     }
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -106,7 +83,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-utl::info FLW 125 "repair of the new logic: $resized old cells resized in place, $restored kept their size for want of room"
+utl::info FLW 125 "repair of the new logic: $restored old cells given their old size back"
 
 set rewired 0
 foreach net [$block getNets] {
