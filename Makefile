@@ -279,7 +279,7 @@ ECO1_REVISIONS := deskew_eco1 deskew_reduced_eco1
 OWN_CHECKS := check-four-state check-latency check-scan-shift-tributary check-targets-tributary \
     check-scan-shift-deskew check-targets-deskew check-ir-sum check-flat-timing check-pins \
     check-scan-shift-deskew_reduced check-targets-deskew_reduced check-ir-sum-deskew_reduced \
-    check-flat-timing-deskew_reduced check-four-state-eco1 check-latency-eco1 check-pins-eco1 \
+    check-flat-timing-deskew_reduced check-four-state-eco1 check-latency-eco1 check-pins-eco1 check-frozen-eco1 \
     $(foreach revision,$(ECO1_REVISIONS),check-scan-shift-$(revision) check-targets-$(revision) \
     check-ir-sum-$(revision) check-flat-timing-$(revision)) handoff
 LEVEL_RESULTS = $(foreach level,tributary deskew deskew_reduced $(ECO1_REVISIONS),build/$(level)/6_final.gds \
@@ -323,7 +323,8 @@ $(foreach config,$(CONFIGS),build/verdicts/$(config).signoff) build/verdicts/che
 ECO1_RESULTS := $(filter $(foreach revision,$(ECO1_REVISIONS),build/$(revision)/%),$(LEVEL_RESULTS))
 $(foreach revision,$(ECO1_REVISIONS),build/verdicts/$(revision).signoff build/verdicts/check-scan-shift-$(revision).check \
     build/verdicts/check-targets-$(revision).check build/verdicts/check-flat-timing-$(revision).check) \
-build/verdicts/check-pins-eco1.check build/verdicts/handoff.check: $(TRIBUTARY_RESULTS) $(DESKEW_RESULTS) \
+build/verdicts/check-pins-eco1.check build/verdicts/check-frozen-eco1.check \
+build/verdicts/handoff.check: $(TRIBUTARY_RESULTS) $(DESKEW_RESULTS) \
     $(REDUCED_RESULTS) $(ECO1_RESULTS)
 $(foreach revision,$(ECO1_REVISIONS),build/verdicts/check-ir-sum-$(revision).check): \
 build/verdicts/check-ir-sum-%.check: build/verdicts/tributary.signoff build/verdicts/%.signoff

@@ -32,7 +32,8 @@ def is_flop(master_name):
 
 
 def toml_list(names):
-    return "[\n" + "".join(f'    "{name}",\n' for name in names) + "]"
+    # Literal strings, since the database escapes the brackets of bus names with backslashes.
+    return "[\n" + "".join(f"    '{name}',\n" for name in names) + "]"
 
 
 def main():

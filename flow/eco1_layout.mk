@@ -72,3 +72,24 @@ check-pins-eco1: build/deskew/6_final.odb build/deskew_reduced/6_final.odb build
 	    build/deskew_reduced_eco1/6_final.odb --strip-um 0
 	openroad -python -exit -no_splash scripts/compare_pins.py build/deskew_eco1/6_final.odb \
 	    build/deskew_reduced_eco1/6_final.odb --strip-um $(REDUCED_STRIP_UM)
+
+# FROZEN EXCEPTIONS
+# Each eco1 sign-off includes signoff/REVISION.frozen.toml, the cells that the ECO removed and the flops that it
+# added, which make eco1-frozen writes from the final databases. check-frozen-eco1 writes them again in build and
+# fails where they differ from the committed lists.
+define eco1_frozen
+build/$(1)/frozen.toml: build/$(1)/6_final.odb build/$(2)/6_final.odb flow/eco1_frozen.py
+	openroad -python -exit -no_splash flow/eco1_frozen.py build/$(2)/6_final.odb build/$(1)/6_final.odb \
+	    --revision $(1) --out $$@
+endef
+$(eval $(call eco1_frozen,deskew_eco1,deskew))
+$(eval $(call eco1_frozen,deskew_reduced_eco1,deskew_reduced))
+
+.PHONY: eco1-frozen check-frozen-eco1
+eco1-frozen: build/deskew_eco1/frozen.toml build/deskew_reduced_eco1/frozen.toml
+	cp build/deskew_eco1/frozen.toml signoff/deskew_eco1.frozen.toml
+	cp build/deskew_reduced_eco1/frozen.toml signoff/deskew_reduced_eco1.frozen.toml
+
+check-frozen-eco1: build/deskew_eco1/frozen.toml build/deskew_reduced_eco1/frozen.toml
+	cmp build/deskew_eco1/frozen.toml signoff/deskew_eco1.frozen.toml
+	cmp build/deskew_reduced_eco1/frozen.toml signoff/deskew_reduced_eco1.frozen.toml

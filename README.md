@@ -150,14 +150,27 @@ Open:
   ([runs/023](runs/023-reduced-after-top.rst)).
 - The requirements estimate 26,000 cells per partition and 12,000 in the top, about half of what the function takes
   at any tap count ([runs/001](runs/001-size.rst)).
-- The estimator's skew loop does not correct a dual-polarization 16-QAM signal
-  ([runs/021](runs/021-estimator-qam.rst)). In the model none of 20 closed-loop runs settles, at the reset settings
-  or at `DWELL` 1024, `TONE_STEP` 0x2000 and `SPECTRUM_SHIFT` 11, at roll-off 0.1 or 0.3, because the squares of
-  independent I and Q streams are coherent only in the clock tone's bin. The bench agrees with the model there.
-  Against the specification's need (pair skews within 2/32 sample, `k` within 27/1024), firmware must keep
-  `EST_CONTROL.AUTO_DELAY` off and set the delays itself, and `k` then comes within 29/1024. A residual from the
-  tone's phase summed over the bins, with `TONE_STEP` 0x800000, meets the need in 39 of 40 model runs, with `k`
-  within 21/1024. That change of the top would be a functional ECO of its own and has not been made.
+- Release 1.1's skew loop does not correct a dual-polarization 16-QAM signal
+  ([runs/021](runs/021-estimator-qam.rst)): in the model none of 20 closed-loop runs settles, because the squares of
+  independent I and Q streams are coherent only in the clock tone's bin, and firmware must keep
+  `EST_CONTROL.AUTO_DELAY` off and set the delays itself. The eco1 revisions add the residual from the tone's phase,
+  which settles in the model; they are not signed off yet (next item).
+- The eco1 revisions are not signed off, and release 1.2 has not run. Their RTL, cases, bench, mutants and coverage
+  pass ([runs/025](runs/025-eco1-rtl.rst)), and the ECO's logic, placement and global route run on both release
+  databases; its detailed route, routed ECO, final stage, views and sign-off on the release 1.1 build are under way
+  (the ECO's run record follows them). One clean `make signoff` of all five configurations runs release 1.1's chain
+  (5 h 25 min at 7 threads) and then both eco1 revisions through the chain's slot, about 2 h each, which does not fit
+  one session: release 1.2 will run as release 1.1 did, its chain from one make and its verdicts from a second on
+  the same build, and, where a session ends first, the chain from a make resumed on that build.
+- The eco1 bench, its mutants and coverage are not in `make ci`: CI had about a minute to spare, and they take
+  1 min and 9 min 30 s at 4 threads. They run in `make eco1-tests` and in the eco1 sign-off of `make signoff`
+  ([runs/025](runs/025-eco1-rtl.rst)).
+- In the eco1 netlist, synthesized alone at SS without wires, the ring's adder and the shift count of the tone sums
+  have +18.9 and +41.9 ps of setup, and after the ECO's global route the adder read -77 ps on its estimates (review
+  E2). The routed ECO's repair must close them; splitting the adder with a registered carry is the RTL change held
+  in reserve.
+- The bench holds 140,000 cycles, and the eco1 QAM loop settles in the model only after 262,316, so the eco1
+  sign-off has no goal on the settled skew; the model's runs (run 024) carry that figure.
 - On the model's tone-band signal, whose tributaries are one process at four phases, the loop settles only with
   `DWELL` 1024, `TONE_STEP` 0x2000 and `SPECTRUM_SHIFT` 11, and `k` scatters by about 80 in 1/1024 around its value
   ([runs/002](runs/002-estimator-loop.rst)). That signal is kept as a known limit of the model's cases.
@@ -186,7 +199,10 @@ Icarus, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platf
 | `make check-targets-LEVEL`, `make check-scan-shift-LEVEL`, `make check-four-state`, `make check-latency`, `make check-ir-sum`, `make check-flat-timing` | the own checks ([doc/checks.rst](doc/checks.rst)); targets, scan shift, summed IR and flat timing also have a `-deskew_reduced` form for the reduced revision |
 | `make check-signals`, `make bench-qam` | the check of the model's 16-QAM test signal (in `make ci`), and the bench run of the estimator on that signal against the model (outside `make ci`, [runs/021](runs/021-estimator-qam.rst)) |
 | `make reduced`, `make check-pins` | the reduced revision from the base top's final database, and the pin comparison of both revisions |
-| `make signoff` | both levels and the reduced revision to GDS and views, `signoff run` on each configuration, the own checks and the hand-off folders, a verdict file each in `build/verdicts/`. Run it with `make -j32 signoff`: every tool run takes one of two slots of 7 threads (`THREADS`, pinned), the chain's or the checks', so 14 of 15 cores stay busy, no stage of the chain waits behind a check, and `build/slots/log` gives each run's wait, start and end |
+| `make eco1-rtl`, `make eco1-vectors`, `make eco1-tests` | the eco1 RTL (the frozen RTL with `eco/eco1/rtl.patch`) in `build/eco1/rtl`, the vectors of `tests/cases/eco1`, and the eco1 bench, mutants and coverage |
+| `make deskew_eco1`, `make deskew_reduced_eco1` | the functional ECO on each revision's release database, to GDS, reports and views |
+| `make check-four-state-eco1`, `make check-latency-eco1`, `make check-pins-eco1`, `make check-frozen-eco1`, `make eco1-frozen` | the own checks on the patched RTL, the pins of both eco1 revisions against their releases and each other, and the sign-off's list of cells that the ECO removed and flops that it added (written by `make eco1-frozen`, compared by `check-frozen-eco1`); targets, scan shift, summed IR and flat timing have `-deskew_eco1` and `-deskew_reduced_eco1` forms |
+| `make signoff` | both levels, the reduced revision and both eco1 revisions to GDS and views, `signoff run` on each configuration, the own checks and the hand-off folders, a verdict file each in `build/verdicts/`. Run it with `make -j32 signoff`: every tool run takes one of two slots of 7 threads (`THREADS`, pinned), the chain's or the checks', so 14 of 15 cores stay busy, no stage of the chain waits behind a check, and `build/slots/log` gives each run's wait, start and end |
 | `make handoff`, `make handoff-deskew` | the hand-off folders of both revisions in `build/handoff/`, or of the base alone, with their views checked |
 
 `build/` holds every generated file. It is not committed.
