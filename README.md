@@ -156,19 +156,20 @@ Open:
   `EST_CONTROL.AUTO_DELAY` off and set the delays itself. The eco1 revisions add the residual from the tone's phase,
   which settles in the model; they are not signed off yet (next item).
 - The eco1 revisions are not signed off, and release 1.2 has not run. Their RTL, cases, bench, mutants and coverage
-  pass ([runs/025](runs/025-eco1-rtl.rst)), and the ECO's logic, placement and global route run on both release
-  databases; its detailed route, routed ECO, final stage, views and sign-off on the release 1.1 build are under way
-  (the ECO's run record follows them). One clean `make signoff` of all five configurations runs release 1.1's chain
-  (5 h 25 min at 7 threads) and then both eco1 revisions through the chain's slot, about 2 h each, which does not fit
-  one session: release 1.2 will run as release 1.1 did, its chain from one make and its verdicts from a second on
-  the same build, and, where a session ends first, the chain from a make resumed on that build.
+  pass ([runs/025](runs/025-eco1-rtl.rst)). The ECO's first pass on the release 1.1 tops
+  ([runs/026](runs/026-eco1-layout.rst)) placed, repaired and routed the new logic of both revisions with no
+  overflow and no router violation, but the routed ECO read setup misses of -63.7 ps (base) and -45.0 ps (reduced)
+  at SS, on the ring's adder of the tone sums (review E2) and on old paths whose leaves took new flops, and its Vt
+  swaps stopped at -13.0 and -12.0 ps. The final stage, views and sign-off of that pass have not run. The next pass
+  needs the adder split with a registered carry in the RTL patch and the new flops kept off the leaves of the
+  failing old paths.
+- One clean `make signoff` of all five configurations runs release 1.1's chain (5 h 25 min at 7 threads) and then
+  both eco1 revisions through the chain's slot, each about 2 h 30 min in runs/026, which does not fit one session.
+  Release 1.2 will run as release 1.1 did, its chain from one make and its verdicts from a second on the same build,
+  and, where a session ends first, the chain from a make resumed on that build.
 - The eco1 bench, its mutants and coverage are not in `make ci`: CI had about a minute to spare, and they take
   1 min and 9 min 30 s at 4 threads. They run in `make eco1-tests` and in the eco1 sign-off of `make signoff`
   ([runs/025](runs/025-eco1-rtl.rst)).
-- In the eco1 netlist, synthesized alone at SS without wires, the ring's adder and the shift count of the tone sums
-  have +18.9 and +41.9 ps of setup, and after the ECO's global route the adder read -77 ps on its estimates (review
-  E2). The routed ECO's repair must close them; splitting the adder with a registered carry is the RTL change held
-  in reserve.
 - The bench holds 140,000 cycles, and the eco1 QAM loop settles in the model only after 262,316, so the eco1
   sign-off has no goal on the settled skew; the model's runs (run 024) carry that figure.
 - On the model's tone-band signal, whose tributaries are one process at four phases, the loop settles only with
