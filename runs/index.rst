@@ -300,6 +300,44 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - top 36,331, reduced 36,371
      - top 4,573.5, reduced 4,576.5
      - top 79,979.6, reduced 72,254.3
+   * - `024 <024-tone-phase-model.rst>`_
+     - model
+     - the residual from the tone's phase (``EST_CONTROL.TONE_PHASE``) in the reference model on the QAM signal: 39
+       of 40 runs settle, 20 of 20 with a carrier offset and 20 of 20 with a polarization rotation; a start 1.3
+       samples out settles one symbol off
+     -
+     -
+     -
+     -
+     -
+     - no netlist
+     - no netlist
+     - no floorplan
+   * - `025 <025-eco1-rtl.rst>`_
+     - top, RTL
+     - the eco1 RTL patch: 8 registers changed and 464 flops new; three new cases bit for bit with the model;
+       bench, mutants (28 of 30) and coverage on the patched RTL
+     -
+     -
+     -
+     -
+     -
+     - synthesized 30,932 in the top
+     - synthesized 5,162.3 in the top
+     - no floorplan
+   * - `026 <026-eco1-layout.rst>`_
+     - top, reduced
+     - the eco1 ECO's first pass on both release tops, not finished: no overflow, no router violation after the
+       detailed route; the routed ECO at -13.0 and -12.0 ps after its Vt swaps, on the ring's adder and on old
+       paths whose leaves took new flops; no sign-off
+     - -63.7 (reduced -45.0), the routed ECO's own timing before its repair
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router in the detailed route; the ECO's reroute not finished
+     - not recorded
+     - not recorded
+     - top 79,979.6, reduced 72,254.3
 
 Layout pictures
 ---------------
