@@ -167,9 +167,11 @@ against the model at revision eco1, and a static timing run of the eco1 netlist 
        lost 24 to 66 ps per path between synthesis and sign-off in release 1.1.
      - moderate
      - None in the RTL yet. The ECO buffers and sizes the copied cones before routing, and the routed ECO's Vt swaps
-       and repair follow. Splitting the adder at bit 19 with a registered carry and counting the shift in two
-       cycles would give both paths a second cycle, and is the change to make if the routed ECO misses.
-     - The eco1 sign-off's timing at SS on both revisions.
+       and repair follow. In the ECO's first pass the base revision still missed by 3.2 ps at SS on two of the
+       adder's endpoints, and the reduced revision met by 1.7 ps (run 026). Splitting the adder at bit 19 with a
+       registered carry gives it a second cycle, and is the next change of the patch.
+     - The project's final report at SS (run 026), and the eco1 sign-off's timing on both revisions, which has not
+       run.
    * - E3
      - The eco1 section gave no physical plan: 464 new flops, about 2,600 more synthesized cells, in an east column
        whose bands are 50 to 57% used, on clock leaves of at most 21 sinks and 8 scan chains of about 440 flops.

@@ -4,9 +4,39 @@
 The functional ECO of run 025 ran on the release 1.1 databases of both revisions, in a build copied from the
 release build of run 022 (every stage of release 1.1 up to date by its content stamps), with
 ``make CHAIN= THREADS=7 deskew_eco1`` and ``make CHAIN= THREADS=7 deskew_reduced_eco1`` side by side, at ``e95d12b``
-for the stages from the global route on. The flow is the specification's (The ECO on the routed tops). This record
-covers the logic, placement, global route, detailed route and the routed ECO's repair; the final stage, views and
-sign-off of the eco1 revisions did not run in this pass.
+for the stages from the global route on. The flow is the specification's (The ECO on the routed tops). Both makes
+ended with exit 0, through the final stage, GDS, reports and views. The sign-off of the eco1 revisions did not run.
+
+.. list-table:: Final databases, the project's final report on the extracted parasitics
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 base
+     - base, eco1
+     - reduced, eco1
+   * - setup at SS, ``func``
+     - +8.0 ps
+     - -3.2 ps (2 endpoints, -5.0 ps in all)
+     - +1.7 ps
+   * - hold at SS and FF, ``func``
+     - +30.2, +13.7 ps
+     - +33.6, +12.6 ps
+     - +34.7, +13.1 ps
+   * - setup at FF
+     - +96.1 ps
+     - +92.9 ps
+     - +92.6 ps
+   * - cells, cell area
+     - 40,784, 4,703.3 um2
+     - 44,458, 5,186.6 um2
+     - 44,534, 5,191.7 um2
+   * - SLVT share after the routed ECO
+     - 10.1%
+     - 10.0% (3,997 of 40,005 counted)
+     - 9.9%
+
+The two endpoints that miss on the base revision are the ring's adder, ``u_estimator.tone_sum_im[3][34]_reg``
+(-3.2 ps) and ``tone_sum_im[3][37]_reg`` (-1.8 ps), as review E2 expected.
 
 Logic and placement
 -------------------
@@ -139,10 +169,14 @@ the setup repair, by sizing without SLVT, reported +3.7 ps (base) and +4.4 ps (r
 which the nets that it had changed had no parasitics (``EST-0027``). The reroute of the 433 and 439 changed nets
 left 1,112 and 1,067 violations after the router's first pass, again with the old wires held for three passes.
 
+The reroute of the changed nets converged to no violation at the router's sixth pass on both revisions (base
+1,112, 92, 76, 10, 2, 0; reduced 1,067, 79, 68, 5, 4, 4, 0). The logic stage took 2 minutes, the global route
+stage about 5, the detailed route 62 and the routed ECO about 45, so each revision took about 2 h from the
+release database to its views at 7 threads, with the two side by side.
+
 Not run
 -------
 
-- The end of the routed ECO's reroute, the final stage, the views and the sign-off of both eco1 revisions: the
-  reroute was in its second pass when the session stopped, and every figure above comes from the ECO's own
-  timing, not from sign-off.
+- ``signoff run`` on either eco1 revision, its own checks, the pin comparisons, ``make eco1-frozen`` and the
+  hand-off folders. Every timing figure above is the project's own final report, not sign-off's.
 - ``make eco1-frozen``, so the sign-off's lists of removed cells and added flops are not committed.

@@ -368,3 +368,7 @@ The pictures are drawn from the build by ``make build/pictures/LEVEL_place.png``
    * - `deskew_reduced_route.png <deskew_reduced_route.png>`_
      - the routed reduced revision
      - ``runs/018``; drawn again from release 1.1, byte for byte the same
+   * - `deskew_eco1_route.png <deskew_eco1_route.png>`_
+     - the base revision after the eco1 ECO's first pass; its new cells lie in the east column, under the fill's
+       colour at this scale
+     - ``runs/026``, not signed off

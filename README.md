@@ -157,14 +157,13 @@ Open:
   which settles in the model; they are not signed off yet (next item).
 - The eco1 revisions are not signed off, and release 1.2 has not run. Their RTL, cases, bench, mutants and coverage
   pass ([runs/025](runs/025-eco1-rtl.rst)). The ECO's first pass on the release 1.1 tops
-  ([runs/026](runs/026-eco1-layout.rst)) placed, repaired and routed the new logic of both revisions with no
-  overflow and no router violation, but the routed ECO read setup misses of -63.7 ps (base) and -45.0 ps (reduced)
-  at SS, on the ring's adder of the tone sums (review E2) and on old paths whose leaves took new flops, and its Vt
-  swaps stopped at -13.0 and -12.0 ps. The final stage, views and sign-off of that pass have not run. The next pass
-  needs the adder split with a registered carry in the RTL patch and the new flops kept off the leaves of the
-  failing old paths.
+  ([runs/026](runs/026-eco1-layout.rst)) took both revisions to their final databases, GDS and views with no
+  overflow and no router violation. On the project's final report at SS the reduced revision has +1.7 ps of
+  setup and the base misses by 3.2 ps on two endpoints of the ring's adder of the tone sums (review E2); hold is
+  +12.6 ps or more at FF. No sign-off of an eco1 revision has run. The next pass splits the adder with a registered
+  carry in the RTL patch.
 - One clean `make signoff` of all five configurations runs release 1.1's chain (5 h 25 min at 7 threads) and then
-  both eco1 revisions through the chain's slot, each about 2 h 30 min in runs/026, which does not fit one session.
+  both eco1 revisions through the chain's slot, each about 2 h in runs/026, which does not fit one session.
   Release 1.2 will run as release 1.1 did, its chain from one make and its verdicts from a second on the same build,
   and, where a session ends first, the chain from a make resumed on that build.
 - The eco1 bench, its mutants and coverage are not in `make ci`: CI had about a minute to spare, and they take
