@@ -174,9 +174,16 @@ The reroute of the changed nets converged to no violation at the router's sixth 
 stage about 5, the detailed route 62 and the routed ECO about 45, so each revision took about 2 h from the
 release database to its views at 7 threads, with the two side by side.
 
+Two own checks ran on the final databases. ``make check-pins-eco1`` passed its three comparisons: each eco1
+revision has its release's die and every pin shape, and the two eco1 revisions differ by the reduced revision's
+strip alone (``compare_pins: PASS`` three times). ``make check-targets-deskew_eco1`` and
+``check-targets-deskew_reduced_eco1`` passed (``TARGETS PASS``, and ``3 of the base's strip not judged`` on the
+reduced one): SLVT 10.0% of 40,005 cells on the base, channels of 6.46 and 9.77 um, no cell in the north strip.
+
 Not run
 -------
 
-- ``signoff run`` on either eco1 revision, its own checks, the pin comparisons, ``make eco1-frozen`` and the
-  hand-off folders. Every timing figure above is the project's own final report, not sign-off's.
+- ``signoff run`` on either eco1 revision, the other own checks (scan shift, summed IR, flat timing),
+  ``make eco1-frozen`` and the hand-off folders. Every timing figure above is the project's own final report, not
+  sign-off's.
 - ``make eco1-frozen``, so the sign-off's lists of removed cells and added flops are not committed.
