@@ -626,9 +626,16 @@ mode 0. A division that saturates ends early, in either mode, so the end of the 
 
 The sums are kept as a ring of eight registers that turns at every write of a cross average, so that the adders
 read its head and need no multiplexer. This relies on the fixed schedule, which writes the cross averages of each
-bin in pair order from the start of the processing. The normalization shifts a sum by a whole number of 16 bits,
-``16 n[5:4]``, and leaves ``n[3:0]`` to the normalizer of the differential products, whose reference factor is then
-``(2^(24 - n[3:0]), 0)``. The product and its shift of 8 then give ``t16`` exactly.
+bin in pair order from the start of the processing. The ring turns on its own copy of the SRAM's write enable. Each
+sum is held in two halves of 19 bits and the carry between them, so that a write adds the low halves and the high
+halves side by side, the high half with the carry that the pair's previous write left. A pass reads its pair's sum
+at ``norm_valid[1]`` into a register that adds the last carry, takes ``n[5:4]`` from it in the next cycle and
+``n[3:0]`` with the shifted sum in the one after, and loads ``u`` and ``v`` together at ``norm_valid[4]``; the
+other passes load ``u`` at ``norm_valid[3]`` as before, and the stages from ``norm_valid[5]`` on are the same for
+both. No adder of the tone sums spans more than 19 bits. The normalization shifts a sum by a whole number of 16
+bits, ``16 n[5:4]``, and leaves ``n[3:0]`` to the normalizer of the differential products, whose reference factor
+is then ``(2^(24 - n[3:0]), 0)``. The product and its shift of 8 then give ``t16`` exactly. The values are those of
+the formulas above, bit for bit: only the registers in between differ.
 
 The ECO on the routed tops
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -651,11 +658,12 @@ the soft blockage between the Y partitions unchanged:
 - The back end of the revisions follows: detailed routing, the routed ECO with its setup, hold and slew repair at
   SS and FF and the frozen flow's margins, fill, the final database, GDS and views.
 
-The ECO adds 465 flops and removes one, whose bit synthesis keeps under another name. The copied logic is 4,195
-cells against 850 swept, since cones are copied whole and reuse no old gate. The new cells lie in the east column
-round the estimator, x 380 to 421 um. Synthesized alone, the ring's adder and the shift count of the tone sums have
-+18.9 and +41.9 ps of setup at SS before wires, against +21.5 ps for the release netlist's worst path, and they
-are the paths to watch in the routed ECO. Figures of the ECO by revision are in the run record of the ECO.
+The ECO adds 550 flops and removes one, whose bit synthesis keeps under another name. The cones are copied whole
+and reuse no old gate, so the copied logic is several times the gates that it sweeps. The new cells lie in the east
+column round the estimator, x 380 to 421 um. In the eco1 netlist at SS without wires (``make eco1-unwired``), the
+new registers' worst setup is +124.3 ps, at the read register of the tone sums, against +43.7 ps for the netlist's
+worst path. Before the ring was split, its 38-bit adder had +18.9 ps there and the shift count +41.9 ps. Figures
+of the ECO by revision are in the run records of the ECO.
 
 Size, scan and physical plan
 ----------------------------

@@ -116,6 +116,22 @@ report_worst_slack -min -digits 1 >> $reports/eco_slack.rpt
 # BUFFER ECO
 # Slew, capacitance, clock pin slew and hold are mended with new and resized cells. Old cells keep their
 # places.
+# HELD_CELLS may name the cells of a start database whose places the sign-off keeps, as for a functional ECO:
+# those keep the masters that they have here unless a new one fits in place.
+set held_masters {}
+if {[info exists ::env(HELD_CELLS)]} {
+    set handle [open $::env(HELD_CELLS)]
+    foreach name [split [string trim [read $handle]] "\n"] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            dict set held_masters $name [[$inst getMaster] getName]
+        }
+    }
+    close $handle
+    if {![dict size $held_masters]} {
+        utl::error FLW 99 "no cell of $::env(HELD_CELLS) is in the database"
+    }
+}
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -317,6 +333,36 @@ utl::info FLW 94 "$split nets split and $upsized drivers upsized for slew"
 
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
+
+# A held cell that the repair resized beyond its place takes its master back and is not touched again, and the
+# repair runs once more. Whatever a third round still resizes so goes back without repair.
+proc revert_unfit {held_masters} {
+    set block [ord::get_db_block]
+    set reverted 0
+    dict for {name master} $held_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master || [fits_in_place $inst [$inst getMaster]]} {
+            continue
+        }
+        utl::info FLW 100 "$name: [[$inst getMaster] getName] has no room in place, $master again"
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set_dont_touch [get_cells $name]
+        incr reverted
+    }
+    return $reverted
+}
+
+if {[dict size $held_masters]} {
+    for {set round 0} {$round < 3} {incr round} {
+        set reverted [revert_unfit $held_masters]
+        utl::info FLW 101 "round $round: $reverted held cells took their masters back"
+        if {!$reverted} break
+        if {$round < 2} {
+            repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+            repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
+        }
+    }
+}
 
 # Old cells stay where they are, new and resized cells are legalized round them.
 set locked {}

@@ -25,3 +25,17 @@ build/deskew_eco1/1_synth.v: build/deskew_eco1/synth.stamp
 	mkdir -p build/deskew_eco1/reports build/deskew_eco1/logs
 	DESIGN=deskew BUILD_DIR=build/deskew_eco1 RTL_FILES="$(ECO1_RTL_FILES)" $(CHAIN) yosys -q \
 	    -l build/deskew_eco1/logs/1_synth.log -c flow/synth.tcl
+
+# The new registers' setup at SS in the eco1 netlist without wires, the figure of review E2.
+ECO1_GROUPS := u_estimator.tone_low* u_estimator.tone_high* u_estimator.tone_carry* u_estimator.tone_read* \
+    u_estimator.tone_shift* u_estimator.tone_vector* u_estimator.tone_zero* u_estimator.tone_angle* \
+    u_estimator.u_average* u_estimator.v_average*
+
+build/eco1/unwired_timing.rpt: build/deskew_eco1/1_synth.v flow/unwired_timing.tcl
+	mkdir -p build/eco1/unwired
+	DESIGN=deskew BUILD_DIR=build/eco1/unwired NETLIST=$< TIMING_GROUPS="$(ECO1_GROUPS)" REPORT=$@ \
+	    openroad -exit -no_splash -threads 1 -log build/eco1/unwired/timing.log flow/unwired_timing.tcl
+
+.PHONY: eco1-unwired
+eco1-unwired: build/eco1/unwired_timing.rpt
+	cat $<

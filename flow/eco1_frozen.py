@@ -1,4 +1,5 @@
 import argparse
+import json
 import pathlib
 import sys
 
@@ -31,9 +32,13 @@ def is_flop(master_name):
     return master_name.startswith(("SDF", "DFF"))
 
 
+def printed(name):
+    # The database escapes the brackets of bus names with backslashes, and the sign-off prints names without them.
+    return name.replace("\\", "")
+
+
 def toml_list(names):
-    # Literal strings, since the database escapes the brackets of bus names with backslashes.
-    return "[\n" + "".join(f"    '{name}',\n" for name in names) + "]"
+    return "[\n" + "".join(f"    {json.dumps(printed(name))},\n" for name in names) + "]"
 
 
 def main():

@@ -22,7 +22,8 @@ build/$(1)/5_0_logic.odb: build/$(1)/logic.stamp
 	mkdir -p build/$(1)/reports build/$(1)/logs
 	DESIGN=deskew BUILD_DIR=build/$(1) $$(CHAIN) openroad -python -exit -no_splash -threads $$(THREADS) \
 	    -log build/$(1)/logs/5_0_logic.log flow/eco_logic.py --db build/$(2)/6_final.odb --patch $(ECO1_PATCH) \
-	    --out $$@ --report build/$(1)/reports/eco1_logic.rpt --new-cells build/$(1)/reports/eco1_new_cells.txt
+	    --out $$@ --report build/$(1)/reports/eco1_logic.rpt --new-cells build/$(1)/reports/eco1_new_cells.txt \
+	    --held-cells build/$(1)/reports/eco1_held_cells.txt
 
 build/$(1)/grt.stamp: FORCE | build/$(1)/5_0_logic.odb
 	$$(PYTHON) flow/stamp.py $$@ build/$(1)/5_0_logic.odb build/$(1)/reports/eco1_new_cells.txt $$(REVISION_INPUTS) \
@@ -30,6 +31,10 @@ build/$(1)/grt.stamp: FORCE | build/$(1)/5_0_logic.odb
 
 build/$(1)/5_1_grt.odb: build/$(1)/grt.stamp
 	DESIGN=deskew BUILD_DIR=build/$(1) $$(OPENROAD) -log build/$(1)/logs/5_1_grt.log flow/eco1_grt.tcl
+
+# The routed ECO keeps the places of the release's cells, which the sign-off's placement check follows.
+ECO_ENV_$(1) := HELD_CELLS=build/$(1)/reports/eco1_held_cells.txt
+ECO_INPUTS_$(1) := build/$(1)/reports/eco1_held_cells.txt
 
 $$(eval $$(call revision_back_end,$(1)))
 endef

@@ -715,6 +715,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--new-cells", required=True, help="file for the names of the new cells, one a line")
+    parser.add_argument("--held-cells", required=True,
+                        help="file for the names of the start database's cells, one a line, which the routed "
+                             "ECO must leave in their places")
     arguments = parser.parse_args()
 
     lines = []
@@ -731,6 +734,7 @@ def main():
         patch = json.load(handle)
     say(f"database {arguments.db}, patch {arguments.patch} from {patch['netlist']}")
 
+    held = sorted(inst.getName() for inst in block.getInsts() if inst.getMaster().getType() != "CORE_SPACER")
     # Fill goes, so that the new cells find room, and is left to the stages after routing to place again.
     fillers = sum(inst.getMaster().getType() == "CORE_SPACER" for inst in block.getInsts())
     design.evalTclString("remove_fillers")
@@ -857,6 +861,8 @@ def main():
         handle.write("\n".join(lines) + "\n")
     if violations not in ("", "0"):
         sys.exit("eco_logic: the placement is not legal, no database written")
+    with open(arguments.held_cells, "w") as handle:
+        handle.write("".join(f"{name}\n" for name in held))
     with open(arguments.new_cells, "w") as handle:
         handle.write("".join(f"{inst.getName()}\n" for inst in sorted(eco.new_insts, key=lambda inst: inst.getName())))
     design.writeDb(arguments.out)

@@ -15,12 +15,13 @@ build/$(1)/5_2_route.odb: build/$(1)/detail_route.stamp
 
 build/$(1)/eco.stamp: FORCE | build/$(1)/5_2_route.odb
 	$$(PYTHON) flow/stamp.py $$@ build/$(1)/5_2_route.odb $$(REVISION_INPUTS) flow/settings/deskew/eco.tcl \
-	    flow/clock_regions.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/extract.tcl flow/eco.tcl
+	    flow/clock_regions.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/extract.tcl flow/eco.tcl \
+	    $$(ECO_INPUTS_$(1))
 
 build/$(1)/5_3_eco.odb: build/$(1)/eco.stamp
 	DESIGN=deskew BUILD_DIR=build/$(1) STAGE_DB=5_2_route SPEF=build/$(1)/5_2_route.spef $$(OPENROAD) \
 	    -log build/$(1)/logs/5_3_extract.log flow/extract.tcl
-	DESIGN=deskew BUILD_DIR=build/$(1) KEEP_LAYOUT=1 $$(OPENROAD) -log build/$(1)/logs/5_3_eco.log flow/eco.tcl
+	DESIGN=deskew BUILD_DIR=build/$(1) KEEP_LAYOUT=1 $$(ECO_ENV_$(1)) $$(OPENROAD) -log build/$(1)/logs/5_3_eco.log flow/eco.tcl
 
 build/$(1)/final.stamp: FORCE | build/$(1)/5_3_eco.odb
 	$$(PYTHON) flow/stamp.py $$@ build/$(1)/5_3_eco.odb $$(REVISION_INPUTS) flow/final.tcl

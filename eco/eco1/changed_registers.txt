@@ -8,12 +8,20 @@ u_estimator.negative           # the sign of that numerator
 u_estimator.divider_divisor    # with TONE_PHASE the residual jobs divide by TONE_CENTER in place of 43680 TONE_STEP
 u_estimator.zero_divisor       # with TONE_PHASE a TONE_CENTER of 0 or two tone sums of 0 give a residual of 0
 
-# NEW REGISTERS (9, 463 flops)
+# NEW REGISTERS (16, 548 flops)
 u_estimator.tone_phase_active  # 1 flop: TONE_PHASE taken when the processing starts
 u_estimator.tone_valid         # 3 flops: a tone pass at stages 2 to 4 of the normalization pipeline
-u_estimator.tone_sum_re        # 4 x 38 flops: real parts of the tone sums, a ring turned by every cross write
-u_estimator.tone_sum_im        # 4 x 38 flops: imaginary parts of the tone sums, in the same ring
+u_estimator.tone_low_re        # 4 x 19 flops: low halves of the real parts of the tone sums, a ring turned by every
+                               # cross write
+u_estimator.tone_high_re       # 4 x 19 flops: their high halves, in the same ring
+u_estimator.tone_carry_re      # 4 flops: the carry of each low half into its high half, in the same ring
+u_estimator.tone_low_im        # 4 x 19 flops: low halves of the imaginary parts, in the same ring
+u_estimator.tone_high_im       # 4 x 19 flops: their high halves
+u_estimator.tone_carry_im      # 4 flops: their carries
+u_estimator.tone_write         # 1 flop: the ring's own copy of cross_write, without its reset
 u_estimator.tone_second        # 1 flop: the pass reads ring position 2 (pair 2) in place of 3
+u_estimator.tone_read_re       # 38 flops: the pass's real part, with its last carry added
+u_estimator.tone_read_im       # 38 flops: the pass's imaginary part
 u_estimator.tone_shift         # 6 flops: the shift n of the tone sum in the pass
 u_estimator.tone_zero          # 4 flops: both sums of the pair are 0
 u_estimator.tone_vector        # 64 flops: the tone sum shifted by whole 16 bits, loaded into u_average

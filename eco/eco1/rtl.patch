@@ -84,7 +84,7 @@ index e664149..5d5ce73 100644
    assign avg_shift = est_control[10:8];
    assign settle = est_control[15:12];
 diff --git a/rtl/spectral_estimator.sv b/rtl/spectral_estimator.sv
-index b10fd8c..ca6c16c 100644
+index b10fd8c..a19e2b6 100644
 --- a/rtl/spectral_estimator.sv
 +++ b/rtl/spectral_estimator.sv
 @@ -1,4 +1,4 @@
@@ -115,13 +115,14 @@ index b10fd8c..ca6c16c 100644
      end
    end
  
-@@ -235,6 +239,24 @@ module spectral_estimator (
+@@ -235,6 +239,25 @@ module spectral_estimator (
      end
    end
  
 +  // Tone passes
 +  // With TONE_PHASE the passes of bin 63 take each pair's tone sum in place of its new averages, since the slope
-+  // sums are then not used. Each pair's last cross average is added to its sums before its pass reads them.
++  // sums are then not used. Each pair's last cross average is added to its sums before its pass reads them. The
++  // sum is read at norm_valid[1], normalized over the next two cycles and loaded into u at norm_valid[4], with v.
 +  logic       tone_pass;
 +  logic [4:2] tone_valid;
 +
@@ -140,7 +141,7 @@ index b10fd8c..ca6c16c 100644
    function automatic logic [4:0] sign_bits(input logic [31:0] value);
      logic [30:0] difference;
      difference = value[30:0] ^ {31{value[31]}};
-@@ -260,13 +282,15 @@ module spectral_estimator (
+@@ -260,13 +283,18 @@ module spectral_estimator (
    logic [4:0]  norm_shift;
    logic [31:0] u_normal;       // {im, re}
    logic [31:0] v_normal;
@@ -148,17 +149,20 @@ index b10fd8c..ca6c16c 100644
 +  logic [63:0] tone_reference;
  
    always_ff @(posedge clk) begin
-     if (norm_valid[3]) begin
--      u_average <= cross_capture;
-+      u_average <= tone_valid[3] ? tone_vector : cross_capture;
+-    if (norm_valid[3]) begin
++    if (norm_valid[3] && !tone_valid[3]) begin
+       u_average <= cross_capture;
      end
++    if (tone_valid[4]) begin
++      u_average <= tone_vector;
++    end
      if (norm_valid[4]) begin
 -      v_average <= cross_capture;
 +      v_average <= tone_valid[4] ? tone_reference : cross_capture;
      end
      if (norm_valid[5]) begin
        norm_shift <= smaller(smaller(sign_bits(u_average[31:0]), sign_bits(u_average[63:32])),
-@@ -494,6 +518,82 @@ module spectral_estimator (
+@@ -494,6 +522,146 @@ module spectral_estimator (
      end
    end
  
@@ -167,25 +171,59 @@ index b10fd8c..ca6c16c 100644
 +  // register. The writes come in pair order, four a period, so the head always holds the pair being written and
 +  // the adders need no read port. A pass reads its pair at position 3, where the pair's last write leaves it, but
 +  // pair 2 at position 2, since the write of pair 3 comes before its pass.
-+  logic signed [37:0] tone_sum_re [4];
-+  logic signed [37:0] tone_sum_im [4];
-+  logic               tone_second;
-+  logic signed [37:0] tone_read_re;
-+  logic signed [37:0] tone_read_im;
++  // Each sum is kept in two halves of 19 bits and the carry between them: its value is {high, low} + carry 2^19.
++  // A write adds the low halves and the high halves side by side, the high half with the carry left by the pair's
++  // previous write, and the read register adds the last carry, so no adder spans more than 19 bits.
++  localparam int TONE_HALF = 19;
++
++  function automatic logic [TONE_HALF:0] tone_low_sum(input logic [TONE_HALF-1:0] sum, input logic [31:0] value);
++    tone_low_sum = {1'b0, sum} + {1'b0, value[TONE_HALF-1:0]};
++  endfunction
++
++  function automatic logic [TONE_HALF-1:0] tone_high_sum(input logic [TONE_HALF-1:0] sum, input logic carry,
++                                                         input logic [31:0] value);
++    tone_high_sum = sum + TONE_HALF'($signed(value[31:TONE_HALF])) + TONE_HALF'(carry);
++  endfunction
++
++  logic [TONE_HALF-1:0] tone_low_re [4];
++  logic [TONE_HALF-1:0] tone_high_re [4];
++  logic [3:0]           tone_carry_re;
++  logic [TONE_HALF-1:0] tone_low_im [4];
++  logic [TONE_HALF-1:0] tone_high_im [4];
++  logic [3:0]           tone_carry_im;
++  logic [TONE_HALF:0]   tone_low_next_re;
++  logic [TONE_HALF:0]   tone_low_next_im;
++  logic                 tone_write;
++  logic                 tone_second;
++  logic signed [37:0]   tone_read_re;
++  logic signed [37:0]   tone_read_im;
++
++  assign tone_low_next_re = tone_low_sum(tone_low_re[0], cross_write_data[31:0]);
++  assign tone_low_next_im = tone_low_sum(tone_low_im[0], cross_write_data[63:32]);
 +
 +  always_ff @(posedge clk) begin
 +    if (start) begin
 +      for (int p = 0; p < 4; p++) begin
-+        tone_sum_re[p] <= 38'sd0;
-+        tone_sum_im[p] <= 38'sd0;
++        tone_low_re[p] <= '0;
++        tone_high_re[p] <= '0;
++        tone_low_im[p] <= '0;
++        tone_high_im[p] <= '0;
 +      end
-+    end else if (cross_write) begin
++      tone_carry_re <= 4'd0;
++      tone_carry_im <= 4'd0;
++    end else if (tone_write) begin
 +      for (int p = 0; p < 3; p++) begin
-+        tone_sum_re[p] <= tone_sum_re[p + 1];
-+        tone_sum_im[p] <= tone_sum_im[p + 1];
++        tone_low_re[p] <= tone_low_re[p + 1];
++        tone_high_re[p] <= tone_high_re[p + 1];
++        tone_low_im[p] <= tone_low_im[p + 1];
++        tone_high_im[p] <= tone_high_im[p + 1];
 +      end
-+      tone_sum_re[3] <= tone_sum_re[0] + 38'($signed(cross_write_data[31:0]));
-+      tone_sum_im[3] <= tone_sum_im[0] + 38'($signed(cross_write_data[63:32]));
++      tone_low_re[3] <= tone_low_next_re[TONE_HALF-1:0];
++      tone_high_re[3] <= tone_high_sum(tone_high_re[0], tone_carry_re[0], cross_write_data[31:0]);
++      tone_carry_re <= {tone_low_next_re[TONE_HALF], tone_carry_re[3:1]};
++      tone_low_im[3] <= tone_low_next_im[TONE_HALF-1:0];
++      tone_high_im[3] <= tone_high_sum(tone_high_im[0], tone_carry_im[0], cross_write_data[63:32]);
++      tone_carry_im <= {tone_low_next_im[TONE_HALF], tone_carry_im[3:1]};
 +    end
 +  end
 +
@@ -193,21 +231,50 @@ index b10fd8c..ca6c16c 100644
 +    tone_second <= (norm_valid[1] ? norm_pair[1] : norm_start_pair) == 2'd2;
 +  end
 +
-+  assign tone_read_re = tone_second ? tone_sum_re[2] : tone_sum_re[3];
-+  assign tone_read_im = tone_second ? tone_sum_im[2] : tone_sum_im[3];
++  // The pass's sum, registered with its last carry added
++  always_ff @(posedge clk) begin
++    if (tone_pass) begin
++      tone_read_re <= tone_second ? {tone_high_re[2] + TONE_HALF'(tone_carry_re[2]), tone_low_re[2]}
++                                  : {tone_high_re[3] + TONE_HALF'(tone_carry_re[3]), tone_low_re[3]};
++      tone_read_im <= tone_second ? {tone_high_im[2] + TONE_HALF'(tone_carry_im[2]), tone_low_im[2]}
++                                  : {tone_high_im[3] + TONE_HALF'(tone_carry_im[3]), tone_low_im[3]};
++    end
++  end
 +
 +  // Normalization of a tone sum
-+  // The shift n is registered a cycle ahead. The sum enters as u shifted by 16 n[5:4], and v as (2^(24 - s), 0)
++  // Its whole 16 bits n[5:4] are registered a cycle ahead of the load of u, and n[3:0] with it. The sum enters as u shifted by 16 n[5:4], and v as (2^(24 - s), 0)
 +  // with s = n[3:0]. The normalizer then shifts both by s, because u has s redundant sign bits and v has 6 + s
 +  // (or u is 0, and so is D). So v16 is (256, 0), the six bits dropped below u stay below u16, u16 is the sum's
 +  // t16 and D >>> 8 is exactly t16.
-+  function automatic logic [5:0] tone_sign_bits(input logic [37:0] re, input logic [37:0] im);
-+    logic [36:0] sign_change;     // min(rsb(re), rsb(im)) counts to the first bit set here
-+    sign_change = (re[36:0] ^ {37{re[37]}}) | (im[36:0] ^ {37{im[37]}});
-+    tone_sign_bits = 6'd37;
-+    for (int i = 0; i < 37; i++) begin
-+      if (sign_change[i]) begin
-+        tone_sign_bits = 6'(36 - i);
++  // n = min(rsb(re), rsb(im)) counts the zeros of sign_change from bit 36 down to its first bit set, 37 if none.
++  function automatic logic [36:0] tone_sign_change(input logic [37:0] re, input logic [37:0] im);
++    tone_sign_change = (re[36:0] ^ {37{re[37]}}) | (im[36:0] ^ {37{im[37]}});
++  endfunction
++
++  // n[5:4]: 0 with a bit set in [36:21], 1 with one in [20:5], else 2.
++  function automatic logic [1:0] tone_sixteens(input logic [36:0] sign_change);
++    if (sign_change[36:21] != 16'd0) begin
++      tone_sixteens = 2'd0;
++    end else if (sign_change[20:5] != 16'd0) begin
++      tone_sixteens = 2'd1;
++    end else begin
++      tone_sixteens = 2'd2;
++    end
++  endfunction
++
++  // n[3:0]: the leading zeros of the 16 bits that n[5:4] selects. The window of n[5:4] = 2 holds bits [4:0] and
++  // a bit set below them, so that no bit set gives 37.
++  function automatic logic [3:0] tone_units(input logic [36:0] sign_change, input logic [1:0] sixteens);
++    logic [15:0] window;
++    case (sixteens)
++      2'd0: window = sign_change[36:21];
++      2'd1: window = sign_change[20:5];
++      default: window = {sign_change[4:0], 11'b100_0000_0000};
++    endcase
++    tone_units = 4'd0;
++    for (int i = 0; i < 16; i++) begin
++      if (window[i]) begin
++        tone_units = 4'(15 - i);
 +      end
 +    end
 +  endfunction
@@ -224,15 +291,16 @@ index b10fd8c..ca6c16c 100644
 +  logic [3:0]         tone_zero;     // the pair's sums are both 0
 +
 +  always_ff @(posedge clk) begin
-+    if (tone_pass) begin
-+      tone_shift <= tone_sign_bits(tone_read_re, tone_read_im);
-+      tone_zero[norm_pair[1]] <= tone_read_re == 38'sd0 && tone_read_im == 38'sd0;
++    if (tone_valid[2]) begin
++      tone_shift[5:4] <= tone_sixteens(tone_sign_change(tone_read_re, tone_read_im));
++      tone_zero[norm_pair[2]] <= tone_read_re == 38'sd0 && tone_read_im == 38'sd0;
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (tone_valid[2]) begin
++    if (tone_valid[3]) begin
 +      tone_vector <= {tone_normal(tone_read_im, tone_shift[5:4]), tone_normal(tone_read_re, tone_shift[5:4])};
++      tone_shift[3:0] <= tone_units(tone_sign_change(tone_read_re, tone_read_im), tone_shift[5:4]);
 +    end
 +  end
 +
@@ -241,7 +309,7 @@ index b10fd8c..ca6c16c 100644
    // DIFFERENTIAL PHASES
    logic [24:0] difference_re;
    logic        load_a;
-@@ -587,6 +687,18 @@ module spectral_estimator (
+@@ -587,6 +755,18 @@ module spectral_estimator (
      end
    end
  
@@ -260,7 +328,17 @@ index b10fd8c..ca6c16c 100644
    // AVERAGE MEMORY PORTS
    // The estimator's accesses come from the fixed schedule; a firmware read takes a cycle they leave free.
    logic auto_next;
-@@ -782,7 +894,7 @@ module spectral_estimator (
+@@ -669,6 +849,9 @@ module spectral_estimator (
+     cross_address <= cross_next ? cross_next_address : firmware_read_address;
+     auto_write_data <= {32'd0, average};
+     cross_write_data <= {average, real_hold};
++    // The tone ring's own copy of cross_write, from the same next value but without its reset, so that synthesis
++    // keeps it apart. During a reset the ring's value does not matter: the next processing clears it at its start.
++    tone_write <= cross_next_write;
+     firmware_cross_present <= firmware_read_cross;
+     firmware_cross_captured <= firmware_cross_present;
+   end
+@@ -782,7 +965,7 @@ module spectral_estimator (
      case (job_next)
        3'd0, 3'd2: numerator = moment;
        3'd1, 3'd3: numerator = own_difference;
@@ -269,7 +347,7 @@ index b10fd8c..ca6c16c 100644
      endcase
    end
  
-@@ -811,7 +923,7 @@ module spectral_estimator (
+@@ -811,7 +994,7 @@ module spectral_estimator (
    assign numerator_magnitude = divider_numerator[40] ? 41'(-divider_numerator) : divider_numerator;
    assign negative_next = numerator[40];
  
@@ -278,7 +356,7 @@ index b10fd8c..ca6c16c 100644
    // the dividends |cross| 2^11, |difference| 2^16 and |Q_p| 2^10 split above their lowest 11, 17 and 9 bits.
    always_comb begin
      dividend_low = 17'd0;
-@@ -834,8 +946,8 @@ module spectral_estimator (
+@@ -834,8 +1017,8 @@ module spectral_estimator (
  
    always_comb begin
      if (job_next[2]) begin
