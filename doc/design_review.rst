@@ -166,12 +166,14 @@ against the model at revision eco1, and a static timing run of the eco1 netlist 
        +18.9 ps and the shift count +41.9 ps, against +21.5 ps for the release netlist's worst path, and the top
        lost 24 to 66 ps per path between synthesis and sign-off in release 1.1.
      - moderate
-     - None in the RTL yet. The ECO buffers and sizes the copied cones before routing, and the routed ECO's Vt swaps
-       and repair follow. In the ECO's first pass the base revision still missed by 3.2 ps at SS on two of the
-       adder's endpoints, and the reduced revision met by 1.7 ps (run 026). Splitting the adder at bit 19 with a
-       registered carry gives it a second cycle, and is the next change of the patch.
-     - The project's final report at SS (run 026), and the eco1 sign-off's timing on both revisions, which has not
-       run.
+     - In the ECO's first pass the base revision missed by 3.2 ps at SS on two of the adder's endpoints, and the
+       reduced revision met by 1.7 ps (run 026). The patch now keeps each sum in halves of 19 bits with the carry
+       between them, adds the last carry in a read register, turns the ring on its own copy of the write enable,
+       and takes the shift count over two stages, with ``u`` loaded at ``norm_valid[4]`` in tone passes
+       (specification, Functional ECO eco1). The values are unchanged bit for bit. Without wires the new registers'
+       worst setup at SS is now +124.3 ps (``make eco1-unwired``).
+     - Bench runs of every case on the patched RTL against the model, unchanged (15 of 15), and the ECO's second
+       pass (run 027).
    * - E3
      - The eco1 section gave no physical plan: 464 new flops, about 2,600 more synthesized cells, in an east column
        whose bands are 50 to 57% used, on clock leaves of at most 21 sinks and 8 scan chains of about 440 flops.

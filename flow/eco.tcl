@@ -228,6 +228,88 @@ foreach {net sinks} [expr {$keep_layout ? {} : [clock_leaves]}] {
 }
 utl::info FLW 87 "$split clock leaves split"
 
+# With HELD_CELLS the sign-off keeps the release's tree, so no leaf is split. A leaf over the limit at TT gives the
+# flops that are not held, farthest from its driver first, to the nearest other leaf as deep in the tree whose
+# driver lies within 30 um of the flop and whose worst slew is 10 ps under the limit, at most four to each, until
+# half of them have gone. Both nets are then routed again with the others whose pins changed.
+proc leaf_worst_ps {sinks} {
+    set worst 0
+    foreach iterm $sinks {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set worst [expr {max($worst, [pin_slew_ps [get_pins $pin] TT])}]
+    }
+    return $worst
+}
+
+# Buffers from the clock's root to a net, so that a flop moves only to a leaf as deep as its own.
+proc clock_depth {net} {
+    set depth 0
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" &&
+           [[[$driver getInst] getMaster] getName] in $::cts_buffers} {
+        incr depth
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $depth
+}
+
+proc give_new_sinks {held_masters limit} {
+    set leaves [clock_leaves]
+    set worst {}
+    set places {}
+    set depths {}
+    foreach {net sinks} $leaves {
+        dict set worst $net [leaf_worst_ps $sinks]
+        dict set places $net [[[$net getFirstOutput] getInst] getLocation]
+        dict set depths $net [clock_depth $net]
+    }
+    set reach [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set taken {}
+    set moved 0
+    foreach {net sinks} $leaves {
+        if {[dict get $worst $net] <= $limit} continue
+        lassign [dict get $places $net] driver_x driver_y
+        set free {}
+        foreach iterm $sinks {
+            set inst [$iterm getInst]
+            if {[dict exists $held_masters [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            lappend free [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+        }
+        set given 0
+        foreach entry [lsort -integer -decreasing -index 1 $free] {
+            if {$given >= [llength $free] / 2} break
+            lassign $entry iterm distance x y
+            set best NULL
+            set best_distance $reach
+            dict for {other place} $places {
+                if {$other eq $net || [dict get $depths $other] != [dict get $depths $net] ||
+                    [dict get $worst $other] > $limit - 10 ||
+                    ([dict exists $taken $other] && [dict get $taken $other] >= 4)} continue
+                lassign $place other_x other_y
+                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other_distance < $best_distance} {
+                    set best $other
+                    set best_distance $other_distance
+                }
+            }
+            if {$best eq "NULL"} continue
+            $iterm disconnect
+            $iterm connect $best
+            dict incr taken $best
+            incr given
+            incr moved
+            utl::info FLW 102 "[[$iterm getInst] getName] moved from leaf [$net getName] to [$best getName]"
+        }
+        utl::info FLW 103 [format "leaf %s: %.1f ps at TT, %d of its %d flops that are not held moved" \
+            [$net getName] [dict get $worst $net] $given [llength $free]]
+    }
+    return $moved
+}
+
+if {[dict size $held_masters]} {
+    utl::info FLW 104 "[give_new_sinks $held_masters $eco_clock_slew_limit] flops moved to other clock leaves"
+}
+
 set_max_transition $eco_max_slew [current_design]
 set nets {}
 foreach corner {SS TT FF} {

@@ -1,4 +1,6 @@
-include = "signoff/deskew.limits.toml"
+# The limits, and the cells that the ECO removed and the flops that it added ([frozen] except), which make
+# eco1-frozen writes from the final databases and check-frozen-eco1 compares with them.
+include = ["signoff/deskew.limits.toml", "signoff/deskew_reduced_eco1.frozen.toml"]
 design = "design_eco1.json"
 patience = 4
 
