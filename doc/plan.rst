@@ -656,7 +656,10 @@ the soft blockage between the Y partitions unchanged:
 - ``flow/eco1_grt.tcl`` buffers and sizes the copied cones on placement estimates, with every net that kept its
   wires held, and routes the nets without wires round those that have them.
 - The back end of the revisions follows: detailed routing, the routed ECO with its setup, hold and slew repair at
-  SS and FF and the frozen flow's margins, fill, the final database, GDS and views.
+  SS and FF and the frozen flow's margins, fill, the final database, GDS and views. In the routed ECO the release's
+  cells keep their places: one that a repair resized beyond its place takes its master back, and the repair runs
+  again without it. The tree keeps its buffers, so a leaf over its clock-pin slew limit at TT gives half of its new
+  flops, farthest first, to the nearest leaves as deep in the tree that have room under the limit.
 
 The ECO adds 550 flops and removes one, whose bit synthesis keeps under another name. The cones are copied whole
 and reuse no old gate, so the copied logic is several times the gates that it sweeps. The new cells lie in the east

@@ -338,6 +338,19 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - not recorded
      - not recorded
      - top 79,979.6, reduced 72,254.3
+   * - `027 <027-eco1-second-pass.rst>`_
+     - top, reduced
+     - the eco1 ECO's second pass with the ring split (review E2), to views; sign-off of both revisions: 29 of 31
+       checks pass, ``levels`` and ``record`` fail on that build (the partition's GDS streamed again, no record
+       row), ``levels`` passes alone with release 1.1's GDS
+     - +3.1 (reduced +3.6), sign-off at SS
+     - 0
+     - +10.0 ps at FF (reduced +9.7)
+     - 0
+     - 0 router; sign-off ``drc`` passes
+     - 40,254 (reduced 40,286)
+     - 5,106.4 (reduced 5,108.8)
+     - top 79,979.6, reduced 72,254.3
 
 Layout pictures
 ---------------
@@ -369,6 +382,6 @@ The pictures are drawn from the build by ``make build/pictures/LEVEL_place.png``
      - the routed reduced revision
      - ``runs/018``; drawn again from release 1.1, byte for byte the same
    * - `deskew_eco1_route.png <deskew_eco1_route.png>`_
-     - the base revision after the eco1 ECO's first pass; its new cells lie in the east column, under the fill's
+     - the base revision after the eco1 ECO's second pass; its new cells lie in the east column, under the fill's
        colour at this scale
-     - ``runs/026``, not signed off
+     - ``runs/027``, not released

@@ -14,6 +14,21 @@ deskew,setup_slack_ns,0.008044
 deskew,synth_cells,28289
 deskew,timed_endpoints,20615
 deskew,wire_length_um,339169
+deskew_eco1,bench_cycles,3993
+deskew_eco1,bench_latency_cycles,12
+deskew_eco1,bench_samples_per_cycle,48
+deskew_eco1,cell_area_um2,5106.35
+deskew_eco1,core_area_um2,79979.6
+deskew_eco1,die_area_um2,81303.7
+deskew_eco1,excepted_endpoints,0
+deskew_eco1,exceptions,1
+deskew_eco1,hold_slack_ns,0.010012
+deskew_eco1,period_ns,0.941
+deskew_eco1,power_mw,28.4369
+deskew_eco1,setup_slack_ns,0.00313
+deskew_eco1,synth_cells,31461
+deskew_eco1,timed_endpoints,23360
+deskew_eco1,wire_length_um,364677
 deskew_reduced,bench_cycles,3993
 deskew_reduced,bench_latency_cycles,12
 deskew_reduced,bench_samples_per_cycle,48
@@ -29,6 +44,21 @@ deskew_reduced,setup_slack_ns,0.010895
 deskew_reduced,synth_cells,28289
 deskew_reduced,timed_endpoints,20615
 deskew_reduced,wire_length_um,337838
+deskew_reduced_eco1,bench_cycles,3993
+deskew_reduced_eco1,bench_latency_cycles,12
+deskew_reduced_eco1,bench_samples_per_cycle,48
+deskew_reduced_eco1,cell_area_um2,5108.82
+deskew_reduced_eco1,core_area_um2,72254.3
+deskew_reduced_eco1,die_area_um2,73173.3
+deskew_reduced_eco1,excepted_endpoints,0
+deskew_reduced_eco1,exceptions,1
+deskew_reduced_eco1,hold_slack_ns,0.009681
+deskew_reduced_eco1,period_ns,0.941
+deskew_reduced_eco1,power_mw,28.4461
+deskew_reduced_eco1,setup_slack_ns,0.003616
+deskew_reduced_eco1,synth_cells,31461
+deskew_reduced_eco1,timed_endpoints,23360
+deskew_reduced_eco1,wire_length_um,363756
 tributary,bench_cycles,3993
 tributary,bench_latency_cycles,12
 tributary,bench_samples_per_cycle,48

@@ -64,12 +64,29 @@ receiver's own skew calibration so that every pair is within half a symbol (1.13
   QAM runs settle, 20 of 20 with a carrier offset and 20 of 20 with a polarization rotation, worst `k` error
   22.1/1024);
   review findings E1 to E5 are in [doc/design_review.rst](doc/design_review.rst).
-- RTL and tests: `eco/eco1/rtl.patch` changes 8 registers and adds 464 flops; the frozen RTL, bench and scripts are
-  unchanged, so make still rebuilds release 1.1. Three new bench cases (`tone_loop`, `tone_control`,
-  `tone_capture`) pass bit for bit with the model and fail on the release RTL; every case of `tests/cases` passes on
-  the patched RTL; mutants 28 of 30 and coverage 99.71% of lines, 99.14% of branches on the patched RTL.
+- RTL and tests: `eco/eco1/rtl.patch` changes 8 registers and adds 16 (548 flops), the tone sums in a ring of
+  19-bit halves with a registered carry (review E2); the frozen RTL, bench and scripts are unchanged, so make
+  still rebuilds release 1.1. Three new bench cases (`tone_loop`, `tone_control`, `tone_capture`) pass bit for bit
+  with the model and fail on the release RTL; every case of `tests/cases` passes on the patched RTL; mutants 27 of
+  30 and coverage 99.72% of lines, 99.15% of branches on the patched RTL ([runs/025](runs/025-eco1-rtl.rst),
+  [runs/027](runs/027-eco1-second-pass.rst)).
 - Layout: `make deskew_eco1` and `make deskew_reduced_eco1` run the ECO on each revision's release database
-  (specification, The ECO on the routed tops). Its sign-off and release 1.2 are open (Status).
+  (specification, The ECO on the routed tops). The second pass of the ECO, on a copy of release 1.1's build,
+  passed 29 of 31 sign-off checks on both revisions, and every own check; `levels`
+  failed for want of the partition's own run on the partition's GDS in that build, and passed alone once release
+  1.1's GDS was back, and `record` failed until `--record` wrote the eco1 rows ([runs/027](runs/027-eco1-second-pass.rst)). Release 1.2 has not run (Status).
+
+Figures of the ECO's second pass, from its sign-off runs on the build of runs/027 (flow of `24b81fd`, not a release),
+beside release 1.1's:
+
+| figure | base, release 1.1 | base, eco1 | reduced, release 1.1 | reduced, eco1 |
+|---|---|---|---|---|
+| setup at SS | +8.0 ps | +3.1 ps | +10.9 ps | +3.6 ps |
+| hold at FF | +8.1 ps | +10.0 ps | +8.2 ps | +9.7 ps |
+| port skew (limit 47.05 ps), clock-pin slew at TT (limit 60 ps) | 40.1 ps, 54.8 ps | 44.1 ps, 54.8 ps | 40.1 ps, 54.8 ps | 43.9 ps, 54.8 ps |
+| SLVT share | 10.1% | 9.8% | 10.1% | 9.8% |
+| cells added, removed, resized, moved; nets rerouted | | 4,773, 850, 184, 0; 8,269 | | 4,765, 850, 165, 0; 8,199 |
+| summed IR drop, VDD and VSS | 2.475%, 2.496% | 2.437%, 2.425% | 2.475%, 2.496% | 2.436%, 2.425% |
 
 ## Targets
 
@@ -155,17 +172,23 @@ Open:
   independent I and Q streams are coherent only in the clock tone's bin, and firmware must keep
   `EST_CONTROL.AUTO_DELAY` off and set the delays itself. The eco1 revisions add the residual from the tone's phase,
   which settles in the model; they are not signed off yet (next item).
-- The eco1 revisions are not signed off, and release 1.2 has not run. Their RTL, cases, bench, mutants and coverage
-  pass ([runs/025](runs/025-eco1-rtl.rst)). The ECO's first pass on the release 1.1 tops
-  ([runs/026](runs/026-eco1-layout.rst)) took both revisions to their final databases, GDS and views with no
-  overflow and no router violation. On the project's final report at SS the reduced revision has +1.7 ps of
-  setup and the base misses by 3.2 ps on two endpoints of the ring's adder of the tone sums (review E2); hold is
-  +12.6 ps or more at FF. No sign-off of an eco1 revision has run. The next pass splits the adder with a registered
-  carry in the RTL patch.
+- Release 1.2 has not run, so neither eco1 revision is released. The ECO's second pass
+  ([runs/027](runs/027-eco1-second-pass.rst)), on the release 1.1 databases of this build with the ring split
+  (review E2), passed 29 of 31 sign-off checks on both revisions and every own check, with `levels` and `record`
+  failing on that build for the reasons in the run (the partition's GDS streamed again, no record row yet). No
+  single run of an eco1 revision has given SIGNOFF PASS.
 - One clean `make signoff` of all five configurations runs release 1.1's chain (5 h 25 min at 7 threads) and then
-  both eco1 revisions through the chain's slot, each about 2 h in runs/026, which does not fit one session.
-  Release 1.2 will run as release 1.1 did, its chain from one make and its verdicts from a second on the same build,
-  and, where a session ends first, the chain from a make resumed on that build.
+  both eco1 revisions through the chain's slot, each about 2 h 10 min in runs/027, and then 15 sign-off runs of
+  about 40 minutes in two slots, which does not fit one session. Release 1.2 will run as release 1.1 did, its chain
+  from one make and its verdicts from a second on the same build, and, where a session ends first, the chain from
+  a make resumed on that build.
+- The GDS rules follow file dates, not content. In runs/027 a make of the own checks streamed the partition's GDS
+  again, the new file differed from release 1.1's from byte 16 on, and the top's `levels` check then found no
+  sign-off run of the partition on it. A clean `make signoff` streams each GDS once, before its sign-off.
+- Mutant 22 of the eco1 draw survives: `start` stuck at 0 as the priority of the ring's clear over its write. It
+  changes a register only in a cycle with both a processing's start and a ring write, which the schedule never
+  gives (a processing ends within 2,900 cycles, a sweep lasts at least 3,072). It is taken as equivalent on that
+  reasoning, not proved ([runs/027](runs/027-eco1-second-pass.rst)).
 - The eco1 bench, its mutants and coverage are not in `make ci`: CI had about a minute to spare, and they take
   1 min and 9 min 30 s at 4 threads. They run in `make eco1-tests` and in the eco1 sign-off of `make signoff`
   ([runs/025](runs/025-eco1-rtl.rst)).
