@@ -244,8 +244,9 @@ early-tributary: build/tributary/3_place.odb
 early-deskew: build/deskew/3_place.odb
 	signoff run signoff/deskew.toml --early build/deskew/3_place.odb
 
-# A dry run of make signoff writes no verdict and keeps the chain's marker. Seen failing on the Makefile of
-# bcc6710, whose dry run wrote a PASS verdict for each own check and removed the marker.
+# A dry run of make signoff writes no verdict and keeps the chain's marker, and each top's sign-off run waits for
+# the partition's. Seen failing on the Makefile of bcc6710, whose dry run wrote a PASS verdict for each own check
+# and removed the marker, and with the wait below taken out, as it was up to release 1.2.
 .PHONY: check-dry-run
 check-dry-run:
 	mkdir -p build/verdicts build/slots
@@ -254,7 +255,11 @@ check-dry-run:
 	written="$$(find build/verdicts build/slots -type f -newer build/slots/dry_run.mark ! -name dry_run.log)"; \
 	if [ -n "$$written" ] || [ ! -e build/slots/chain.done ]; then \
 	    echo "DRY RUN FAIL: written $$written; marker $$(ls build/slots/chain.done 2>&1)"; exit 1; fi; \
-	rm -f build/slots/chain.done build/slots/dry_run.mark; echo "DRY RUN PASS"
+	$(MAKE) -pn --no-print-directory signoff > build/slots/dry_run.db 2>&1
+	for verdict in $(TOP_SIGNOFFS); do \
+	    grep -Eq "^$$verdict:.* build/verdicts/tributary.signoff( |$$)" build/slots/dry_run.db || \
+	    { echo "DRY RUN FAIL: $$verdict does not wait for the partition's sign-off"; exit 1; }; done
+	rm -f build/slots/chain.done build/slots/dry_run.mark build/slots/dry_run.db; echo "DRY RUN PASS"
 
 # Checks take the slots first come, first served (flow/slot.py), tried on short sleeps in a folder of their own.
 .PHONY: check-slots
@@ -319,6 +324,11 @@ build/verdicts/check-ir-sum-deskew_reduced.check: build/verdicts/tributary.signo
     build/verdicts/deskew_reduced.signoff
 $(foreach config,$(CONFIGS),build/verdicts/$(config).signoff) build/verdicts/check-four-state.check \
     build/verdicts/check-latency.check: vectors
+# A top's run reads the partition's sign-off report under build/signoff/tributary for levels, and the partition's
+# own run empties that folder while it runs: in release 1.2 a top's run that started during it failed levels. So
+# each top's run waits for the partition's to end.
+TOP_SIGNOFFS := $(foreach config,$(filter-out tributary,$(CONFIGS)),build/verdicts/$(config).signoff)
+$(TOP_SIGNOFFS): build/verdicts/tributary.signoff
 
 # The eco1 revisions also read their release databases, their patched RTL and its cases' vectors.
 ECO1_RESULTS := $(filter $(foreach revision,$(ECO1_REVISIONS),build/$(revision)/%),$(LEVEL_RESULTS))
