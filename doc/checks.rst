@@ -532,8 +532,16 @@ under ``build/verdicts`` or ``build/slots`` other than its own log, or removed `
 a recipe that names ``$(MAKE)`` runs even under ``make -n``, so the verdict rule of an own check, which runs the
 check's own make in the check slot, wrote ``PASS`` for every own check in a dry run and left the verdict there until
 the check ran. The rule now names the sub-make as ``$(SUBMAKE)``, and the marker of the chain's end is removed only
-outside a dry run. We saw the check fail on the Makefile of ``bcc6710``: the dry run wrote the lock files of
+outside a dry run. The check failed on the Makefile of ``bcc6710``: the dry run wrote the lock files of
 ``flow/slot.py``, 14 verdicts, each ``PASS``, with their logs, and removed the marker.
+
+The same target then reads make's database (``make -pn signoff``) and fails when the verdict of a top's sign-off
+run does not name the partition's verdict among its prerequisites. A top's run reads the partition's report under
+``build/signoff/tributary`` for ``levels``, and the partition's own run empties that folder while it runs: in
+release 1.2 a run of the reduced eco1 revision that started while make ran the partition's failed ``levels`` with
+``no run of its own has judged this GDS``. Up to release 1.2 make ordered the partition's run first in the check
+queue but did not make the tops' runs wait for it. The check failed with that wait taken out of the Makefile
+(``DRY RUN FAIL: build/verdicts/deskew.signoff does not wait for the partition's sign-off``).
 
 Slots of make signoff
 ---------------------
