@@ -24,7 +24,7 @@ deskew_eco1,excepted_endpoints,0
 deskew_eco1,exceptions,1
 deskew_eco1,hold_slack_ns,0.010012
 deskew_eco1,period_ns,0.941
-deskew_eco1,power_mw,28.4369
+deskew_eco1,power_mw,193.803
 deskew_eco1,setup_slack_ns,0.00313
 deskew_eco1,synth_cells,31461
 deskew_eco1,timed_endpoints,23360
