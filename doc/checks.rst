@@ -538,9 +538,9 @@ outside a dry run. The check failed on the Makefile of ``bcc6710``: the dry run 
 The same target then reads make's database (``make -pn signoff``) and fails when the verdict of a top's sign-off
 run does not name the partition's verdict among its prerequisites. A top's run reads the partition's report under
 ``build/signoff/tributary`` for ``levels``, and the partition's own run empties that folder while it runs: in
-release 1.2 a run of the reduced eco1 revision that started while make ran the partition's failed ``levels`` with
-``no run of its own has judged this GDS``. Up to release 1.2 make ordered the partition's run first in the check
-queue but did not make the tops' runs wait for it. The check failed with that wait taken out of the Makefile
+the first run of release 1.2 (``runs/028``) a run of the reduced eco1 revision that started while make ran the
+partition's failed ``levels`` with ``no run of its own has judged this GDS``. Before ``f63e7a5`` make ordered the
+partition's run first in the check queue but did not make the tops' runs wait for it. The check failed with that wait taken out of the Makefile
 (``DRY RUN FAIL: build/verdicts/deskew.signoff does not wait for the partition's sign-off``).
 
 Slots of make signoff

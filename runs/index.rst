@@ -351,6 +351,19 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - 40,254 (reduced 40,286)
      - 5,106.4 (reduced 5,108.8)
      - top 79,979.6, reduced 72,254.3
+   * - `028 <028-release-1.2-first-run.rst>`_
+     - all five
+     - release 1.2's first run at ``00c63b8``: the chain of all five configurations to views, databases equal to
+       release 1.1's and ``runs/027``'s; ``tributary`` SIGNOFF PASS, ``deskew_eco1`` SIGNOFF PASS under
+       ``--release``; the other verdicts lost with the build
+     - +3.13 (base eco1), sign-off at SS
+     - 0
+     - +10.0 ps at FF (base eco1)
+     - 0
+     - 0 router; sign-off ``drc`` passes (base eco1)
+     - 40,254 (base eco1)
+     - 5,106.35 (base eco1)
+     - top 79,979.6
 
 Layout pictures
 ---------------
