@@ -551,11 +551,19 @@ with short sleeps in place of tool runs and a short polling period. It fails whe
 holds the slot starts after a run that asked only when the holder ended, when the two oldest checks do not run side
 by side once the chain has ended or a third one runs beside them, when a ticket of a process that has ended holds
 back a check, when a second chain run does not start beside the first in the check slot before the chain has
-ended, when a check that waits starts ahead of a chain run that asked after it, or when a case does not end within
-a minute. In the second make of ``runs/022`` make's own sign-off
+ended, when a check that waits starts ahead of a chain run that asked after it, when a chain run that asks just
+after another chain run ended starts behind a waiting check, or when a case does not end within a minute. In the second make of ``runs/022`` make's own sign-off
 of the partition waited 1 h 58 min while runs that asked later took the slot each time it freed, since each waiter
-polled every 5 s and the first to poll won. Checks now queue by ticket. We saw the test fail on ``flow/slot.py``
+polled every 5 s and the first to poll won. Checks now queue by ticket. The test failed on ``flow/slot.py``
 with the ticket test taken out: the late run started 0.3 s before the waiter, and a stale ticket was left behind.
 On the ``flow/slot.py`` of ``29311da``, where a chain run took only the chain's slot, the chain case fails: the
 second chain run started 1.51 s after the first, behind it, and the check 0.41 s after it, ahead of the later chain
 run.
+
+The handover case fails when a chain run that asks 0.3 s after another chain run ended, as make starts the stage
+that waited for it, starts behind a check that was waiting for the freed slot. In the second run of release 1.2 the
+top's sign-off took the check slot as the top's last view freed it (08:12:03), and the reduced revision's cut, which
+make started in the same second and which asked for a slot after the sign-off run had taken it, waited 28 min 45 s
+for that run to end, with the other slot in the base eco1 revision's detailed route. ``flow/slot.py`` now lets no check take a slot within 10 s of a chain run's end while the chain runs (1 s in
+the test). On the ``flow/slot.py`` of ``b475f39`` the case failed: the next chain run started 1.59 s after the
+first, behind the check, which started at 1.26 s.

@@ -16,7 +16,11 @@ Runs take their slots first come, first served within their kind: each waiting r
 build/slots/queue, and only the oldest live tickets, one for each slot that the run may take, try the locks.
 Without the tickets a run that asked again as soon as it ended took the slot ahead of checks that had polled for
 it for two hours.
-SLOT_DIR and SLOT_POLL_S replace the folder and the polling period, for flow/test_slot.py.
+A chain run that ends frees its slot before make can start the stage that waited for it, so until the chain has
+ended a check takes no slot within GRACE_S of a chain run's end (build/slots/chain.handover): without that, the
+top's sign-off took the check slot as the top's last view freed it, and the reduced revision's cut, which asked
+under a second later, waited for the sign-off run.
+SLOT_DIR, SLOT_POLL_S and SLOT_GRACE_S replace the folder, the polling period and the grace, for flow/test_slot.py.
 """
 import fcntl
 import os
@@ -27,6 +31,7 @@ import time
 
 SLOTS = os.environ.get('SLOT_DIR') or os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'build', 'slots')
 POLL_S = float(os.environ.get('SLOT_POLL_S', '5'))
+GRACE_S = float(os.environ.get('SLOT_GRACE_S', '10'))
 
 
 def stamp():
@@ -61,6 +66,17 @@ def waiting(queue):
     return [name for _, _, _, name in sorted(tickets)]
 
 
+def handing_over():
+    """True while a chain run ended less than GRACE_S ago and the chain has not ended."""
+    if os.path.exists(os.path.join(SLOTS, 'chain.done')):
+        return False
+    try:
+        ended = os.path.getmtime(os.path.join(SLOTS, 'chain.handover'))
+    except FileNotFoundError:
+        return False
+    return time.time() - ended < GRACE_S
+
+
 def take(kind, handles):
     """Blocks until a slot is held and returns its name."""
     queue = os.path.join(SLOTS, 'queue')
@@ -74,7 +90,7 @@ def take(kind, handles):
                 names = ['chain', 'check'] if kind == 'chain' else ['check', 'chain']
             else:
                 names = ['check']
-            if ticket in waiting(queue)[:len(names)]:
+            if ticket in waiting(queue)[:len(names)] and (kind == 'chain' or not handing_over()):
                 for name in names:
                     try:
                         fcntl.flock(handles[name], fcntl.LOCK_EX | fcntl.LOCK_NB)
@@ -97,6 +113,9 @@ def main(argv):
     slot = take(kind, handles)
     started = stamp()
     code = subprocess.call(command)
+    if kind == 'chain':
+        with open(os.path.join(SLOTS, 'chain.handover'), 'w') as handle:
+            handle.write(stamp() + '\n')
     with open(os.path.join(SLOTS, 'log'), 'a') as log:
         log.write(f'{kind}\t{slot}\t{asked}\t{started}\t{stamp()}\t{code}\t{shlex.join(command)[:300]}\n')
     return code if code >= 0 else 128 - code
