@@ -54,7 +54,7 @@ deskew_reduced_eco1,excepted_endpoints,0
 deskew_reduced_eco1,exceptions,1
 deskew_reduced_eco1,hold_slack_ns,0.009681
 deskew_reduced_eco1,period_ns,0.941
-deskew_reduced_eco1,power_mw,28.4461
+deskew_reduced_eco1,power_mw,193.812
 deskew_reduced_eco1,setup_slack_ns,0.003616
 deskew_reduced_eco1,synth_cells,31461
 deskew_reduced_eco1,timed_endpoints,23360
