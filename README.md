@@ -74,7 +74,12 @@ receiver's own skew calibration so that every pair is within half a symbol (1.13
   (specification, The ECO on the routed tops). The second pass of the ECO, on a copy of release 1.1's build,
   passed 29 of 31 sign-off checks on both revisions, and every own check; `levels`
   failed for want of the partition's own run on the partition's GDS in that build, and passed alone once release
-  1.1's GDS was back, and `record` failed until `--record` wrote the eco1 rows ([runs/027](runs/027-eco1-second-pass.rst)). Release 1.2 has not run (Status).
+  1.1's GDS was back, and `record` failed until `--record` wrote the eco1 rows ([runs/027](runs/027-eco1-second-pass.rst)). In the first run of release 1.2
+  ([runs/028](runs/028-release-1.2-first-run.rst)) the base eco1 revision gave SIGNOFF PASS under `--record` (30
+  checks) and under `--release` (31 checks, `levels` and `record` among them), with the figures below; the reduced
+  eco1 revision's `--record` run failed `levels` alone, since it started while the partition's own run held its
+  report folder empty, and the machine was replaced with the build before it ran again. Release 1.2 is not declared
+  (Status).
 
 Figures of the ECO's second pass, from its sign-off runs on the build of runs/027 (flow of `24b81fd`, not a release),
 beside release 1.1's:
@@ -145,7 +150,8 @@ Closed:
 - `make -j32 signoff` runs every tool in one of two slots of 7 threads (`flow/slot.py`), the chain's or the checks',
   so at most 14 threads run on the 15 cores and no stage of the chain waits behind a check. Where two levels of the
   chain can run at once (the top and the reduced revision once the partition's views exist, and the two eco1
-  revisions), the second takes the check slot too, and a check starts only in a slot that no stage waits for. In runs/018 (`make -j2
+  revisions), the second takes the check slot too, and a check starts only in a slot that no stage waits for; from `03b4ed4`
+  no check takes a slot within 10 s of a chain stage's end, so that the stage that make starts next gets it. In runs/018 (`make -j2
   THREADS=14`) two stages of 14 threads shared the cores, and the reduced revision's detailed route waited 31
   minutes behind checks.
 - A dry run, `make -n signoff`, runs no tool and writes no verdict (`make check-dry-run`, in `make ci`). Up to
@@ -173,25 +179,39 @@ Open:
   ([runs/021](runs/021-estimator-qam.rst)): in the model none of 20 closed-loop runs settles, because the squares of
   independent I and Q streams are coherent only in the clock tone's bin, and firmware must keep
   `EST_CONTROL.AUTO_DELAY` off and set the delays itself. The eco1 revisions add the residual from the tone's phase,
-  which settles in the model; they are not signed off yet (next item).
-- Release 1.2 has not run, so neither eco1 revision is released. The ECO's second pass
-  ([runs/027](runs/027-eco1-second-pass.rst)), on the release 1.1 databases of this build with the ring split
-  (review E2), passed 29 of 31 sign-off checks on both revisions and every own check, with `levels` and `record`
-  failing on that build for the reasons in the run (the partition's GDS streamed again, no record row yet). No
-  single run of an eco1 revision has given SIGNOFF PASS.
-- One clean `make signoff` of all five configurations runs release 1.1's chain (5 h 25 min at 7 threads, one stage
-  at a time) and then both eco1 revisions, each about 2 h 10 min in runs/027, and then 15 sign-off runs of about 40
-  minutes in two slots, which does not fit one session. From `00c63b8` the chain runs the reduced revision beside
-  the base's eco1 revision, and the two eco1 revisions side by side, each at 7 threads. Release 1.2 runs as release
-  1.1 did, its chain from one make and its verdicts from a second on the same build, with the chain resumed by a
-  make on that build where a session ends first.
-- Release 1.2 is running: `make -j32 signoff` of a clean clone of `00c63b8` beside the project, started 2026-12-26
-  20:17. By 01:37 it had built the partition, the top and the reduced revision to their views and the base's eco1
-  revision to its Liberty views, with the partition's `tributary` sign-off at SIGNOFF PASS (29 checks); the reduced eco1 revision was in
-  detailed routing when the make was stopped at the session's end. Both levels' placements equal release 1.1's
-  to the byte (md5 of `3_place.odb`), and the final DEF of the top, the reduced revision and the base's eco1
-  revision equal those of release 1.1 and runs/027. These are progress notes of a run that has not ended, not
-  release figures.
+  which settles in the model; they are not released yet (next items).
+- Release 1.2 is not declared, so neither eco1 revision is released. Its first run, `make -j32 signoff` of a clean
+  clone of `00c63b8` ([runs/028](runs/028-release-1.2-first-run.rst)), completed the chain of all five
+  configurations in two makes on one build (7 h 31 min of chain, 21 minutes of it a detailed route lost at the
+  first make's stop): both levels' placements and the final DEFs of all five equal those of release 1.1 and
+  runs/027. The partition's sign-off passed (29 checks) and so did six own checks; `deskew_eco1` gave SIGNOFF PASS
+  under `--record` and `--release`. The machine was then replaced, and the build with it, while make ran the top's
+  sign-off, before the reduced revision's and the eco1 revisions' verdicts; the reduced eco1 revision has no
+  passing run.
+- Release 1.2 runs again: `make -j32 signoff` of a clean clone of `b475f39` beside the project, which differs from
+  `00c63b8` in `runs/signoff.csv` (the base eco1 revision's power row from runs/028's `--record` run), the
+  Makefile's order of the verdicts and the docs, none of them an input of a stage. It started 2026-12-27 05:43:00, and
+  its chain ended at 11:06:23 (5 h 23 min; the top's sign-off held the reduced revision's cut for 28 min 45 s,
+  the slot hand-over mended in `03b4ed4`), with both levels' placements and the final DEFs of all five
+  configurations equal to those of runs/028. By 11:40 make had given SIGNOFF PASS for `tributary` (29 checks),
+  `deskew` (30) and `deskew_reduced` (31), and PASS for 15 own checks and `handoff`; beside it,
+  through `flow/slot.py chain`, `deskew_eco1 --release` gave SIGNOFF PASS (31 checks) and
+  `deskew_reduced_eco1 --record` SIGNOFF PASS (30 checks), whose row (193.8 mW) is committed at `6d7c68d`. The
+  eco1 revisions' verdicts from make had not run when the make was stopped. These are progress notes of a run that has not ended, not release figures. The release still needs
+  every verdict from one make on that build at the commit that holds both eco1 rows, and `--release` on the
+  reduced eco1 revision.
+- A clean `make signoff` of all five configurations does not fit eight hours: the chain alone took 7 h 10 min in
+  runs/028, leaving out the lost route, and the verdicts of release 1.1's three configurations took 2 h 16 min
+  more in two slots ([runs/022](runs/022-release-1.1.rst)); those of five take longer. A make on
+  the same build resumes it from its last saved stage, but a replaced machine loses the build.
+- A check may not take the chain's slot before the chain ends. Where a chain stage holds the check slot and no
+  other stage waits, as after the second make of runs/028 restarted the chain in mid-stage, the chain's slot stands
+  idle; there the `--record` and `--release` runs of the eco1 revisions, started through `flow/slot.py chain`,
+  filled it for an hour.
+- A top's sign-off run reads the partition's report under `build/signoff/tributary` for `levels`, and a run of the
+  partition empties that folder while it runs. From `f63e7a5` make starts no top's run before the partition's run
+  has ended (`make check-dry-run` checks the wait); a run started by hand must keep that order too, which the
+  reduced eco1 revision's `--record` run of runs/028 did not.
 - The GDS rules follow file dates, not content. In runs/027 a make of the own checks streamed the partition's GDS
   again, the new file differed from release 1.1's from byte 16 on, and the top's `levels` check then found no
   sign-off run of the partition on it. A clean `make signoff` streams each GDS once, before its sign-off.
