@@ -398,7 +398,7 @@ takes 32,768 cycles.
 
 On the tone-band signal the coefficient ``k`` of each pair moves towards its value but scatters by about 80 (in
 units of 1/1024), because every 1/32 sample of remaining skew moves it by about 20 there. Firmware can switch
-``EST_CONTROL.AUTO_K`` off and write ``K_X`` and ``K_Y`` itself.
+``EST_CONTROL.AUTO_K`` off and, once ``SWEEP_COUNT`` has advanced, write ``K_X`` and ``K_Y`` itself.
 
 Figures and their runs
 ----------------------

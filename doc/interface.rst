@@ -106,7 +106,8 @@ A write packet is a header followed by one data word. A read packet is a header 
 - A header with another opcode or a reserved bit set is malformed. The word is dropped, ``ERROR.PACKET`` is set and
   no response is sent. The next word is taken as a header.
 - A read of an unmapped address returns 0 and sets ``ERROR.ADDRESS``. A write to an unmapped address is ignored and
-  sets ``ERROR.ADDRESS``.
+  sets ``ERROR.ADDRESS``. This includes an unmapped offset of a partition window, which sets ``ERROR.ADDRESS``, not
+  ``READ_ONLY``.
 - A write to a read-only register is ignored and sets ``ERROR.READ_ONLY``.
 - A write of a value outside a register's accepted range is ignored and sets ``ERROR.VALUE``.
 - At most one read is outstanding. ``cfg_req_ready`` is 0 from the edge at which a read header is taken until the
@@ -115,8 +116,38 @@ A write packet is a header followed by one data word. A read packet is a header 
 - ``cfg_req_ready`` is also 0 while a firmware write waits behind an automatic update, for at most two cycles.
 - ``cfg_req_ready`` is 0 while the link is in reset, and rises after edge 3 of the specification's reset numbering.
 
-A read returns the register's value a few cycles after its header is taken. Reads of the partition windows and of the
-averages can wait behind the estimator's own accesses, for at most 40 cycles.
+``cfg_req_ready`` is 1 at every other edge.
+
+Read latency counts from the edge at which the link takes the read header to the edge from which ``cfg_rsp_valid``
+is 1.
+
+.. list-table:: Read latency
+   :header-rows: 1
+
+   * - read
+     - cycles without a wait
+     - at most, with every wait
+   * - the top's own registers, every ``HI`` word, an unmapped address
+     - 2
+     - 2
+   * - ``DELAY_*``, ``K_*`` and the other words of a partition window
+     - 7
+     - 11
+   * - ``AUTO`` ``LO``
+     - 5
+     - 7
+   * - ``CROSS`` ``LO``
+     - 5
+     - 15
+
+A read of ``DELAY_*``, ``K_*`` or a partition window goes through the partitions' register ports. It waits while the
+top writes to the partitions and for two cycles after the last of those writes, so that it never overtakes a write.
+The longest such wait, 4 cycles, comes when the data word of a firmware write to the partitions is taken at
+``E_d - 2``, the read header at ``E_d - 1``, and the automatic writes follow at ``E_d + 1`` and ``E_d + 2``. During a
+processing the read also gives way for one cycle to an estimator read of the same partition, so ``DELAY_*`` and
+``K_*`` reads can wait behind the estimator as window reads do. A processing never spans the automatic writes, so
+the waits come to 4 cycles at most. A read of an average waits during a processing for a cycle that the estimator
+leaves free on its SRAM, at most 2 cycles for ``AUTO`` and 10 for ``CROSS``.
 
 64-bit values
 ~~~~~~~~~~~~~
@@ -125,6 +156,7 @@ A 64-bit value (a bin, a moment, an average) has a low word at an even address (
 one (``HI``). Reading a ``LO`` word returns bits 31:0 and captures bits 63:32 of the same value, taken in the same
 cycle, in one holding register. Reading any ``HI`` address returns the holding register. So a ``LO`` read followed by
 a ``HI`` read always gives two halves of one value, even when a bank swap or an estimator update falls between them.
+The holding register resets to 0.
 
 Register map
 ------------
@@ -165,13 +197,14 @@ Registers are 32 bits wide. Unused bits read 0 and are ignored on write. Signed 
      - ``EST_STATUS``
      - RO
      - 0
-     - [0] ``RUNNING`` (a sweep is recorded), [1] ``PROCESSING``, [2] ``UPDATE_PENDING``, [3] ``AVERAGES_VALID``,
-       [7:4] ``RUN_COUNT``, [31:16] ``SWEEP_COUNT`` (completed sweeps, stale ones too)
+     - [0] ``RUNNING`` (a sweep started by the sequencer is recorded; 0 from the write of ``ENABLE`` 0, while the
+       partitions finish that sweep), [1] ``PROCESSING``, [2] ``UPDATE_PENDING``, [3] ``AVERAGES_VALID``,
+       [7:4] ``RUN_COUNT`` (stops at 15), [31:16] ``SWEEP_COUNT`` (completed sweeps, stale ones too)
    * - 0x0005
      - ``UPDATE_COUNT``
      - RO
      - 0
-     - automatic delay updates written
+     - [31:0] automatic delay updates written, wraps
    * - 0x0006
      - ``SPECTRUM_SHIFT``
      - RW
@@ -240,8 +273,10 @@ Registers are 32 bits wide. Unused bits read 0 and are ignored on write. Signed 
 
 ``DELAY_*`` and ``K_*`` read back from the partitions. ``DWELL``, ``TONE_CENTER``, ``TONE_STEP`` and ``MOMENT_LOG2``
 are written to all four partitions at once and read back from the top's copy. They take effect at the next
-``sweep_start``. Fields of ``EST_CONTROL`` take effect at once, except ``TONE_PHASE``, which each processing takes
-when it starts (specification, Functional ECO eco1).
+``sweep_start``. A data word taken at or before ``E_s - 2`` counts for the sweep that starts at ``E_s``, and one
+taken later for the next. Fields of ``EST_CONTROL`` take effect at once, with two exceptions. Each processing takes
+``TONE_PHASE`` when it starts (specification, Functional ECO eco1) and ``AUTO_K`` when it ends (specification,
+Automatic updates).
 
 .. list-table:: Partition window (offset from 0x0100 + 0x100 ``t``)
    :header-rows: 1
@@ -260,7 +295,8 @@ when it starts (specification, Functional ECO eco1).
      - the partition's copies
    * - 0x06
      - ``STATUS``
-     - [0] ``RECORDING``, [1] ``CURRENT_BANK``, [2] ``PREVIOUS_VALID``, [13:8] bin being recorded
+     - [0] ``RECORDING``, [1] ``CURRENT_BANK``, [2] ``PREVIOUS_VALID``, [13:8] bin being recorded.
+       ``CURRENT_BANK`` resets to 0.
    * - 0x10, 0x11
      - ``MOMENT_OWN`` ``LO``, ``HI``
      - signed 64-bit, previous sweep
@@ -287,20 +323,23 @@ Where requests meet
        Either way the sweep in flight (or the next one) is stale and averaging restarts.
    * - firmware write of ``K_*`` and an automatic ``k`` update
      - Both are written, in the order they reach the partitions. If they meet in one cycle the automatic write goes
-       first. With ``AUTO_K`` at 1 the next processed sweep overwrites the firmware value.
+       first. A processing that ends with ``AUTO_K`` at 1 writes ``k`` at the next ``E_d + 2``, even if ``AUTO_K`` is
+       cleared in between, and so overwrites a firmware value written before then.
    * - firmware write forwarded at ``E_d + 1`` or ``E_d + 2``
-     - It waits until the automatic writes of that cycle are done (at most two cycles), and ``cfg_req_ready`` is 0
-       meanwhile. Its setting then applies one or two beats later than ``A + 3``.
+     - A firmware write is forwarded at ``A + 1``, the edge after its data word is taken at ``A``. One that meets the
+       automatic writes waits until they are done (at most two cycles), and ``cfg_req_ready`` is 0 meanwhile. Its
+       setting then applies one or two beats later than ``A + 3``.
    * - firmware read of ``AUTO`` or ``CROSS`` during processing
      - Served in a cycle that the estimator leaves free. It returns the word either before or after this sweep's
        update of it (the order is free), and both halves belong to one word.
-   * - firmware read of a partition window and the estimator's reads
-     - The estimator's access goes first, and the firmware read follows in a free cycle.
+   * - firmware read of a partition window, ``DELAY_*`` or ``K_*`` and the estimator's reads
+     - The estimator's access goes first, and the firmware read follows in a free cycle (Configuration link).
    * - ``LO`` and ``HI`` reads with a bank swap or an update between them
      - The ``HI`` read returns the holding register, so both halves belong to the value of the ``LO`` read.
    * - ``ENABLE`` written to 0 during a sweep or its processing
-     - No further ``sweep_start``. The processing stops and its results are not kept, and a pending update is
-       dropped. The averages keep their contents.
+     - No further ``sweep_start``. The processing stops and its results are not kept, and a pending update and a
+       pending automatic ``k`` write are dropped. The averages keep the words that the processing has already
+       written. A sweep that had completed before the write is not processed after ``ENABLE`` rises again.
    * - ``TONE_PHASE`` written during a sweep (eco1)
      - The recording does not depend on it. The processing that starts at the next bank swap takes the new value if
        the data word is taken at or before ``E_s - 1``, and keeps the old one if it is taken at ``E_s``.
@@ -309,6 +348,9 @@ Where requests meet
    * - ``TONE_PHASE`` written with an update pending (eco1)
      - The pending update, computed with the old value, is written at ``E_d + 1``. The averages, ``replace`` and
        ``RUN_COUNT`` are kept.
+   * - ``SPECTRUM_SHIFT`` or ``AVG_SHIFT`` written during a processing
+     - The processing takes the register as it goes. Each average may use either value, and the cross averages of
+       the bin being read may mix the two. The order is free.
    * - ``TONE_STEP`` (field at 0) or ``TONE_CENTER`` (field at 1, eco1) written during the residual divisions
      - Each division takes the register when it starts, so one processing's residuals may use either value. The
        order is free.

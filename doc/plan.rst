@@ -235,7 +235,9 @@ because ``1024 * 16384 * 127`` is below 2^31. At the end of the bin the word ``{
 written to address ``b`` of the current bank.
 
 ``DWELL``, ``TONE_CENTER``, ``TONE_STEP`` and ``MOMENT_LOG2`` are taken into the estimator at each ``sweep_start``,
-so a write to them applies from the next sweep on.
+so a write to them applies from the next sweep on. With ``E_s`` the edge at which the top's ``sweep_start`` register
+rises (Sweep sequencer), a data word taken at or before ``E_s - 2`` counts for the sweep that starts at ``E_s``, and
+one taken later for the next.
 
 The bin frequencies should lie on the grid of the dwell, where ``12 f DWELL / T`` is a whole number of cycles over
 the bin, because the mean of the squares and a tone on a neighbouring bin then add nothing to the bin. The reset
@@ -293,9 +295,14 @@ together). While ``EST_CONTROL.ENABLE`` is 1:
 - After ``ENABLE`` is written from 0 to 1 by a request whose data word is taken at edge ``A``, ``E_s = A + 16``.
 - After a sweep completes, ``E_s = E_d + 16``.
 
-So ``S = E_s + 1``. The gap of 16 cycles lets an automatic update, written at ``E_d + 1``, pass the pipeline down to
-stage 8 before the next sweep starts (it reaches stage 8 by ``E_d + 10``). Writing ``ENABLE`` to 0 stops the sequencer
-at once: no further ``sweep_start``, the processing in progress is abandoned, and a pending update is dropped.
+So ``S = E_s + 1``. The sequencer takes ``sweep_done`` at ``E_d + 1``, with ``EST_CONTROL`` as written by words taken
+up to ``E_d - 1``. The gap of 16 cycles lets an automatic update, written at ``E_d + 1``, pass the pipeline down to
+stage 8 before the next sweep starts (it reaches stage 8 by ``E_d + 10``).
+
+Writing ``ENABLE`` to 0 stops the sequencer at once. No further ``sweep_start`` is issued, the processing in progress
+is abandoned, and a pending update and a pending automatic ``k`` write are dropped. The averages keep the words that
+the processing has already written. A sweep that had completed before the write is not processed after ``ENABLE``
+rises again.
 
 Processing
 ~~~~~~~~~~
@@ -396,15 +403,17 @@ The range 0 to 127 is two samples either side of the reset value, less one step 
 A sweep is stale if a delay write reaches a partition while it is recorded. Updates and averaging follow these rules:
 
 - A stale sweep is not processed.
-- Each processed sweep adds one to ``RUN_COUNT``. When ``RUN_COUNT`` reaches ``EST_CONTROL.SETTLE`` and
-  ``AUTO_DELAY`` is 1, the delays above become a pending update, ``RUN_COUNT`` returns to 0 and ``replace`` is set
-  on both SRAMs. So a correction is made only from sweeps recorded at one setting.
+- Each processed sweep adds one to ``RUN_COUNT``, which stops at 15. When ``RUN_COUNT`` reaches or passes
+  ``EST_CONTROL.SETTLE`` and ``AUTO_DELAY`` is 1, the delays above become a pending update, ``RUN_COUNT`` returns to
+  0 and ``replace`` is set on both SRAMs. So a correction is made only from sweeps recorded at one setting.
 - A pending update is written at ``E_d + 1`` of the sweep that was in flight, which is then stale, because it was
   recorded before the correction.
 - If ``AUTO_K`` is 1, each processed sweep writes ``k_X`` and ``k_Y`` to both partitions of each pair at the next
-  ``E_d + 2``. ``k`` acts after the taps, so it never makes a sweep stale.
-- A firmware write of a delay makes the sweep in flight stale (or the next one, if written between ``sweep_done`` and
-  ``sweep_start``), drops a pending update, sets ``replace`` and clears ``RUN_COUNT``.
+  ``E_d + 2``. ``k`` acts after the taps, so it never makes a sweep stale. ``AUTO_K`` is taken when the processing
+  ends, and a ``k`` write scheduled then is made at ``E_d + 2`` even if ``AUTO_K`` is cleared meanwhile.
+- A firmware write of a delay makes the sweep in flight stale (or the next one, if it is taken while
+  ``EST_STATUS.RUNNING`` is 0: before the first sweep, between ``sweep_done`` and ``sweep_start``, or with ``ENABLE``
+  at 0), drops a pending update, sets ``replace`` and clears ``RUN_COUNT``.
 
 With ``SETTLE = 1`` an update follows every second sweep. The interface document gives the outcome where a firmware
 write meets an automatic one.
@@ -638,7 +647,7 @@ is then ``(2^(24 - n[3:0]), 0)``. The product and its shift of 8 then give ``t16
 the formulas above, bit for bit: only the registers in between differ.
 
 The ECO on the routed tops
-~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The frozen RTL, bench and scripts stay as they are, so make still rebuilds release 1.1. ``eco/eco1/rtl.patch``
 makes the eco1 RTL in ``build/eco1/rtl``, which the frozen script synthesizes. The ECO then runs the same stages on
