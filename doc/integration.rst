@@ -42,7 +42,8 @@ Revisions and hand-off
      - ``build/handoff/deskew_reduced_eco1``
      - ``deskew_reduced_eco1.pins.csv``
 
-The eco1 revisions are the two release tops with ``EST_CONTROL.TONE_PHASE`` added by a functional ECO. Each keeps
+The eco1 revisions are the two release tops with ``EST_CONTROL.TONE_PHASE`` added by a functional ECO, which also
+mends four faults of release 1.1's top (the specification lists them, Functional ECO eco1, Release 1.1). Each keeps
 the pins, outline and partitions of the revision it comes from, so it drops into the same place in the chip.
 Every revision carries the cell name ``deskew``. ``make handoff`` writes each folder from that revision's final
 database, and ``make handoff-deskew`` writes the base alone. Every folder holds the same views:
@@ -51,9 +52,11 @@ database, and ``make handoff-deskew`` writes the base alone. Every folder holds 
   in the partitions) are empty cells, because the platform has no layout for them. The target checks that every
   other cell has layout and that the partition is placed with layout of its own.
 - the LEF abstract.
-- Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in an OpenROAD session of its
-  own from the functional SDC without driving cells. The target checks that every clock-to-output arc at FF lies
-  below 0.9 of its value at SS. The Liberty's area is not the outline, which the abstract gives.
+- Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one model per corner, each written in an
+  OpenROAD session of its own from the functional SDC without driving cells and with ``scan_en`` timed as placement
+  times it. Every delivered Liberty view carries the setup and hold of ``scan_en`` for mode ``shift``, and its
+  functional arcs are those of mode ``func``. The target checks that every clock-to-output arc at FF lies below 0.9
+  of its value at SS. The Liberty's area is not the outline, which the abstract gives.
 - the final netlist.
 - SPEF under the name of each corner. ASAP7 has one extraction rule set, so the three files are one extraction,
   and the target checks that they are identical.
@@ -145,8 +148,10 @@ Reset
 consecutive rising edges at least (the specification, Clocking and reset): three edges carry it through the reset
 stages and the fourth applies it. Edge 0 below is the first edge at which ``rst_n`` is sampled high after a reset.
 
-- Beats and request words taken in the three cycles after ``rst_n`` is first sampled low are lost without a
-  response, because the reset reaches the logic behind the ports three edges later.
+- Beats taken in the three cycles after ``rst_n`` is first sampled low are lost, because the reset reaches the logic
+  behind the ports three edges later.
+- Request words taken at the two edges after the first edge at which ``rst_n`` is sampled low are lost, and the link
+  takes none at the third. A read header taken at that first edge may or may not be answered.
 - ``sample_in_valid`` is ignored at edges 0 to 2, and samples are taken from edge 3 on.
 
 .. list-table::
@@ -163,7 +168,7 @@ stages and the fourth applies it. Edge 0 below is the first edge at which ``rst_
      - defined under ``sample_out_valid``. Until the first valid beat the window's previous half reads zero, so the
        first output beat does not depend on the power-up state
    * - ``cfg_req_ready``
-     - 0 while the link is in reset
+     - 0 from the third edge after ``rst_n`` is first sampled low
      - rises after edge 3, so the first request word can be taken at edge 4
    * - ``cfg_rsp_valid``
      - a pending response is dropped, and the valid is 0
@@ -403,9 +408,10 @@ units of 1/1024), because every 1/32 sample of remaining skew moves it by about 
 Figures and their runs
 ----------------------
 
-The figures below are those of release 1.1 (run 022), whose views are the hand-off. Against release 1.0 (run
-018), whose routed ECO swapped Vt before it balanced the top's trunk, the top reads 2.5 ps less setup at SS with
-399 fewer SLVT cells, the reduced revision 1.3 ps more hold at FF, and every other figure is the same.
+The figures below are those of release 1.1 (run 022), from whose final databases the hand-off views of the base and
+the reduced revision are written. Against release 1.0 (run 018), whose routed ECO swapped Vt before it balanced the
+top's trunk, the top reads 2.5 ps less setup at SS with 399 fewer SLVT cells, the reduced revision 1.3 ps more hold
+at FF, and every other figure is the same.
 
 .. list-table::
    :header-rows: 1

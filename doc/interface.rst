@@ -3,7 +3,7 @@ Psammite-Deskew interface
 
 This document gives what is seen at the ports of ``deskew`` and of its ``tributary`` partitions, and the register
 map behind the configuration link. The function, the numbers and the timing of the estimator are in the
-specification.
+specification, which also lists where release 1.1 differs from the eco1 revisions (Functional ECO eco1, Release 1.1).
 
 Top ports
 ---------
@@ -114,7 +114,8 @@ A write packet is a header followed by one data word. A read packet is a header 
   edge at which its response is taken. The response stays on ``cfg_rsp_data`` with ``cfg_rsp_valid`` at 1 until
   ``cfg_rsp_ready`` takes it, so backpressure on the response channel holds the request channel.
 - ``cfg_req_ready`` is also 0 while a firmware write waits behind an automatic update, for at most two cycles.
-- ``cfg_req_ready`` is 0 while the link is in reset, and rises after edge 3 of the specification's reset numbering.
+- ``cfg_req_ready`` is 0 in reset, from the third edge after the first edge at which ``rst_n`` is sampled low, and
+  rises after edge 3 of the specification's reset numbering.
 
 ``cfg_req_ready`` is 1 at every other edge.
 
@@ -199,7 +200,7 @@ Registers are 32 bits wide. Unused bits read 0 and are ignored on write. Signed 
      - 0
      - [0] ``RUNNING`` (a sweep started by the sequencer is recorded; 0 from the write of ``ENABLE`` 0, while the
        partitions finish that sweep), [1] ``PROCESSING``, [2] ``UPDATE_PENDING``, [3] ``AVERAGES_VALID``,
-       [7:4] ``RUN_COUNT`` (stops at 15), [31:16] ``SWEEP_COUNT`` (completed sweeps, stale ones too)
+       [7:4] ``RUN_COUNT`` (stops at 15), [31:16] ``SWEEP_COUNT`` (completed sweeps, stale ones too, dropped ones not)
    * - 0x0005
      - ``UPDATE_COUNT``
      - RO
@@ -337,9 +338,10 @@ Where requests meet
    * - ``LO`` and ``HI`` reads with a bank swap or an update between them
      - The ``HI`` read returns the holding register, so both halves belong to the value of the ``LO`` read.
    * - ``ENABLE`` written to 0 during a sweep or its processing
-     - No further ``sweep_start``. The processing stops and its results are not kept, and a pending update and a
-       pending automatic ``k`` write are dropped. The averages keep the words that the processing has already
-       written. A sweep that had completed before the write is not processed after ``ENABLE`` rises again.
+     - No further ``sweep_start``, and the sweep being recorded is dropped (specification, Sweep sequencer). The
+       processing stops and its results are not kept, and a pending update and a pending automatic ``k`` write are
+       dropped. The averages keep the words that the processing has already written. A sweep that had completed
+       before the write is not processed after ``ENABLE`` rises again.
    * - ``TONE_PHASE`` written during a sweep (eco1)
      - The recording does not depend on it. The processing that starts at the next bank swap takes the new value if
        the data word is taken at or before ``E_s - 1``, and keeps the old one if it is taken at ``E_s``.
@@ -355,7 +357,9 @@ Where requests meet
      - Each division takes the register when it starts, so one processing's residuals may use either value. The
        order is free.
    * - request during reset
-     - Not taken, since ``cfg_req_ready`` is 0. Words taken in the three cycles after ``rst_n`` falls are lost.
+     - Not taken, since ``cfg_req_ready`` is 0. Request words taken at the two edges after the first edge at which
+       ``rst_n`` is sampled low are lost, and the link takes none at the third. A read header taken at that first
+       edge may or may not be answered.
 
 Partition ports
 ---------------

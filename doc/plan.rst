@@ -45,9 +45,10 @@ all, is the first synthesis at ``T = 2`` (the size record in ``runs/``, run 001)
 twice the estimate at any tap count: the 36 Horner multipliers of each partition's Farrow filter and the top's
 spectral estimator. No function was cut to come nearer the estimate.
 
-The parameter ``ESTIMATOR_TAPS`` (``T`` below) sets the estimator taps per cycle. It is a parameter of both modules,
-set once in ``deskew`` and passed down. Its value is chosen from the first synthesis (see the size record in
-``runs/``) within 1 to 4.
+The parameter ``ESTIMATOR_TAPS`` (``T`` below) sets the estimator taps per cycle. It is a parameter of both modules
+and is set once, by make's ``ESTIMATOR_TAPS`` (default 2), which reaches the partition's synthesis, the top (which
+passes it to the four partitions) and the model's vectors. Its value is chosen from the first synthesis (see the size
+record in ``runs/``) within 1 to 4.
 
 Clocking and reset
 ------------------
@@ -73,8 +74,10 @@ Then:
 - ``cfg_req_ready`` rises after edge 3, so the first request word can be taken at edge 4.
 - The minimum reset length is 4 cycles: ``rst_n`` must be sampled low at 4 consecutive edges. Three of them carry the
   reset through the stages and the fourth applies it. No pipeline flush is needed, because every valid is reset.
-- Beats and request words taken in the three cycles after ``rst_n`` is first sampled low are lost without a response,
-  because the reset reaches the logic behind the ports three edges later. A response that was pending is dropped.
+- Beats taken in the three cycles after ``rst_n`` is first sampled low are lost, because the reset reaches the logic
+  behind the ports three edges later. Request words taken at the two edges after the first edge at which ``rst_n`` is
+  sampled low are lost, and the link takes none at the third. A read header taken at that first edge may or may not
+  be answered. A response that was pending is dropped.
 - ``sample_out_valid`` is 0 from the edge at which the reset reaches the output register until the first new beat
   comes out.
 
@@ -304,6 +307,9 @@ is abandoned, and a pending update and a pending automatic ``k`` write are dropp
 the processing has already written. A sweep that had completed before the write is not processed after ``ENABLE``
 rises again.
 
+A sweep during which ``ENABLE`` is written 0 is dropped by the top. Its ``sweep_done``, whenever it comes, is not
+counted in ``SWEEP_COUNT``, schedules no ``sweep_start`` and completes no other sweep.
+
 Processing
 ~~~~~~~~~~
 
@@ -331,9 +337,10 @@ by read-modify-write, component by component, with ``AVG = EST_CONTROL.AVG_SHIFT
    A = replace ? V : A + ((V - A) >>> AVG)
 
 The auto-spectrum SRAM holds ``{32'd0, P}`` at address ``64 t + b``, the cross-spectrum SRAM ``{X_im, X_re}`` at
-``64 p + b``. ``replace`` is the first-sweep flag of the SRAM. It is set by reset, by ``ENABLE`` rising and by every
-automatic update, and cleared when a sweep's processing ends. A second flag per SRAM, ``written``, is cleared by
-reset and set when the first processing ends. While it is clear, firmware reads of that SRAM return 0.
+``64 p + b``. ``replace`` is the first-sweep flag of the SRAM. It is set by reset, by ``ENABLE`` rising, by every
+automatic update and by every firmware delay write, and cleared when a sweep's processing ends, unless a firmware
+delay write met that processing (Automatic updates). A second flag per SRAM, ``written``, is cleared by reset and
+set when the first processing ends. While it is clear, firmware reads of that SRAM return 0.
 
 For ``b`` from 1 to 63 and each pair, the differential product of the new averages ``u = A[b]`` and ``v = A[b-1]``
 is normalized and its phase taken:
@@ -414,6 +421,8 @@ A sweep is stale if a delay write reaches a partition while it is recorded. Upda
 - A firmware write of a delay makes the sweep in flight stale (or the next one, if it is taken while
   ``EST_STATUS.RUNNING`` is 0: before the first sweep, between ``sweep_done`` and ``sweep_start``, or with ``ENABLE``
   at 0), drops a pending update, sets ``replace`` and clears ``RUN_COUNT``.
+- A processing that a firmware delay write meets, of a sweep recorded before it, ends without counting, without
+  clearing ``replace`` and without an update; its residuals and ``k`` stand.
 
 With ``SETTLE = 1`` an update follows every second sweep. The interface document gives the outcome where a firmware
 write meets an automatic one.
@@ -537,19 +546,20 @@ Functional ECO eco1: residual from the tone's phase
 ---------------------------------------------------
 
 Release 1.1 ships the residual of the phase slope only. The revisions ``deskew_eco1`` and ``deskew_reduced_eco1``
-add a second residual, taken from the phase of the clock tone, as a functional ECO of each revision's routed top.
-The partitions do not change. Everything in this section holds for the eco1 revisions; release 1.1 behaves as the
-rest of this document states, and in it bit 3 of ``EST_CONTROL`` is not stored and reads 0.
+add a second residual, taken from the phase of the clock tone, as a functional ECO of each revision's routed top,
+and the same ECO mends four faults of release 1.1's top. The partitions do not change. This section holds for the
+eco1 revisions. The rest of this document, the interface document and the integration notes hold for every
+revision, except for the behaviour of release 1.1 listed under Release 1.1 below.
 
 The field
 ~~~~~~~~~
 
 ``EST_CONTROL.TONE_PHASE`` (bit 3, reset 0) selects the residual. With 0 the residuals are those of the phase slope
-(Processing, above), and the block behaves exactly as release 1.1, cycle for cycle. With 1 they come from the
-tone's phase, below. The top takes the field into the processing at the bank swap at ``S``, and keeps it to that
-processing's end. Since ``EST_CONTROL`` takes a word one edge after the link, a word taken at or before
-``E_s - 1`` counts for that processing, and a word taken at ``E_s`` or later for the next. The bins, the averages, the moments, ``k``, the imbalance
-and the rules of the automatic updates do not depend on it.
+(Processing, above), computed exactly as in release 1.1, cycle for cycle. With 1 they come from the tone's phase,
+below. The top takes the field into the processing at the bank swap at ``S``, and keeps it to that processing's end.
+Since ``EST_CONTROL`` takes a word one edge after the link, a word taken at or before ``E_s - 1`` counts for that
+processing, and a word taken at ``E_s`` or later for the next. The bins, the averages, the moments, ``k``, the
+imbalance and the rules of the automatic updates do not depend on it.
 
 The residual
 ~~~~~~~~~~~~
@@ -645,6 +655,25 @@ both. No adder of the tone sums spans more than 19 bits. The normalization shift
 bits, ``16 n[5:4]``, and leaves ``n[3:0]`` to the normalizer of the differential products, whose reference factor
 is then ``(2^(24 - n[3:0]), 0)``. The product and its shift of 8 then give ``t16`` exactly. The values are those of
 the formulas above, bit for bit: only the registers in between differ.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 keeps its frozen RTL, as it was signed off. It differs from the eco1 revisions, and from what the
+documents state elsewhere, in these points:
+
+- Bit 3 of ``EST_CONTROL`` is not stored and reads 0, so the residual is always that of the phase slope.
+- A processing that a firmware delay write meets, of a sweep recorded before the write, still adds to ``RUN_COUNT``,
+  and ``replace`` and the pending update follow as after any other processing. So an update computed at the old
+  setting can be written at ``E_d + 1`` of the stale sweep in flight.
+- A ``sweep_done`` of a sweep during which ``ENABLE`` was written 0, taken by the top's boundary registers at
+  ``E_s`` to ``E_s + 5`` of the sweep started when ``ENABLE`` rose again, completes that new sweep. It is counted in
+  ``SWEEP_COUNT``, the next ``sweep_start`` follows at ``E_d + 16`` and abandons the new sweep, and the bank that the
+  new sweep leaves, which is not valid, is processed.
+- ``cfg_req_ready`` can be 1 at the third edge after the first edge at which ``rst_n`` is sampled low, and a request
+  word taken there is lost, as are those of the two edges before it.
+- The top does not pass ``ESTIMATOR_TAPS`` to its four partitions, which take their own default of 2 whatever the
+  top's value. At that value the mend changes no netlist.
 
 The ECO on the routed tops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
