@@ -1,8 +1,107 @@
+diff --git a/rtl/config_link.sv b/rtl/config_link.sv
+index 83df3e9..ddcbf57 100644
+--- a/rtl/config_link.sv
++++ b/rtl/config_link.sv
+@@ -4,6 +4,7 @@ module config_link #(
+ ) (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        early_rst_n,        // one edge ahead of rst_n, for ready
+ 
+   // LINK PINS
+   input  logic        cfg_req_valid,
+@@ -448,9 +449,17 @@ module config_link #(
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       read_outstanding <= 1'b0;
+-      ready <= 1'b0;
+     end else begin
+       read_outstanding <= pin_read_header || (read_outstanding && !response_taken);
++    end
++  end
++
++  // Ready also clears from the reset stage before rst_n, so that it is already 0 at the edge at which rst_n
++  // clears the link and no word completes its handshake there. It rises after the end of a reset as before.
++  always_ff @(posedge clk) begin
++    if (!rst_n || !early_rst_n) begin
++      ready <= 1'b0;
++    end else begin
+       ready <= !(pin_read_header || (read_outstanding && !response_taken)) && !write_blocked;
+     end
+   end
 diff --git a/rtl/deskew.sv b/rtl/deskew.sv
-index d4bb3b0..ff35e8f 100644
+index d4bb3b0..b013a4b 100644
 --- a/rtl/deskew.sv
 +++ b/rtl/deskew.sv
-@@ -247,12 +247,14 @@ module deskew #(
+@@ -1,6 +1,6 @@
+ // Top level of Psammite-Deskew: port registers, four tributary partitions and the background estimator.
+ module deskew #(
+-  // Must equal the default in tributary: the partitions are hardened blocks and take no override.
++  // The partitions' own databases must be built at the same value.
+   parameter int ESTIMATOR_TAPS = 2
+ ) (
+   input  logic        clk,
+@@ -37,12 +37,14 @@ module deskew #(
+   // RESET
+   logic [3:0] partition_rst_n;
+   logic       control_rst_n;
++  logic       early_rst_n;
+ 
+   reset_pipeline u_reset (
+     .clk(clk),
+     .rst_n(rst_n),
+     .partition_rst_n(partition_rst_n),
+-    .control_rst_n(control_rst_n)
++    .control_rst_n(control_rst_n),
++    .early_rst_n(early_rst_n)
+   );
+ 
+   // INPUT REGISTERS
+@@ -74,7 +76,7 @@ module deskew #(
+   logic         sweep_start;
+   logic [3:0]   sweep_done;
+ 
+-  tributary u_xi (
++  tributary #(.ESTIMATOR_TAPS(ESTIMATOR_TAPS)) u_xi (
+     .clk(clk),
+     .rst_n(partition_rst_n[0]),
+     .samples_in(input_samples[95:0]),
+@@ -96,7 +98,7 @@ module deskew #(
+     .scan_out(scan_out[7:0])
+   );
+ 
+-  tributary u_xq (
++  tributary #(.ESTIMATOR_TAPS(ESTIMATOR_TAPS)) u_xq (
+     .clk(clk),
+     .rst_n(partition_rst_n[1]),
+     .samples_in(input_samples[191:96]),
+@@ -118,7 +120,7 @@ module deskew #(
+     .scan_out(scan_out[15:8])
+   );
+ 
+-  tributary u_yi (
++  tributary #(.ESTIMATOR_TAPS(ESTIMATOR_TAPS)) u_yi (
+     .clk(clk),
+     .rst_n(partition_rst_n[2]),
+     .samples_in(input_samples[287:192]),
+@@ -140,7 +142,7 @@ module deskew #(
+     .scan_out(scan_out[23:16])
+   );
+ 
+-  tributary u_yq (
++  tributary #(.ESTIMATOR_TAPS(ESTIMATOR_TAPS)) u_yq (
+     .clk(clk),
+     .rst_n(partition_rst_n[3]),
+     .samples_in(input_samples[383:288]),
+@@ -211,6 +213,7 @@ module deskew #(
+   config_link #(.ESTIMATOR_TAPS(ESTIMATOR_TAPS)) u_link (
+     .clk(clk),
+     .rst_n(control_rst_n),
++    .early_rst_n(early_rst_n),
+     .cfg_req_valid(cfg_req_valid),
+     .cfg_req_ready(cfg_req_ready),
+     .cfg_req_data(cfg_req_data),
+@@ -247,12 +250,14 @@ module deskew #(
    logic        enable;
    logic        auto_delay;
    logic        auto_k;
@@ -17,7 +116,7 @@ index d4bb3b0..ff35e8f 100644
    logic [23:0] tone_step;
    logic [31:0] est_status;
    logic [31:0] update_count;
-@@ -282,12 +284,14 @@ module deskew #(
+@@ -282,12 +287,14 @@ module deskew #(
      .enable(enable),
      .auto_delay(auto_delay),
      .auto_k(auto_k),
@@ -32,7 +131,7 @@ index d4bb3b0..ff35e8f 100644
      .tone_step(tone_step)
    );
  
-@@ -392,6 +396,8 @@ module deskew #(
+@@ -392,6 +399,8 @@ module deskew #(
      .avg_shift(avg_shift),
      .loop_shift(loop_shift),
      .tone_step(tone_step),
@@ -83,6 +182,27 @@ index e664149..5d5ce73 100644
    assign loop_shift = est_control[6:4];
    assign avg_shift = est_control[10:8];
    assign settle = est_control[15:12];
+diff --git a/rtl/reset_pipeline.sv b/rtl/reset_pipeline.sv
+index 8077ec3..97cbb78 100644
+--- a/rtl/reset_pipeline.sv
++++ b/rtl/reset_pipeline.sv
+@@ -3,7 +3,8 @@ module reset_pipeline (
+   input  logic       clk,
+   input  logic       rst_n,
+   output logic [3:0] partition_rst_n,   // second stage, registered again inside each partition
+-  output logic       control_rst_n      // third stage for the top's own control registers
++  output logic       control_rst_n,     // third stage for the top's own control registers
++  output logic       early_rst_n        // second stage of the top, for the link's ready
+ );
+ 
+   logic       pin_rst_n;
+@@ -34,5 +35,6 @@ module reset_pipeline (
+ 
+   assign partition_rst_n = partition_stage;
+   assign control_rst_n = control_stage;
++  assign early_rst_n = top_stage;
+ 
+ endmodule
 diff --git a/rtl/spectral_estimator.sv b/rtl/spectral_estimator.sv
 index b10fd8c..a19e2b6 100644
 --- a/rtl/spectral_estimator.sv
@@ -367,3 +487,105 @@ index b10fd8c..a19e2b6 100644
      end else begin
        divisor = {1'b0, own_sum};
        zero_divisor_next = own_sum <= 41'sd0;
+diff --git a/rtl/sweep_sequencer.sv b/rtl/sweep_sequencer.sv
+index 6a9c471..7a41ee6 100644
+--- a/rtl/sweep_sequencer.sv
++++ b/rtl/sweep_sequencer.sv
+@@ -35,12 +35,31 @@ module sweep_sequencer (
+ );
+ 
+   // SWEEP DONE
++  // A sweep during which ENABLE fell goes on to bin 63 in the partitions, and its final beat can still be taken
++  // at the edge at which the next sweep_start restarts them. Its sweep_done then reaches the boundary registers
++  // at most 5 edges after the top's sweep_start rises, so the registers take none from the edge of that rise to
++  // 5 edges after it. No sweep of the top's own ends there. The window opens one edge ahead of the rise, from
++  // the countdown, so that it is registered.
+   logic [3:0] done_register;
+   logic       done;
++  logic [4:0] countdown;
++  logic [2:0] start_window;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      start_window <= 3'd0;
++    end else if (countdown == 5'd2 && enable) begin
++      start_window <= 3'd6;
++    end else if (start_window != 3'd0) begin
++      start_window <= start_window - 3'd1;
++    end
++  end
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       done_register <= 4'd0;
++    end else if (start_window != 3'd0) begin
++      done_register <= 4'd0;
+     end else begin
+       done_register <= sweep_done;
+     end
+@@ -51,7 +70,6 @@ module sweep_sequencer (
+   // START COUNTDOWN
+   // Loaded with 17 by reset so that the first sweep_start rises at edge 19, with 15 after
+   // ENABLE rises or a sweep completes so that it rises 16 edges later.
+-  logic [4:0] countdown;
+   logic       start_now;
+ 
+   assign start_now = countdown == 5'd1 && enable;
+@@ -125,9 +143,16 @@ module sweep_sequencer (
+   end
+ 
+   // AVERAGING AND UPDATES
++  // A delay write taken after the processed sweep's done leaves that sweep from the old setting, so its processing
++  // ends without counting, without clearing replace and without an update. The processing always ends before the
++  // next done, so one flag, cleared by done, covers it.
+   logic [3:0] count_next;
+   logic       update_ready;
+   logic       k_pending;
++  logic       write_since_done;
++  logic       processing_counted;
++
++  assign processing_counted = processing_done && !write_since_done;
+ 
+   assign count_next = run_count == 4'd15 ? 4'd15 : run_count + 4'd1;
+   assign update_ready = count_next >= settle && auto_delay;
+@@ -138,6 +163,7 @@ module sweep_sequencer (
+     if (!rst_n) begin
+       replace <= 1'b1;
+       written <= 1'b0;
++      write_since_done <= 1'b0;
+       update_pending <= 1'b0;
+       k_pending <= 1'b0;
+       run_count <= 4'd0;
+@@ -147,15 +173,21 @@ module sweep_sequencer (
+         written <= 1'b1;
+       end
+ 
++      if (delay_write_taken) begin
++        write_since_done <= 1'b1;
++      end else if (done) begin
++        write_since_done <= 1'b0;
++      end
++
+       if (delay_write_taken || enable_rise) begin
+         replace <= 1'b1;
+-      end else if (processing_done) begin
++      end else if (processing_counted) begin
+         replace <= update_ready;
+       end
+ 
+       if (delay_write_taken || enable_fall || automatic_delay) begin
+         update_pending <= 1'b0;
+-      end else if (processing_done && update_ready) begin
++      end else if (processing_counted && update_ready) begin
+         update_pending <= 1'b1;
+       end
+ 
+@@ -167,7 +199,7 @@ module sweep_sequencer (
+ 
+       if (delay_write_taken) begin
+         run_count <= 4'd0;
+-      end else if (processing_done) begin
++      end else if (processing_counted) begin
+         run_count <= update_ready ? 4'd0 : count_next;
+       end
+ 
