@@ -428,6 +428,9 @@ class DeskewModel:
         self.auto_slots = set()
         self.link_busy_until = -1
         self.holding = None
+        self.write_since_done = False
+        self.write_edge = None
+        self.replace_before_write = True
 
     def _enter_reset(self, base):
         for read in self.reads:
@@ -619,7 +622,15 @@ class DeskewModel:
 
     def _delay_write_taken(self, a):
         # A firmware delay write makes the sweep in flight stale, or the next one between sweeps.
-        if self.processing is not None:
+        if self.revision == "eco1":
+            # From eco1 the write also stops the processing of a sweep recorded before it from counting, so the
+            # processing in progress stays exact.
+            self.write_since_done = True
+            self.write_edge = a
+            self.replace_before_write = self.estimate.replace
+            if self.processing is not None:
+                self.processing["cache"] = None
+        elif self.processing is not None:
             self.uncertain = True
         if self.in_flight is not None:
             self.in_flight.stale = True
@@ -712,7 +723,8 @@ class DeskewModel:
         if (done is not None and done is old and done.completed and not done.stale
                 and done.enable_epoch == self.enable_epoch and self.control("enable")):
             self.processing = {"sweep": done, "start": e, "end": e + PROCESSING_CYCLES,
-                               "tone_phase": self._tone_phase_at_swap(e), "cache": None}
+                               "tone_phase": self._tone_phase_at_swap(e), "cache": None,
+                               "replace": self._replace_at_swap(e)}
         self.last_completed = None
 
     def _tone_phase_at_swap(self, e):
@@ -722,6 +734,13 @@ class DeskewModel:
         if self.control_write is not None and self.control_write[0] >= e - 1:
             value = self.control_write[1]
         return (value >> 3) & 1
+
+    def _replace_at_swap(self, e):
+        # The processing takes replace at the swap, before a delay write whose data word is taken at E_s or later
+        # has set it.
+        if self.write_edge is not None and self.write_edge >= e - 1:
+            return self.replace_before_write
+        return self.estimate.replace
 
     def _moments(self, sweep, t):
         if sweep.completed:
@@ -749,6 +768,8 @@ class DeskewModel:
         self.in_flight = None
         if sweep.enable_epoch != self.enable_epoch or not self.control("enable"):
             return
+        if self.write_edge != e:
+            self.write_since_done = False
         self.sweep_count = (self.sweep_count + 1) & 0xFFFF
         self.last_completed = sweep
         self.next_start = e + SWEEP_GAP
@@ -774,9 +795,18 @@ class DeskewModel:
             config = self._config()
             config["tone_phase"] = process["tone_phase"]
             config["tone_center"] = self.top_copy["tone_center"]
-            process["cache"] = process_sweep(self.estimate, sweep.bins,
-                                             [(m[0], m[1]) for m in moments],
-                                             config, self.delay)
+            estimate = self.estimate
+            if self.revision == "eco1":
+                estimate = estimate.copy()
+                estimate.replace = process["replace"]
+            new = process_sweep(estimate, sweep.bins, [(m[0], m[1]) for m in moments], config, self.delay)
+            # From eco1 a processing that a delay write has met since the sweep's done keeps the averages,
+            # residuals, k and imbalance that it wrote, but does not count, keep replace cleared or make an update.
+            if self.revision == "eco1" and self.write_since_done:
+                new.run_count = self.estimate.run_count
+                new.replace = self.estimate.replace
+                new.pending_delay = None
+            process["cache"] = new
         return process["cache"]
 
     def _commit(self):
