@@ -44,11 +44,11 @@ export THREADS
 # STAGES
 # Each stage's stamp is rewritten only when the content of its inputs changes, and the stage follows it.
 build/%/synth.stamp: FORCE
-	$(PYTHON) flow/stamp.py $@ $(RTL) flow/synth.tcl $(SYNTH_SETTINGS)
+	$(PYTHON) flow/stamp.py $@ $(RTL) flow/synth.tcl $(SYNTH_SETTINGS) --value ESTIMATOR_TAPS=$(ESTIMATOR_TAPS)
 
 build/%/1_synth.v: build/%/synth.stamp
 	mkdir -p build/$*/reports build/$*/logs
-	DESIGN=$* BUILD_DIR=build/$* RTL_FILES="$(RTL)" $(CHAIN) yosys -q -l build/$*/logs/1_synth.log -c flow/synth.tcl
+	DESIGN=$* BUILD_DIR=build/$* RTL_FILES="$(RTL)" ESTIMATOR_TAPS=$(ESTIMATOR_TAPS) $(CHAIN) yosys -q -l build/$*/logs/1_synth.log -c flow/synth.tcl
 
 build/%/floorplan.stamp: FORCE | build/%/1_synth.v
 	$(PYTHON) flow/stamp.py $@ build/$*/1_synth.v $(FLOORPLAN_SETTINGS) $(LEVEL_INPUTS) flow/floorplan.tcl \

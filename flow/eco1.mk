@@ -19,11 +19,13 @@ eco1-rtl: build/eco1/rtl.stamp ;
 # SYNTHESIS
 # The patched top is still the module deskew, synthesized by the frozen script and settings.
 build/deskew_eco1/synth.stamp: FORCE | build/eco1/rtl.stamp
-	$(PYTHON) flow/stamp.py $@ $(ECO1_RTL_FILES) flow/synth.tcl flow/platform.tcl flow/settings/deskew/synth.tcl
+	$(PYTHON) flow/stamp.py $@ $(ECO1_RTL_FILES) flow/synth.tcl flow/platform.tcl flow/settings/deskew/synth.tcl \
+	    --value ESTIMATOR_TAPS=$(ESTIMATOR_TAPS)
 
 build/deskew_eco1/1_synth.v: build/deskew_eco1/synth.stamp
 	mkdir -p build/deskew_eco1/reports build/deskew_eco1/logs
-	DESIGN=deskew BUILD_DIR=build/deskew_eco1 RTL_FILES="$(ECO1_RTL_FILES)" $(CHAIN) yosys -q \
+	DESIGN=deskew BUILD_DIR=build/deskew_eco1 RTL_FILES="$(ECO1_RTL_FILES)" ESTIMATOR_TAPS=$(ESTIMATOR_TAPS) \
+	    $(CHAIN) yosys -q \
 	    -l build/deskew_eco1/logs/1_synth.log -c flow/synth.tcl
 
 # The new registers' setup at SS in the eco1 netlist without wires, the figure of review E2.

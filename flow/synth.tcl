@@ -13,7 +13,7 @@ foreach lib $libs {
 }
 
 # RTL
-set slang_args [list -D SYNTHESIS --top $design]
+set slang_args [list -D SYNTHESIS --top $design -G ESTIMATOR_TAPS=$::env(ESTIMATOR_TAPS)]
 foreach module $synth_black_boxes {
     lappend slang_args --blackboxed-module $module
 }
