@@ -1,3 +1,17 @@
+# ECO1 BENCH
+# The eco1 bench is the frozen bench with eco/eco1/tb.patch applied, made afresh like the eco1 RTL, and make
+# eco1-rtl makes both.
+ECO1_TB := build/eco1/tb
+
+build/eco1/tb.stamp: tb/deskew_tb.sv eco/eco1/tb.patch
+	rm -rf $(ECO1_TB)
+	mkdir -p $(ECO1_TB)
+	cp tb/deskew_tb.sv $(ECO1_TB)/
+	patch -p1 -f --fuzz=0 --no-backup-if-mismatch -d build/eco1 < eco/eco1/tb.patch
+	touch $@
+
+eco1-rtl: build/eco1/tb.stamp
+
 # ECO1 TESTS
 # The cases of tests/cases/eco1 drive EST_CONTROL.TONE_PHASE and take the model at revision eco1. The other cases
 # give the same vectors at both revisions, byte for byte, so the eco1 bench reads those from build/vectors.
