@@ -13,8 +13,8 @@ build/eco1/tb.stamp: tb/deskew_tb.sv eco/eco1/tb.patch
 eco1-rtl: build/eco1/tb.stamp
 
 # ECO1 TESTS
-# The cases of tests/cases/eco1 drive EST_CONTROL.TONE_PHASE and take the model at revision eco1. The other cases
-# give the same vectors at both revisions, byte for byte, so the eco1 bench reads those from build/vectors.
+# The cases of tests/cases/eco1 take the model at revision eco1. The other cases give the same vectors at both
+# revisions, byte for byte, so the eco1 bench reads those from build/vectors.
 ECO1_VECTOR_DIR := build/eco1/vectors
 ECO1_CASES := $(basename $(notdir $(wildcard tests/cases/eco1/*.json)))
 
@@ -30,3 +30,4 @@ $(ECO1_VECTOR_DIR)/%/exp.hex: tests/cases/eco1/%.json $(MODEL_SOURCES) $(VECTOR_
 eco1-tests: vectors eco1-vectors eco1-rtl
 	signoff run signoff/deskew_eco1.toml --only lock,design,bench --out build/signoff/deskew_eco1.bench
 	signoff run signoff/deskew_eco1.toml --only mutants,coverage -j $(THREADS) --out build/signoff/deskew_eco1.mutants
+

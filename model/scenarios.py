@@ -3,7 +3,7 @@ import numpy as np
 import deskew_model as dm
 import signals
 
-WRITE, READ, RAW, RSP_HOLD, RESET, END = 1, 2, 3, 4, 5, 6
+WRITE, READ, RAW, RSP_HOLD, RESET, END, OFFER = 1, 2, 3, 4, 5, 6, 7
 TOP_READ_GAP = 24          # top registers answer within a few cycles
 SLOW_READ_GAP = 72         # partition reads and averages may wait 40 cycles behind the estimator
 WRITE_GAP = 3
@@ -887,7 +887,66 @@ def tone_control(p, taps):
     return b.finish()
 
 
+# ECO1: SEQUENCER, LINK AND TAPS
+
+def _reset_entry(b, start, length, lost, offered):
+    """Words taken at the given edges after start, then one offered from start + 3 that the link must take at
+    edge 4 of the reset's end. offered is (address, None) for a read or (address, value) for a write."""
+    for offset, word in lost:
+        b.at(start + offset)
+        if b.cursor != start + offset:
+            raise RuntimeError("word for edge %d of the reset at %d goes in at %d" % (offset, start, b.cursor))
+        b.raw(word, gap=1)
+    first = start + length + 4
+    # The lost words get no response, so nothing holds the first read back.
+    b.earliest_read = min(b.earliest_read, first)
+    b.at(first)
+    address, value = offered
+    if value is None:
+        b.read(address)
+    else:
+        b.write(address, value, exact=True)
+    header = [action for action in b.actions if action[1] in (WRITE, READ)][-1][0]
+    if header != first:
+        raise RuntimeError("offered word of the reset at %d taken at %d, not %d" % (start, header, first))
+    b.actions.append([start + 3, OFFER, 0, 0, first])
+
+
+def reset_entry_ready(p, taps):
+    # Each reset meets an idle link or words taken in the two cycles after rst_n is first sampled low, and a
+    # word offered from the third, which the link takes only after the reset.
+    rng = np.random.default_rng(p["seed"])
+    cycles = p["cycles"]
+    resets = [tuple(reset) for reset in p["resets"]]
+    valid, data = _stimulus(cycles, signals.random_traffic(rng, cycles, -100, 100))
+    b = Builder(valid, data, resets=resets, taps=taps)
+    b.write(dm.A_DELAY + 2, 90)
+    b.write(dm.A_SPECTRUM_SHIFT, 7)
+    read_header = 0x20000000
+    write_header = 0x10000000
+    episodes = (
+        ([], (dm.A_SPECTRUM_SHIFT, 12)),
+        ([(1, write_header | (dm.A_DELAY + 2)), (2, 33)], (dm.A_DELAY + 2, None)),
+        ([(0, read_header | dm.A_BLOCK_ID)], (dm.A_K, 0x3FF & -45)),
+        ([(2, write_header | dm.A_DWELL)], (dm.A_EST_CONTROL, None)),
+        ([(1, read_header | dm.A_DELAY)], (dm.A_BLOCK_ID, None)),
+    )
+    if len(episodes) != len(resets):
+        raise RuntimeError("%d resets for %d episodes" % (len(resets), len(episodes)))
+    for (start, length), (lost, offered) in zip(resets, episodes):
+        b.at(start - 200)
+        b.read(dm.A_DELAY + 2)
+        b.read(dm.A_SPECTRUM_SHIFT)
+        _reset_entry(b, start, length, lost, offered)
+        b.read(dm.A_SPECTRUM_SHIFT)
+        b.read(dm.A_DELAY + 2)
+        b.read(dm.A_K)
+        b.write(dm.A_DELAY + 2, 90)
+        b.write(dm.A_SPECTRUM_SHIFT, 7)
+    return b.finish()
+
+
 SCENARIOS = {"workload": workload, "delay": delay, "gaps": gaps, "estimator": estimator,
              "phase180": phase180, "k_loop": k_loop, "link": link, "reset": reset,
              "converge": converge, "qam_loop": qam_loop, "tone_loop": tone_loop, "tone_control": tone_control,
-             "tone_capture": tone_capture}
+             "tone_capture": tone_capture, "reset_entry_ready": reset_entry_ready}
