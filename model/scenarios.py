@@ -889,6 +889,145 @@ def tone_control(p, taps):
 
 # ECO1: SEQUENCER, LINK AND TAPS
 
+def _expect(checks, record, value, mask, what):
+    """A read whose result vector generation must find checked and equal to the specification's value."""
+    checks.append((record, value & dm.MASK32, mask, what))
+
+
+def _check_reads(checks):
+    for record, value, mask, what in checks:
+        got, got_mask = record["result"]
+        if got_mask & mask != mask:
+            raise RuntimeError("%s is left unchecked in bits 0x%08x (mask 0x%08x)" % (what, mask & ~got_mask, got_mask))
+        if (got ^ value) & mask:
+            raise RuntimeError("%s reads 0x%08x, the specification gives 0x%08x in bits 0x%08x"
+                               % (what, got, value & mask, mask))
+
+
+def _cross_alone(bins, shift):
+    """Cross-spectra of one sweep's bins, which a processing with replace set writes as the averages."""
+    spectrum = np.clip(bins >> shift, -32768, 32767)
+    cross = np.zeros((4, 64, 2), dtype=np.int64)
+    for pair, (first, second) in enumerate(dm.PAIRS):
+        ar, ai = spectrum[first, :, 0], spectrum[first, :, 1]
+        br, bi = spectrum[second, :, 0], spectrum[second, :, 1]
+        cross[pair, :, 0] = (ar * br + ai * bi) >> 1
+        cross[pair, :, 1] = (ai * br - ar * bi) >> 1
+    return cross
+
+
+def _into_processing(b, into):
+    """Advance to the edge before the one into cycles after the next bank swap that starts a processing."""
+    if into < 10:
+        raise RuntimeError("a write %d cycles into a processing comes before the model knows of it" % into)
+    while True:
+        start = b.run_to_event("start", into)
+        b._prepare(b.cursor)
+        process = b.model.processing
+        if process is not None and process["start"] == start + 1:
+            return process
+        b.at(start + 64)
+
+
+def _delay_write(b, checks, address, value, into=None, after_done=None):
+    """A firmware delay write with its data word taken into cycles into the next processing, or after_done cycles
+    after the next sweep_done and before its sweep_start. The processing of the sweep recorded before it ends
+    without an update and without counting, and the delay stands over the next E_d + 1."""
+    name = "DELAY_%s" % dm.TRIBUTARIES[address - dm.A_DELAY].upper()
+    if into is not None:
+        process = _into_processing(b, into)
+        edge = b.write(address, value, exact=True)
+        if edge != process["start"] + into:
+            raise RuntimeError("%s taken at %d, not %d into the processing from %d" % (name, edge, into, process["start"]))
+        end = process["end"]
+        what = "%s written %d cycles into a processing" % (name, into)
+    else:
+        done = b.run_to_event("done", after_done - 1)
+        edge = b.write(address, value, exact=True)
+        if edge != done + after_done:
+            raise RuntimeError("%s taken at %d, not E_d %d + %d" % (name, edge, done, after_done))
+        end = done + dm.SWEEP_GAP + 1 + dm.PROCESSING_CYCLES
+        what = "%s written at E_d + %d" % (name, after_done)
+    updates = b.model.update_count
+    processed = len(b.model.processing_log)
+
+    while b.cursor < end - 480:
+        b.read(dm.A_EST_STATUS, gap=480)
+    b.at(end + dm.READ_WINDOW_BEFORE + 8)
+    _expect(checks, b.read(dm.A_EST_STATUS), 0, 0xF4, "EST_STATUS after the processing, %s" % what)
+    for pair in range(4):
+        b.read(dm.A_RESIDUAL + pair)
+    b.read(dm.A_K_EST)
+    b.read(dm.A_K_EST + 1)
+
+    # The sweep in flight at the write (or the next one) is stale, and no update is written at its E_d + 1.
+    b.run_to_event("done", 12)
+    _expect(checks, b.read(address), value, dm.MASK32, "%s after E_d + 1 of the stale sweep, %s" % (name, what))
+    _expect(checks, b.read(dm.A_UPDATE_COUNT), updates, dm.MASK32, "UPDATE_COUNT, %s" % what)
+    k_x = b.read(dm.A_K)
+    if into is not None:
+        # That processing's residuals and k stand.
+        log = b.model.processing_log
+        if len(log) != processed + 1 or log[-1][0] != end:
+            raise RuntimeError("the processing that %s met did not end at %d" % (name, end))
+        if not any(log[-1][1]):
+            raise RuntimeError("the processing that %s met gives residuals of 0" % name)
+        _expect(checks, k_x, log[-1][2][0], dm.MASK32, "K_X after E_d + 2, %s" % what)
+    return edge
+
+
+def _replaced(b, checks, edge, run_count, pending):
+    """The first sweep recorded after the write at edge is processed with replace set."""
+    process = _processing(b)
+    sweep = process["sweep"]
+    later = [other for other in b.model.sweeps if other.start > edge and not other.stale]
+    if not later or sweep is not later[0]:
+        raise RuntimeError("the first processing after the write at %d is of the sweep from %d" % (edge, sweep.start))
+    shift = b.model.spectrum_shift
+    # The estimator leaves the averages alone once the processing has ended, so the reads answer at once.
+    b.run_to_processing_end()
+    _expect(checks, b.read(dm.A_EST_STATUS, gap=TOP_READ_GAP), run_count << 4 | pending << 2, 0xF4,
+            "EST_STATUS after the first processing of a sweep from after the write at %d" % edge)
+    alone = _cross_alone(sweep.bins, shift)
+    for pair, bin_ in ((0, 32), (3, 5)):
+        address = dm.A_CROSS + 2 * (64 * pair + bin_)
+        what = "CROSS[%d] after the first processing of a sweep from after the write at %d" % (64 * pair + bin_, edge)
+        _expect(checks, b.read(address, gap=TOP_READ_GAP), int(alone[pair, bin_, 0]), dm.MASK32, what + ", LO")
+        _expect(checks, b.read(address + 1, gap=TOP_READ_GAP), int(alone[pair, bin_, 1]), dm.MASK32, what + ", HI")
+
+
+def delay_write_processing(p, taps):
+    # Delay writes that meet the processing of a sweep recorded before them: XQ and YI during the processing,
+    # YQ between sweep_done and sweep_start, at SETTLE 1 and 2, on the QAM signal with TONE_PHASE set.
+    valid, data = _qam_signal(p, p["cycles"])
+    b = Builder(valid, data, taps=taps)
+    _eco1(b)
+    checks = []
+    settle_one = control_word(loop_shift=0, settle=1, tone_phase=1)
+    settle_two = control_word(loop_shift=0, settle=2, tone_phase=1)
+    _tone_settings(b, p["beats_per_bin"] * taps, p["tone_step"])
+    b.write(dm.A_EST_CONTROL, settle_one)
+    firmware = p["firmware_delays"]
+
+    # Two sweeps complete and the first is processed, so the averages have been written once.
+    b.run_through_processing()
+    edge = _delay_write(b, checks, dm.A_DELAY + 1, firmware[0], into=p["into_processing"])
+    _replaced(b, checks, edge, 0, 1)
+
+    # The update of that processing is written, and the sweep in flight is stale.
+    b.run_to_event("done", 30)
+    edge = _delay_write(b, checks, dm.A_DELAY + 3, firmware[1], after_done=p["after_done"])
+    b.write(dm.A_EST_CONTROL, settle_two)
+    _replaced(b, checks, edge, 1, 0)
+
+    # At SETTLE 2 the processing that the write meets would otherwise leave RUN_COUNT at 1 and replace clear.
+    edge = _delay_write(b, checks, dm.A_DELAY + 2, firmware[2], into=p["into_processing"])
+    _replaced(b, checks, edge, 1, 0)
+    b.finish()
+    _check_reads(checks)
+    return b
+
+
 def _reset_entry(b, start, length, lost, offered):
     """Words taken at the given edges after start, then one offered from start + 3 that the link must take at
     edge 4 of the reset's end. offered is (address, None) for a read or (address, value) for a write."""
@@ -949,4 +1088,5 @@ def reset_entry_ready(p, taps):
 SCENARIOS = {"workload": workload, "delay": delay, "gaps": gaps, "estimator": estimator,
              "phase180": phase180, "k_loop": k_loop, "link": link, "reset": reset,
              "converge": converge, "qam_loop": qam_loop, "tone_loop": tone_loop, "tone_control": tone_control,
-             "tone_capture": tone_capture, "reset_entry_ready": reset_entry_ready}
+             "tone_capture": tone_capture, "delay_write_processing": delay_write_processing,
+             "reset_entry_ready": reset_entry_ready}
