@@ -1028,6 +1028,123 @@ def delay_write_processing(p, taps):
     return b
 
 
+def _watch(b):
+    """Edge by edge, what the model holds that its reads leave unchecked: whether a processing runs, the previous
+    bank's valid flag, an uncertain estimator and RUN_COUNT."""
+    seen = {}
+    step = b.model._step
+
+    def watched():
+        step()
+        model = b.model
+        seen[model.edge] = (model.processing is not None, model.previous_valid, model.uncertain,
+                            model.estimate.run_count)
+
+    b.model._step = watched
+    return seen
+
+
+def _quiet_status(polls, seen):
+    """EST_STATUS.PROCESSING is 0, and RUN_COUNT (which the model leaves unchecked at AUTO_DELAY 0) holds the
+    model's count, in a read whose window lies two edges or more from every processing."""
+    for action, record in polls:
+        states = [seen.get(edge) for edge in range(action[0] - dm.READ_WINDOW_BEFORE - 2, record["end"] + 3)]
+        if None in states or any(state[0] or state[2] for state in states):
+            continue
+        counts = {state[3] for state in states}
+        if len(counts) == 1:
+            action[3] = (action[3] & ~0xF2) | counts.pop() << 4
+            action[4] |= 0xF2
+
+
+def _in_flight(b):
+    while True:
+        b._prepare(b.cursor)
+        if b.model.in_flight is not None:
+            return b.model.in_flight
+        b.wait(32)
+
+
+def _restart(b, checks, polls, control, start, disable, k_x):
+    """ENABLE falls during the sweep in flight and rises again so that E_s comes start cycles from that sweep's
+    E_d. The dropped sweep is not counted, the new one runs to its own end, and no invalid bank is processed."""
+    dropped = _in_flight(b)
+    b.at(dropped.start + disable)
+    done = b.next_sweep_done()
+    if done - b.cursor < 400 + 60:
+        raise RuntimeError("ENABLE falls at %d, within 400 beats of E_d %d" % (b.cursor, done))
+    _expect(checks, b.read(dm.A_K), k_x, dm.MASK32, "K_X before ENABLE falls ahead of E_d %d" % done)
+    count = b.model.sweep_count
+    processed = len(b.model.processing_log)
+    b.write(dm.A_EST_CONTROL, control & ~1)
+    b.at(done + start - dm.ENABLE_START - 1)
+    edge = b.write(dm.A_EST_CONTROL, control, exact=True)
+    if edge + dm.ENABLE_START != done + start:
+        raise RuntimeError("ENABLE taken at %d for E_s %d, not E_d %d %+d" % (edge, edge + dm.ENABLE_START, done, start))
+
+    # Polls every 80 cycles past the end of the new sweep.
+    episode = []
+    while b.cursor < done + 3150:
+        status = b.read(dm.A_EST_STATUS, gap=24)
+        b.read(window(0, dm.W_STATUS), gap=56)
+        episode.append((status, b.reads[-2][0]))
+    new = [sweep for sweep in b.model.sweeps if sweep.start == done + start]
+    if len(new) != 1 or not new[0].completed or new[0].done_edge is None:
+        raise RuntimeError("no sweep from E_s %d ran to its end" % (done + start))
+    if len(b.model.processing_log) != processed:
+        raise RuntimeError("a processing ended between ENABLE falling ahead of E_d %d and the next sweep" % done)
+    for status, action in episode:
+        header = action[0]
+        if done + 8 < header - dm.READ_WINDOW_BEFORE and status["end"] < new[0].done_edge - 2:
+            _expect(checks, status, count << 16, 0xFFFF0000,
+                    "SWEEP_COUNT before the end of the sweep from E_s = E_d %+d" % start)
+        elif header - dm.READ_WINDOW_BEFORE > new[0].done_edge + 2:
+            _expect(checks, status, (count + 1) << 16, 0xFFFF0000,
+                    "SWEEP_COUNT after the end of the sweep from E_s = E_d %+d" % start)
+        polls.append((action, status))
+    _expect(checks, b.read(dm.A_K), k_x, dm.MASK32, "K_X after the sweep from E_s = E_d %+d" % start)
+
+
+def enable_restart(p, taps):
+    # ENABLE falls more than 400 beats before a sweep's end and rises again with E_s from E_d - 5 to E_d, at the
+    # shortest dwell with AUTO_K alone, polling EST_STATUS and window 0 STATUS every 80 cycles.
+    rng = np.random.default_rng(p["seed"])
+    cycles = p["cycles"]
+    valid, data = _stimulus(cycles, signals.random_traffic(rng, cycles, -100, 100))
+    b = Builder(valid, data, taps=taps)
+    seen = _watch(b)
+    checks = []
+    polls = []
+    control = control_word(auto_delay=0, loop_shift=0, avg_shift=0, settle=4)
+    b.write(dm.A_DWELL, b.model.dwell_min)
+    b.write(dm.A_EST_CONTROL, control)
+
+    # The first sweep is processed and its k written at the next E_d + 2, then firmware sets K_X.
+    b.run_through_processing()
+    b.run_to_event("done", 12)
+    b.write(dm.A_K, p["firmware_k"] & 0x3FF)
+    k_x = dm.signed(p["firmware_k"], 10)
+    for start in p["starts"]:
+        _restart(b, checks, polls, control, start, p["disable_into_sweep"], k_x)
+
+    # The last new sweep is processed, and its k is written at the next E_d + 2.
+    process = _processing(b)
+    b.run_to_processing_end()
+    b.read(dm.A_EST_STATUS)
+    b.run_to_event("done", 12)
+    if b.model.processing_log[-1][0] != process["end"]:
+        raise RuntimeError("the processing from %d did not end" % process["start"])
+    _expect(checks, b.read(dm.A_K), b.model.processing_log[-1][2][0], dm.MASK32, "K_X after the last processing")
+    b.finish()
+
+    for edge, (running, valid_bank, _, _) in seen.items():
+        if running and not valid_bank:
+            raise RuntimeError("a processing runs at %d with the previous bank invalid" % edge)
+    _quiet_status(polls, seen)
+    _check_reads(checks)
+    return b
+
+
 def _reset_entry(b, start, length, lost, offered):
     """Words taken at the given edges after start, then one offered from start + 3 that the link must take at
     edge 4 of the reset's end. offered is (address, None) for a read or (address, value) for a write."""
@@ -1089,4 +1206,4 @@ SCENARIOS = {"workload": workload, "delay": delay, "gaps": gaps, "estimator": es
              "phase180": phase180, "k_loop": k_loop, "link": link, "reset": reset,
              "converge": converge, "qam_loop": qam_loop, "tone_loop": tone_loop, "tone_control": tone_control,
              "tone_capture": tone_capture, "delay_write_processing": delay_write_processing,
-             "reset_entry_ready": reset_entry_ready}
+             "enable_restart": enable_restart, "reset_entry_ready": reset_entry_ready}
