@@ -1145,6 +1145,63 @@ def enable_restart(p, taps):
     return b
 
 
+def estimator_taps(p, taps):
+    # Lane l of tributary t carries l + 1 + 3 t, so bin 32 at frequency 0 and the moments count the lanes that
+    # the taps take. At setting 64 output lane i is input lane i - 3.
+    cycles = p["cycles"]
+    data = np.zeros((cycles, 4, signals.LANES), dtype=np.int64)
+    for t in range(4):
+        for lane in range(signals.LANES):
+            data[:, t, lane] = lane + 1 + 3 * t
+    valid, data = _stimulus(cycles, data)
+    b = Builder(valid, data, taps=taps)
+    checks = []
+    dwell = p["dwell"]
+    # ENABLE falls before the first E_s after reset.
+    b.write(dm.A_EST_CONTROL, control_word(enable=0, auto_delay=0, auto_k=0), gap=0)
+    b.write(dm.A_DWELL, dwell, gap=0)
+    b.write(dm.A_TONE_CENTER, 0)
+    b.write(dm.A_MOMENT_LOG2, p["moment_log2"])
+    edge = b.write(dm.A_EST_CONTROL, control_word(auto_delay=0, auto_k=0))
+    start = edge + dm.ENABLE_START
+    _expect(checks, b.read(dm.A_BUILD), taps | 48 * taps << 4, dm.MASK32, "BUILD")
+
+    b.at(start + p["status_after"])
+    status = b.read(dm.A_EST_STATUS)
+    sweep = b.model.sweeps[0]
+    beats = 64 * dwell // taps
+    if sweep.start != start or sweep.beats != beats or sweep.done_edge != start + beats + 5:
+        raise RuntimeError("first sweep from %d, %d beats, E_d %s" % (sweep.start, sweep.beats, sweep.done_edge))
+    _expect(checks, status, int(sweep.done_edge < status["header"] - dm.READ_WINDOW_BEFORE) << 16, 0xFFFF0000,
+            "SWEEP_COUNT %d cycles after the first E_s" % p["status_after"])
+    b.at(sweep.done_edge + dm.SWEEP_GAP + 8)
+    bins = [b.read(window(t, dm.W_BIN + 64)) for t in range(4)]
+    high = b.read(window(0, dm.W_BIN + 65))
+    b.read64(window(0, dm.W_MOMENT_OWN))
+    own = b.reads[-2][1]
+    own_high = b.reads[-1][1]
+    for t in range(4):
+        b.read64(window(t, dm.W_MOMENT_CROSS))
+    b.read(window(0, dm.W_STATUS))
+    b.finish()
+
+    lanes = [tap * signals.LANES // taps for tap in range(taps)]
+    for t in range(4):
+        power = sum(((lane - 3) % signals.LANES + 1 + 3 * t) ** 2 for lane in lanes)
+        _expect(checks, bins[t], dwell // taps * power * 127, dm.MASK32, "BIN[32] LO of %s" % dm.TRIBUTARIES[t])
+        if t == 0:
+            figures = p["figures"].get(str(taps))
+            moment = min(1 << p["moment_log2"], beats) * power
+            if figures is not None and figures != [beats, dwell // taps * power * 127, moment]:
+                raise RuntimeError("at %d taps: %d beats, bin 32 %d, moment %d, against %s"
+                                   % (taps, beats, dwell // taps * power * 127, moment, figures))
+            _expect(checks, own, moment, dm.MASK32, "MOMENT_OWN LO of XI")
+    _expect(checks, high, 0, dm.MASK32, "BIN[32] HI of XI")
+    _expect(checks, own_high, 0, dm.MASK32, "MOMENT_OWN HI of XI")
+    _check_reads(checks)
+    return b
+
+
 def _reset_entry(b, start, length, lost, offered):
     """Words taken at the given edges after start, then one offered from start + 3 that the link must take at
     edge 4 of the reset's end. offered is (address, None) for a read or (address, value) for a write."""
@@ -1206,4 +1263,5 @@ SCENARIOS = {"workload": workload, "delay": delay, "gaps": gaps, "estimator": es
              "phase180": phase180, "k_loop": k_loop, "link": link, "reset": reset,
              "converge": converge, "qam_loop": qam_loop, "tone_loop": tone_loop, "tone_control": tone_control,
              "tone_capture": tone_capture, "delay_write_processing": delay_write_processing,
-             "enable_restart": enable_restart, "reset_entry_ready": reset_entry_ready}
+             "enable_restart": enable_restart, "reset_entry_ready": reset_entry_ready,
+             "estimator_taps": estimator_taps}
