@@ -287,7 +287,7 @@ OWN_CHECKS := check-four-state check-latency check-scan-shift-tributary check-ta
     check-scan-shift-deskew_reduced check-targets-deskew_reduced check-ir-sum-deskew_reduced \
     check-flat-timing-deskew_reduced check-four-state-eco1 check-latency-eco1 check-pins-eco1 check-frozen-eco1 \
     $(foreach revision,$(ECO1_REVISIONS),check-scan-shift-$(revision) check-targets-$(revision) \
-    check-ir-sum-$(revision) check-flat-timing-$(revision)) handoff
+    check-ir-sum-$(revision) check-flat-timing-$(revision)) check-taps handoff
 LEVEL_RESULTS = $(foreach level,tributary deskew deskew_reduced $(ECO1_REVISIONS),build/$(level)/6_final.gds \
     build/$(level)/reports/final_func.rpt build/$(level)/reports/final_shift.rpt \
     build/$(level)/reports/clock_regions.rpt) build/tributary/views/tributary.lef build/deskew/views/deskew.lef \
