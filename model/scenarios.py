@@ -1183,7 +1183,15 @@ def estimator_taps(p, taps):
     for t in range(4):
         b.read64(window(t, dm.W_MOMENT_CROSS))
     b.read(window(0, dm.W_STATUS))
+
+    # Each partition holds the settings that the sweep took.
+    copies = [(window(t, offset), value) for t, offset, value in
+              ((1, dm.W_DWELL, dwell), (2, dm.W_TONE_CENTER, 0), (3, dm.W_MOMENT_LOG2, p["moment_log2"]),
+               (0, dm.W_TONE_STEP, dm.TONE_STEP_RESET))]
+    copies = [(b.read(address), value, address) for address, value in copies]
     b.finish()
+    for record, value, address in copies:
+        _expect(checks, record, value, dm.MASK32, "partition copy at 0x%04x" % address)
 
     lanes = [tap * signals.LANES // taps for tap in range(taps)]
     for t in range(4):
