@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import pathlib
 import re
 import statistics
@@ -117,6 +118,137 @@ def check_liberty(arguments):
         fail(f"{len(misses)} clock-to-output arcs are not in corner order")
 
 
+# ENABLE
+# A delivered view must carry the setup and hold of the scan enable, or mode shift at the chip does not time it.
+def enable_checks(path, cell_name, pin_name, clock):
+    library = parse_liberty(path)
+    cells = [group for group in library[3] if group[0] == "cell"]
+    if [cell[1] for cell in cells] != [cell_name]:
+        fail(f"{path}: cells {[cell[1] for cell in cells]}, expected {cell_name}")
+    found = [pin for pin in pins(cells[0]) if pin[1] == pin_name]
+    if len(found) != 1 or found[0][2].get("direction") != "input":
+        fail(f"{path}: no input pin {pin_name}")
+    checks = {}
+    for timing in found[0][3]:
+        kind = timing[2].get("timing_type")
+        if timing[0] != "timing" or kind not in ("setup_rising", "hold_rising"):
+            continue
+        if timing[2].get("related_pin") != clock:
+            fail(f"{path}: {pin_name} {kind} is related to {timing[2].get('related_pin')}, not {clock}")
+        values = []
+        for table in timing[3]:
+            if table[0] in ("rise_constraint", "fall_constraint"):
+                values += [float(value) for value in
+                           re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", table[2].get("values", ""))]
+        if not values:
+            fail(f"{path}: {pin_name} {kind} has no values")
+        checks[kind] = values
+    return checks
+
+
+def check_enable(arguments):
+    misses = []
+    for path in arguments.views:
+        checks = enable_checks(path, arguments.cell, arguments.pin, arguments.clock)
+        absent = [kind for kind in ("setup_rising", "hold_rising") if kind not in checks]
+        if absent:
+            misses.append(path)
+            print(f"check_handoff: {path}: {arguments.pin} has no {' or '.join(absent)}")
+            continue
+        print(f"check_handoff: {path}: {arguments.pin} setup "
+              f"{' / '.join(f'{value:.1f}' for value in checks['setup_rising'])} ps, hold "
+              f"{' / '.join(f'{value:.1f}' for value in checks['hold_rising'])} ps to {arguments.clock}")
+    if misses:
+        fail(f"{len(misses)} of {len(arguments.views)} views have no setup and hold on {arguments.pin}")
+
+
+# FUNCTIONAL ARCS
+# The view with the enable timed must equal the functional view of its database in everything but the enable's
+# own timing groups. Groups are matched by kind, name and the timing attributes, so a difference is named.
+# The scan flops' checks on SI have when conditions on SE, which case analysis of scan_en at 0 turns off. With
+# the enable timed they count as well, so a scan input's setup or hold may only grow, never shrink.
+CHECK_TYPES = ("setup_rising", "hold_rising")
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+
+
+def without_timing(group, pin_name):
+    kind, name, attributes, children = group
+    if kind == "pin" and name == pin_name:
+        return (kind, name, attributes, [child for child in children if child[0] != "timing"])
+    return (kind, name, attributes, [without_timing(child, pin_name) for child in children])
+
+
+def keyed(children):
+    groups = {}
+    for child in children:
+        label = child[0] + (f"({child[1]})" if child[1] else "")
+        if child[0] == "timing":
+            label += "[" + " ".join(child[2][key] for key in ("related_pin", "timing_type", "timing_sense")
+                                    if child[2].get(key)) + "]"
+        count = sum(1 for key in groups if key[0] == label)
+        groups[(label, count)] = child
+    return groups
+
+
+def compare_groups(left, right, place, context, arguments, found, grown):
+    if left[0] == "pin":
+        context = dict(context, pin=left[1])
+    elif left[0] == "timing":
+        context = dict(context, check=left[2].get("timing_type"))
+    for key in sorted(set(left[2]) | set(right[2])):
+        first, second = left[2].get(key), right[2].get(key)
+        if first == second:
+            continue
+        if key == "values" and context.get("check") in CHECK_TYPES and \
+                any(fnmatch.fnmatchcase(context.get("pin", ""), pattern) for pattern in arguments.conditional):
+            before = [float(value) for value in NUMBER.findall(first or "")]
+            after = [float(value) for value in NUMBER.findall(second or "")]
+            if before and len(before) == len(after) and all(b >= a for a, b in zip(before, after)):
+                grown.append((max(b - a for a, b in zip(before, after)), place))
+                continue
+        found.append(f"{place}: {key} {first} against {second}")
+    left_children = keyed(left[3])
+    right_children = keyed(right[3])
+    for key in left_children.keys() | right_children.keys():
+        here = f"{place}/{key[0]}" + (f"#{key[1]}" if key[1] else "")
+        if key not in right_children:
+            found.append(f"{here}: only in the first")
+        elif key not in left_children:
+            found.append(f"{here}: only in the second")
+        else:
+            compare_groups(left_children[key], right_children[key], here, context, arguments, found, grown)
+
+
+def count_timing(group):
+    return sum(1 for child in group[3] if child[0] == "timing") + sum(count_timing(child) for child in group[3])
+
+
+def check_functional(arguments):
+    functional = parse_liberty(arguments.functional)
+    timed = parse_liberty(arguments.timed)
+    for path, library in ((arguments.functional, functional), (arguments.timed, timed)):
+        cells = [group for group in library[3] if group[0] == "cell"]
+        if [cell[1] for cell in cells] != [arguments.cell]:
+            fail(f"{path}: cells {[cell[1] for cell in cells]}, expected {arguments.cell}")
+    stripped = without_timing(timed, arguments.pin)
+    found = []
+    grown = []
+    compare_groups(without_timing(functional, arguments.pin), stripped, "library", {}, arguments, found, grown)
+    taken = count_timing(timed) - count_timing(stripped)
+    print(f"check_handoff: {arguments.timed}: {taken} timing groups of {arguments.pin} taken out, "
+          f"{count_timing(stripped)} compared with {arguments.functional}")
+    for increase, place in sorted(grown, reverse=True)[:arguments.show]:
+        print(f"check_handoff: grown by {increase:.1f} ps: {place}")
+    if grown:
+        print(f"check_handoff: {len(grown)} checks of {' '.join(arguments.conditional)} grown, by at most "
+              f"{max(increase for increase, place in grown):.1f} ps")
+    if found:
+        for line in sorted(found)[:arguments.show]:
+            print(f"check_handoff: differs: {line}")
+        fail(f"{len(found)} differences in the functional arcs")
+    print("check_handoff: every other arc equal")
+
+
 # GDS
 # Every cell must hold shapes, or a child that does, except the fake SRAMs, which have no layout. Each partition
 # must be placed in the top with layout of its own.
@@ -189,6 +321,22 @@ def main():
     liberty.add_argument("--cell", required=True)
     liberty.add_argument("--ratio", type=float, default=0.9, help="largest fast over slow arc")
     liberty.set_defaults(run=check_liberty)
+
+    enable = commands.add_parser("enable", help="setup and hold on the scan enable")
+    enable.add_argument("views", nargs="+")
+    enable.add_argument("--cell", required=True)
+    enable.add_argument("--pin", default="scan_en")
+    enable.add_argument("--clock", default="clk")
+    enable.set_defaults(run=check_enable)
+
+    functional = commands.add_parser("functional", help="two views equal but for the enable's checks")
+    functional.add_argument("functional")
+    functional.add_argument("timed")
+    functional.add_argument("--cell", required=True)
+    functional.add_argument("--pin", default="scan_en")
+    functional.add_argument("--conditional", nargs="*", default=["scan_in*"], help="inputs whose checks may only grow")
+    functional.add_argument("--show", type=int, default=10, help="differences printed")
+    functional.set_defaults(run=check_functional)
 
     gds = commands.add_parser("gds", help="partitions merged, no cell without layout")
     gds.add_argument("gds")
