@@ -15,7 +15,7 @@ HANDOFF_FILES_$(1) := $$(addprefix build/handoff/$(1)/,$(1).lef $(1).gds \
     $$(foreach corner,$$(HANDOFF_CORNERS),$(1)_$$(corner).spef) $$(foreach mode,$$(HANDOFF_MODES),$(1).$$(mode).sdc) \
     $(1).pins.csv README)
 HANDOFF_SOURCES_$(1) := build/$(1)/6_final.odb build/$(1)/6_final.gds $$(addprefix build/$(1)/views/,$(2).lef \
-    $$(foreach corner,$$(HANDOFF_CORNERS),$(2)_$$(corner).lib $(2)_$$(corner).spef) $(2).v \
+    $$(foreach corner,$$(HANDOFF_CORNERS),scan/$(2)_$$(corner).lib $(2)_$$(corner).spef) $(2).v \
     $$(foreach mode,$$(HANDOFF_MODES),$(2).$$(mode).sdc))
 
 # The views stage writes these beside the abstract.
@@ -31,11 +31,12 @@ build/handoff/$(1)/$(1).gds: build/$(1)/6_final.gds scripts/check_handoff.py
 	$$(PYTHON_EXE) scripts/check_handoff.py gds $$< --top $(2) $$(addprefix --partition ,$$(HANDOFF_PARTITIONS))
 	cp $$< $$@
 
+# The Liberty views are those with scan_en timed, so that mode shift at the chip times the enable.
 $$(foreach corner,$$(HANDOFF_CORNERS),build/handoff/$(1)/$(1)_$$(corner).lib) &: \
-    $$(foreach corner,$$(HANDOFF_CORNERS),build/$(1)/views/$(2)_$$(corner).lib) scripts/check_handoff.py
+    $$(foreach corner,$$(HANDOFF_CORNERS),build/$(1)/views/scan/$(2)_$$(corner).lib) scripts/check_handoff.py
 	mkdir -p $$(@D)
 	$$(PYTHON) scripts/check_handoff.py liberty $$(filter %.lib,$$^) --cell $(2)
-	$$(foreach corner,$$(HANDOFF_CORNERS),cp build/$(1)/views/$(2)_$$(corner).lib build/handoff/$(1)/$(1)_$$(corner).lib &&) true
+	$$(foreach corner,$$(HANDOFF_CORNERS),cp build/$(1)/views/scan/$(2)_$$(corner).lib build/handoff/$(1)/$(1)_$$(corner).lib &&) true
 
 build/handoff/$(1)/$(1).v: build/$(1)/views/$(2).v
 	mkdir -p $$(@D)
@@ -66,9 +67,11 @@ build/handoff/$(1)/README: flow/handoff_readme.txt
 	sed -e 's/@REVISION@/$(1)/g' -e 's/@CELL@/$(2)/g' $$< > $$@
 
 # Under .SECONDARY, make passes over a deleted view once its copy exists, so the sources are checked as well.
+# Every delivered Liberty view must carry the setup and hold of scan_en.
 .PHONY: handoff-$(1)
 handoff-$(1): $$(HANDOFF_FILES_$(1))
 	$$(PYTHON) scripts/check_handoff.py folder build/handoff/$(1) $$(notdir $$^) --sources $$(HANDOFF_SOURCES_$(1))
+	$$(PYTHON) scripts/check_handoff.py enable $$(filter %.lib,$$^) --cell $(2)
 endef
 
 $(eval $(call handoff_revision,deskew,deskew))

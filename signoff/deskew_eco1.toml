@@ -39,7 +39,8 @@ model = ["rtl/sim/fakeregfile_64x64.sv"]
 name = "tributary"
 lef = "build/tributary/views/tributary.lef"
 gds = "build/tributary/6_final.gds"
-lib = { slow = "build/tributary/views/tributary_slow.lib", typical = "build/tributary/views/tributary_typical.lib", fast = "build/tributary/views/tributary_fast.lib" }
+# The partition's views with scan_en timed, so that mode shift times the enable at its pins
+lib = { slow = "build/tributary/views/scan/tributary_slow.lib", typical = "build/tributary/views/scan/tributary_typical.lib", fast = "build/tributary/views/scan/tributary_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
