@@ -198,17 +198,16 @@ $(eval $(call level_views,deskew))
 
 # The views above hold scan_en at 0, so they carry no check on it, and the top's placement reads them as they are.
 # The hand-off's Liberty, and the partition's that the tops' sign-off reads, time the enable as placement does, a
-# top's on the partition's. Each must equal the view above of its corner but for the enable's checks, and the scan
-# inputs' checks, which may only grow. $(1) is the folder under build, $(2) the design.
+# top's on the partition's. checks.txt is written once each has setup and hold on scan_en and equals the view above
+# of its corner but for the enable's checks and the scan inputs', which may only grow. $(1) is the folder under
+# build, $(2) the design.
 TRIBUTARY_SCAN_VIEWS := $(foreach view,slow typical fast,build/tributary/views/scan/tributary_$(view).lib)
 
 define scan_views
-build/$(1)/scan_views.stamp: FORCE | build/$(1)/6_final.odb build/$(1)/views/$(2).lef \
-    $(if $(filter deskew,$(2)),$(TRIBUTARY_SCAN_VIEWS))
+build/$(1)/scan_views.stamp: FORCE | build/$(1)/6_final.odb $(if $(filter deskew,$(2)),build/tributary/views/scan/checks.txt)
 	$$(PYTHON) flow/stamp.py $$@ build/$(1)/6_final.odb build/$(1)/6_final.spef flow/scan_views.tcl flow/open.tcl \
 	    flow/platform.tcl flow/settings/grid.tcl \
 	    $$(foreach stage,synth floorplan place route,flow/settings/$(2)/$$(stage).tcl) constraints/$(2).func.sdc \
-	    $$(foreach view,slow typical fast,build/$(1)/views/$(2)_$$(view).lib) scripts/check_handoff.py \
 	    $(if $(filter deskew,$(2)),$(TRIBUTARY_SCAN_VIEWS))
 
 build/$(1)/views/scan/$(2)_slow.lib: build/$(1)/scan_views.stamp
@@ -216,12 +215,16 @@ build/$(1)/views/scan/$(2)_slow.lib: build/$(1)/scan_views.stamp
 	$$(foreach corner,SS TT FF,DESIGN=$(2) BUILD_DIR=build/$(1) VIEW_CORNER=$$(corner) VIEW_SOURCE=6_final \
 	    VIEW_DIR=build/$(1)/views/scan $(if $(filter deskew,$(2)),PARTITION_VIEWS=build/tributary/views/scan) \
 	    $$(OPENROAD) -log build/$(1)/logs/scan_views_$$(corner).log flow/scan_views.tcl &&) true
-	$$(PYTHON) scripts/check_handoff.py enable \
-	    $$(foreach view,slow typical fast,build/$(1)/views/scan/$(2)_$$(view).lib) --cell $(2)
-	$$(foreach view,slow typical fast,$$(PYTHON) scripts/check_handoff.py functional \
-	    build/$(1)/views/$(2)_$$(view).lib build/$(1)/views/scan/$(2)_$$(view).lib --cell $(2) &&) true
 
 build/$(1)/views/scan/$(2)_typical.lib build/$(1)/views/scan/$(2)_fast.lib: build/$(1)/views/scan/$(2)_slow.lib
+
+build/$(1)/views/scan/checks.txt: $$(foreach view,slow typical fast,build/$(1)/views/$(2)_$$(view).lib \
+    build/$(1)/views/scan/$(2)_$$(view).lib) scripts/check_handoff.py
+	$$(PYTHON) scripts/check_handoff.py enable \
+	    $$(foreach view,slow typical fast,build/$(1)/views/scan/$(2)_$$(view).lib) --cell $(2) > $$@.part
+	$$(foreach view,slow typical fast,$$(PYTHON) scripts/check_handoff.py functional \
+	    build/$(1)/views/$(2)_$$(view).lib build/$(1)/views/scan/$(2)_$$(view).lib --cell $(2) >> $$@.part &&) true
+	mv $$@.part $$@
 endef
 $(eval $(call scan_views,tributary,tributary))
 $(foreach level,deskew deskew_reduced deskew_eco1 deskew_reduced_eco1,$(eval $(call scan_views,$(level),deskew)))
@@ -241,8 +244,8 @@ build/tributary/early_views/tributary_fast.lib build/tributary/early_views/tribu
     build/tributary/early_views/tributary.lef
 
 .PHONY: views-tributary views-deskew early-views
-views-tributary: build/tributary/views/tributary.lef build/tributary/views/scan/tributary_slow.lib ;
-views-deskew: build/deskew/views/deskew.lef build/deskew/views/scan/deskew_slow.lib ;
+views-tributary: build/tributary/views/tributary.lef build/tributary/views/scan/checks.txt ;
+views-deskew: build/deskew/views/deskew.lef build/deskew/views/scan/checks.txt ;
 early-views: build/tributary/early_views/tributary.lef ;
 
 # TARGETS
@@ -322,8 +325,7 @@ LEVEL_RESULTS = $(foreach level,tributary deskew deskew_reduced $(ECO1_REVISIONS
     build/$(level)/reports/final_func.rpt build/$(level)/reports/final_shift.rpt \
     build/$(level)/reports/clock_regions.rpt) build/tributary/views/tributary.lef build/deskew/views/deskew.lef \
     build/deskew_reduced/views/deskew.lef $(foreach revision,$(ECO1_REVISIONS),build/$(revision)/views/deskew.lef) \
-    build/tributary/views/scan/tributary_slow.lib \
-    $(foreach level,deskew deskew_reduced $(ECO1_REVISIONS),build/$(level)/views/scan/deskew_slow.lib)
+    $(foreach level,tributary deskew deskew_reduced $(ECO1_REVISIONS),build/$(level)/views/scan/checks.txt)
 VERDICTS := $(foreach config,$(CONFIGS),build/verdicts/$(config).signoff) \
     $(foreach check,$(OWN_CHECKS),build/verdicts/$(check).check)
 

@@ -33,7 +33,8 @@ build/handoff/$(1)/$(1).gds: build/$(1)/6_final.gds scripts/check_handoff.py
 
 # The Liberty views are those with scan_en timed, so that mode shift at the chip times the enable.
 $$(foreach corner,$$(HANDOFF_CORNERS),build/handoff/$(1)/$(1)_$$(corner).lib) &: \
-    $$(foreach corner,$$(HANDOFF_CORNERS),build/$(1)/views/scan/$(2)_$$(corner).lib) scripts/check_handoff.py
+    $$(foreach corner,$$(HANDOFF_CORNERS),build/$(1)/views/scan/$(2)_$$(corner).lib) build/$(1)/views/scan/checks.txt \
+    scripts/check_handoff.py
 	mkdir -p $$(@D)
 	$$(PYTHON) scripts/check_handoff.py liberty $$(filter %.lib,$$^) --cell $(2)
 	$$(foreach corner,$$(HANDOFF_CORNERS),cp build/$(1)/views/scan/$(2)_$$(corner).lib build/handoff/$(1)/$(1)_$$(corner).lib &&) true

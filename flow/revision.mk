@@ -66,9 +66,9 @@ build/$(1)/views/deskew_slow.lib build/$(1)/views/deskew_typical.lib build/$(1)/
 build/$(1)/views/deskew_slow.latency build/$(1)/views/deskew.v: build/$(1)/views/deskew.lef
 
 .PHONY: $(1) views-$(1)
-$(1): build/$(1)/6_final.gds build/$(1)/views/deskew.lef build/$(1)/views/scan/deskew_slow.lib \
+$(1): build/$(1)/6_final.gds build/$(1)/views/deskew.lef build/$(1)/views/scan/checks.txt \
     build/$(1)/reports/final_func.rpt build/$(1)/reports/final_shift.rpt build/$(1)/reports/clock_regions.rpt ;
-views-$(1): build/$(1)/views/deskew.lef build/$(1)/views/scan/deskew_slow.lib ;
+views-$(1): build/$(1)/views/deskew.lef build/$(1)/views/scan/checks.txt ;
 
 # OWN CHECKS
 # The base's checks on the revision's folder, each writing to build/checks/NAME_$(1).

@@ -159,7 +159,8 @@ def check_enable(arguments):
               f"{' / '.join(f'{value:.1f}' for value in checks['setup_rising'])} ps, hold "
               f"{' / '.join(f'{value:.1f}' for value in checks['hold_rising'])} ps to {arguments.clock}")
     if misses:
-        fail(f"{len(misses)} of {len(arguments.views)} views have no setup and hold on {arguments.pin}")
+        fail(f"{len(misses)} of {len(arguments.views)} views have no setup and hold on {arguments.pin}: "
+             f"{', '.join(misses)}")
 
 
 # FUNCTIONAL ARCS
@@ -242,10 +243,10 @@ def check_functional(arguments):
     if grown:
         print(f"check_handoff: {len(grown)} checks of {' '.join(arguments.conditional)} grown, by at most "
               f"{max(increase for increase, place in grown):.1f} ps")
+    # The differences go with the failure, since make writes the output above to a file.
     if found:
-        for line in sorted(found)[:arguments.show]:
-            print(f"check_handoff: differs: {line}")
-        fail(f"{len(found)} differences in the functional arcs")
+        lines = [f"differs: {line}" for line in sorted(found)[:arguments.show]]
+        fail("\ncheck_handoff: ".join(lines + [f"{len(found)} differences in the functional arcs"]))
     print("check_handoff: every other arc equal")
 
 
