@@ -13,6 +13,8 @@ TOKEN = re.compile(r"""
   | (?P<close>\})
   | (?P<space>\s+)
 """, re.VERBOSE)
+CHECK_TYPES = ("setup_rising", "hold_rising")
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 
 
 def fail(message):
@@ -131,15 +133,14 @@ def enable_checks(path, cell_name, pin_name, clock):
     checks = {}
     for timing in found[0][3]:
         kind = timing[2].get("timing_type")
-        if timing[0] != "timing" or kind not in ("setup_rising", "hold_rising"):
+        if timing[0] != "timing" or kind not in CHECK_TYPES:
             continue
         if timing[2].get("related_pin") != clock:
             fail(f"{path}: {pin_name} {kind} is related to {timing[2].get('related_pin')}, not {clock}")
         values = []
         for table in timing[3]:
             if table[0] in ("rise_constraint", "fall_constraint"):
-                values += [float(value) for value in
-                           re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", table[2].get("values", ""))]
+                values += [float(value) for value in NUMBER.findall(table[2].get("values", ""))]
         if not values:
             fail(f"{path}: {pin_name} {kind} has no values")
         checks[kind] = values
@@ -150,7 +151,7 @@ def check_enable(arguments):
     misses = []
     for path in arguments.views:
         checks = enable_checks(path, arguments.cell, arguments.pin, arguments.clock)
-        absent = [kind for kind in ("setup_rising", "hold_rising") if kind not in checks]
+        absent = [kind for kind in CHECK_TYPES if kind not in checks]
         if absent:
             misses.append(path)
             print(f"check_handoff: {path}: {arguments.pin} has no {' or '.join(absent)}")
@@ -168,8 +169,6 @@ def check_enable(arguments):
 # own timing groups. Groups are matched by kind, name and the timing attributes, so a difference is named.
 # The scan flops' checks on SI have when conditions on SE, which case analysis of scan_en at 0 turns off. With
 # the enable timed they count as well, so a scan input's setup or hold may only grow, never shrink.
-CHECK_TYPES = ("setup_rising", "hold_rising")
-NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 
 
 def without_timing(group, pin_name):
