@@ -235,6 +235,8 @@ def check_functional(arguments):
     grown = []
     compare_groups(without_timing(functional, arguments.pin), stripped, "library", {}, arguments, found, grown)
     taken = count_timing(timed) - count_timing(stripped)
+    if taken == 0:
+        fail(f"{arguments.timed}: {arguments.pin} has no timing groups, so it is not timed")
     print(f"check_handoff: {arguments.timed}: {taken} timing groups of {arguments.pin} taken out, "
           f"{count_timing(stripped)} compared with {arguments.functional}")
     for increase, place in sorted(grown, reverse=True)[:arguments.show]:
