@@ -471,6 +471,86 @@ the ECO copies, was seen to find no change between the release netlist and itsel
 to find the changed sinks of one gate swapped by hand (131 sinks, 14 of them only by the ABC proof, and the 41
 other sinks of the gate's fan-out proved equal).
 
+The eco1 revisions are judged on a bench of their own, ``build/eco1/tb/deskew_tb.sv``, which ``make eco1-rtl``
+makes from the frozen bench with ``eco/eco1/tb.patch`` and which ``design_eco1.json`` names. ``tb/deskew_tb.sv``
+and ``design.json`` of release 1.1 are unchanged. The patch adds to the frozen bench:
+
+- ``cfg_req_ready`` must be 0 from the third edge after ``rst_n`` is first sampled low, where the frozen bench
+  checks it from the fourth.
+- An ``OFFER`` line of a script puts a request word on the pins ahead of its cycle, and the run fails if
+  ``cfg_req_ready`` is 1 before that cycle, so the word must wait for the link.
+- ``+test=`` takes several tests separated by commas, which run one after the other. Each test after the first
+  takes its own reset, entered from the state that the test before left.
+- ``ESTIMATOR_TAPS`` can be set by a define, for runs outside the sign-off, whose bench sets no parameter.
+
+Four cases of ``tests/cases/eco1`` cover the mends, with their scenarios in ``model/scenarios.py``. Each scenario
+writes vectors only when the model's reads show the specification's outcome. On the model without the mend,
+``delay_write_processing`` stops with ``automatic update from an uncertain estimator state``. The sign-off's bench
+takes twelve runs at most, so the four cases share one run with ``tone_control``
+(``+test=delay_write_processing,enable_restart,estimator_taps,reset_entry_ready,tone_control``). The bench stops at
+its first failure, so a case that fails early in that run hides the results of the cases after it in the sign-off
+report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input and what it checks
+     - on the eco1 RTL without the mends
+   * - ``reset_entry_ready``
+     - five resets of 4 to 8 edges, from cycle 400 to 2000, that meet an idle link or words taken at the first three
+       edges after ``rst_n`` is first sampled low, each with a word offered from the fourth edge, which the link
+       must leave until edge 4 after the reset
+     - ``cfg_req_ready is not 0 at cycle 403, inside the reset from cycle 400 to 403``. With the patched bench,
+       ``reset`` and ``tone_control`` fail in the same way at cycles 5820 and 26603
+   * - ``delay_write_processing``
+     - the QAM signal at ``DWELL`` 48 ``T``, ``TONE_STEP`` 0x800000 and ``EST_CONTROL`` 0x120F, at ``SETTLE`` 1 and
+       2. ``DELAY_XQ`` and ``DELAY_YI`` are written 30 cycles into a processing, and ``DELAY_YQ`` at ``E_d + 8``,
+       between a sweep's ``sweep_done`` and the start of its processing. The processing must end with
+       ``UPDATE_PENDING`` 0 and ``RUN_COUNT`` 0, the delay and ``UPDATE_COUNT`` must stand over the next
+       ``E_d + 1``, the processing's ``k`` must be written, and the first sweep recorded after the write must
+       replace the averages
+     - ``READ 0x0004 taken at cycle 12213: response is 0x0003000d, expected 0x00030009 under mask 0xffff00fd``
+       (``UPDATE_PENDING`` 1)
+   * - ``enable_restart``
+     - ``DWELL`` 48 ``T`` and ``EST_CONTROL`` 0x4005. ``ENABLE`` falls 1,500 cycles into a sweep and rises with
+       ``E_s`` at ``E_d - 3``, ``E_d - 5``, ``E_d - 4``, ``E_d - 2``, ``E_d - 1`` and ``E_d`` of that sweep, with
+       ``EST_STATUS`` and window 0 ``STATUS`` read every 80 cycles. The dropped sweep must not count in
+       ``SWEEP_COUNT``, the new sweep must run to its end and count, no processing may run with the previous bank
+       invalid, the firmware ``K_X`` must stand and the last new sweep's ``k`` must be written
+     - ``READ 0x0106 taken at cycle 9299: response is 0x00000003, expected 0x00000005 under mask 0x00003e05``
+       (``PREVIOUS_VALID`` 0)
+   * - ``estimator_taps``
+     - lane ``l`` of tributary ``t`` carries ``l + 1 + 3 t`` at ``DWELL`` 192, ``TONE_CENTER`` 0 and
+       ``MOMENT_LOG2`` 6. The case reads ``BUILD``, the sweep's length of ``64 DWELL / T`` beats, bin 32 of every
+       window, ``MOMENT_OWN`` of XI and the partitions' copies of ``DWELL``, ``TONE_CENTER``, ``MOMENT_LOG2`` and
+       ``TONE_STEP``. At four taps that is 3,072 beats a sweep, bin 32 of XI (1,011,936, 0) and ``MOMENT_OWN``
+       10,624
+     - cannot fail at two taps, the partitions' own default. At four taps (``make check-taps``, below): ``READ 0x0004
+       taken at cycle 3147: response is 0x00000001, expected 0x00010001 under mask 0xffff0005``
+
+On the mended eco1 RTL every case passes. ``signoff run signoff/deskew_eco1.toml --only lock,design,bench`` gave
+PASS on 15 of 15 items, with 26.6 s of simulation against the bench's 40 s. No case brings ``RUN_COUNT`` to its stop
+at 15.
+
+Eco1 bench at four taps
+-----------------------
+
+``make check-taps``, one of the own checks of ``make signoff``, builds the eco1 RTL and bench with
+``ESTIMATOR_TAPS`` 4 in ``build/eco1/taps4`` and runs every case of the eco1 bench but ``tone_capture`` on vectors
+written at four taps, each case in a run of its own. The sign-off's bench runs at the delivered two taps, where the
+partitions' own default hides whether the top passes its value down, so this check is the one that shows it.
+``tone_capture`` stays out because at four taps the tone's phase comes from the even bins alone (specification,
+Functional ECO eco1, Settings), and its loop is not expected to pull every tributary in.
+
+The check writes one line a case to ``build/eco1/taps4/runs.txt``, not a ``result.txt`` under ``build/checks``,
+and fails unless every line ends in ``BENCH PASS``. A case whose run stops without a verdict therefore fails, and
+so does a bench that does not build. On the eco1 RTL without the mends 13 of the 15 cases fail, ``estimator_taps``
+among them (above). On the mended eco1 RTL all 15 print ``BENCH PASS``.
+
+The bench is built by Verilator with plain flags, without the sign-off's ``--x-initial unique``, so at four taps
+the registers do not start from the values that the sign-off's runs give them.
+
 Hand-off views
 --------------
 
@@ -488,18 +568,70 @@ Hand-off views
    * - Liberty
      - the cell is ``deskew``, and every output's clock-to-output arc at the smallest load is smaller at TT than at
        SS and at FF than at TT, and at FF at most 0.9 of its value at SS
+   * - Liberty, ``scan_en`` (``enable``)
+     - every delivered view has ``setup_rising`` and ``hold_rising`` on ``scan_en``, related to ``clk``
    * - SPEF
      - the three corner files are byte for byte one extraction
    * - folder
      - exactly the listed views, none empty, and every view that they were copied from still there
 
+The delivered Liberty views are written with ``scan_en`` timed. Mode ``func`` holds ``scan_en`` at 0 by case
+analysis, and OpenSTA's ``write_timing_model`` writes no timing group for a pin held constant, so the functional
+views (``build/LEVEL/views/LEVEL_{slow,typical,fast}.lib``) have a bare ``scan_en`` pin. ``flow/scan_views.tcl``
+(make rule ``scan_views``) writes a second set, ``build/LEVEL/views/scan/LEVEL_{slow,typical,fast}.lib``, for the
+partition and for every top revision, one session a corner, from the final database and its SPEF. It sets
+``::scan_enable_free``, so that ``scan_en`` is timed as placement times it, and a top's session reads the
+partition's views of this set. The hand-off copies these views, and the four top sign-off configurations name the
+partition's (``[[macro]]`` ``tributary``, ``lib``), so that mode ``shift`` times ``scan_en`` at the partitions'
+pins. The functional views are unchanged and still feed the top's placement and clock tree. Placement times
+``scan_en`` at the functional period, where the enable's checks at the partition pins have no function and would
+draw repair.
+
+Each set of timed views must pass two checks before ``build/LEVEL/views/scan/checks.txt`` is written:
+
+- ``enable`` fails a view whose ``scan_en`` lacks ``setup_rising`` or ``hold_rising`` related to ``clk``.
+- ``functional`` compares each timed view with the functional view of the same database and corner, with the
+  timing groups of ``scan_en`` taken out, and fails on any other difference. The one exception is the setup and
+  hold of ``scan_in``, which may only grow: the ``SI`` checks of the ``SDFH`` flops apply only with ``SE`` high, so
+  holding ``scan_en`` at 0 switches them off. On the partition's placed database they grew by up to 35 ps, and on
+  its clock-tree and final databases not at all. A timed view whose ``scan_en`` has no timing group fails as well.
+
+A top's timed views wait for the partition's ``checks.txt``, and the hand-off's Liberty copies and the end of the
+chain wait for that of their own level. ``make handoff-REVISION`` runs ``enable`` once more on the three views that
+it delivers.
+
+On the partition's final database (make at 4 threads, one corner a session) ``functional`` passes at all three
+corners with ``check_handoff: every other arc equal``: 758 groups compared, the 2 groups of ``scan_en`` taken out
+and no ``scan_in`` check grown. Its ``scan_en`` checks are set by the 3,578 scan flops, and those of the 9 clock
+gates fall inside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, rise / fall (ps)
+     - hold, rise / fall (ps)
+   * - SS
+     - 313.1 / 350.8
+     - 133.5 / 148.1
+   * - TT
+     - 263.4 / 307.0
+     - 98.8 / 108.7
+   * - FF
+     - 252.6 / 292.2
+     - 78.1 / 83.8
+
+No top's timed views have been written yet, so neither a top's ``checks.txt`` nor a hand-off folder with these
+views has been made or checked.
+
 On the base, from the databases of ``runs/011`` with the top's views written again without driving cells, every
-check passes. The GDS has 246 cells, ``tributary`` is placed 4 times with 421,597 shapes and 203 child cells of its
-own, and only ``fakeram_256x64`` and ``fakeregfile_64x64`` are empty. The Liberty has 918 clock-to-output arcs, with
-medians of 635.9, 480.9 and 390.7 ps at SS, TT and FF and FF over SS from 0.576 to 0.693. The pin list has 923 pins
-in 959 shapes: 385 on M4 on each of the west and east edges, 69 on M5 on the north edge, 82 on M5 on the south
-edge and 19 M9 straps each of VDD and VSS. The views first written with the SDC's driving cell on every input had
-medians of 643.5, 486.1 and 393.6 ps and a mean register latency of 428.2 ps at SS, against 419.6 ps without it.
+other check passes. The GDS has 246 cells, ``tributary`` is placed 4 times with 421,597 shapes and 203 child cells
+of its own, and only ``fakeram_256x64`` and ``fakeregfile_64x64`` are empty. The Liberty, a functional view with
+``scan_en`` held at 0, has 918 clock-to-output arcs, with medians of 635.9, 480.9 and 390.7 ps at SS, TT and FF and
+FF over SS from 0.576 to 0.693. The pin list has 923 pins in 959 shapes: 385 on M4 on each of the west and east
+edges, 69 on M5 on the north edge, 82 on M5 on the south edge and 19 M9 straps each of VDD and VSS. The views first
+written with the SDC's driving cell on every input had medians of 643.5, 486.1 and 393.6 ps and a mean register
+latency of 428.2 ps at SS, against 419.6 ps without it.
 
 We saw the checks fail on these inputs:
 
@@ -516,9 +648,18 @@ We saw the checks fail on these inputs:
        order
    * - the Liberty cut off after 300,000 characters
      - unparsed text at its line 11514
+   * - the partition's functional views given to ``enable``
+     - ``check_handoff: 3 of 3 views have no setup and hold on scan_en: ...``
+   * - the partition's functional views given to ``functional`` as the timed ones
+     - ``scan_en has no timing groups, so it is not timed``
+   * - the partition's timed view of ``4_cts`` against its functional view of ``6_final``
+     - ``check_handoff: 2546 differences in the functional arcs``
+   * - in make, the partition's functional views of ``4_cts`` put in place of its timed views
+     - make stops at ``checks.txt`` with ``Error 1``
    * - a stray file in ``build/handoff/deskew``
      - ``not a view of the hand-off``
-   * - ``build/deskew/views/deskew_fast.lib`` or ``deskew.shift.sdc`` deleted after a hand-off
+   * - ``build/deskew/views/deskew.shift.sdc``, or the functional ``deskew_fast.lib`` while the hand-off copied
+       it, deleted after a hand-off
      - ``missing or empty``. Make itself passes over the missing view, because ``.SECONDARY`` treats it as an
        intermediate file once its copy exists
    * - the reduced revision before its stage has run
