@@ -308,7 +308,9 @@ the processing has already written. A sweep that had completed before the write 
 rises again.
 
 A sweep during which ``ENABLE`` is written 0 is dropped by the top. Its ``sweep_done``, whenever it comes, is not
-counted in ``SWEEP_COUNT``, schedules no ``sweep_start`` and completes no other sweep.
+counted in ``SWEEP_COUNT``, schedules no ``sweep_start`` and completes no other sweep. Once ``ENABLE`` has
+risen again, it reaches the top's boundary registers at ``E_s + 5`` of the new sweep at the latest, and those
+registers take no ``sweep_done`` from ``E_s`` to ``E_s + 5``.
 
 Processing
 ~~~~~~~~~~
@@ -421,8 +423,9 @@ A sweep is stale if a delay write reaches a partition while it is recorded. Upda
 - A firmware write of a delay makes the sweep in flight stale (or the next one, if it is taken while
   ``EST_STATUS.RUNNING`` is 0: before the first sweep, between ``sweep_done`` and ``sweep_start``, or with ``ENABLE``
   at 0), drops a pending update, sets ``replace`` and clears ``RUN_COUNT``.
-- A processing that a firmware delay write meets, of a sweep recorded before it, ends without counting, without
-  clearing ``replace`` and without an update; its residuals and ``k`` stand.
+- A firmware delay write meets the processing of a sweep recorded before it when it is taken during that
+  processing, or between that sweep's ``sweep_done`` and the start of its processing. Such a processing ends without
+  counting, without clearing ``replace`` and without an update. Its residuals and ``k`` stand.
 
 With ``SETTLE = 1`` an update follows every second sweep. The interface document gives the outcome where a firmware
 write meets an automatic one.
