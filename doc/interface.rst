@@ -322,6 +322,9 @@ Where requests meet
      - A write whose data word is taken at or before ``E_d`` drops the pending update, so only the firmware value is
        written. A write taken after ``E_d`` is forwarded after the automatic write, so the firmware value stands.
        Either way the sweep in flight (or the next one) is stale and averaging restarts.
+   * - firmware write of ``DELAY_*`` during a processing, or between its sweep's ``sweep_done`` and its start
+     - The processing ends without counting in ``RUN_COUNT``, without clearing ``replace`` and without an update.
+       Its residuals and ``k`` stand (specification, Automatic updates).
    * - firmware write of ``K_*`` and an automatic ``k`` update
      - Both are written, in the order they reach the partitions. If they meet in one cycle the automatic write goes
        first. A processing that ends with ``AUTO_K`` at 1 writes ``k`` at the next ``E_d + 2``, even if ``AUTO_K`` is
