@@ -53,10 +53,14 @@ database, and ``make handoff-deskew`` writes the base alone. Every folder holds 
   other cell has layout and that the partition is placed with layout of its own.
 - the LEF abstract.
 - Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one model per corner, each written in an
-  OpenROAD session of its own from the functional SDC without driving cells and with ``scan_en`` timed as placement
-  times it. Every delivered Liberty view carries the setup and hold of ``scan_en`` for mode ``shift``, and its
-  functional arcs are those of mode ``func``. The target checks that every clock-to-output arc at FF lies below 0.9
-  of its value at SS. The Liberty's area is not the outline, which the abstract gives.
+  OpenROAD session of its own from the final database and the functional SDC without driving cells, with
+  ``scan_en`` timed as placement times it and the partitions' views written the same way. Every delivered Liberty
+  view carries the setup and hold of ``scan_en`` for mode ``shift``, those of the partitions' scan flops and clock
+  gates included. Mode ``func`` holds ``scan_en`` at 0 (Clock and modes). The other arcs are those of a model
+  written with ``scan_en`` held at 0, except that the setup and hold of ``scan_in`` may be larger, because the scan
+  flops' checks on ``SI`` with ``SE`` high then count. The target checks that every view has setup and hold on
+  ``scan_en`` and that every clock-to-output arc at FF lies below 0.9 of its value at SS. The Liberty's area is not
+  the outline, which the abstract gives.
 - the final netlist.
 - SPEF under the name of each corner. ASAP7 has one extraction rule set, so the three files are one extraction,
   and the target checks that they are identical.
@@ -464,6 +468,8 @@ Not run or not yet done:
 - The Liberty models were not timed against the layout in a chip-level run. Their ``min_clock_tree_path`` and
   ``max_clock_tree_path`` arcs read 362 and 231 ps (rise, SS) in the base's views, the wrong way round, and were
   not compared with the routed tree. Take the clock latency from the figure above.
+- No top's Liberty views with ``scan_en`` timed have been written yet, so no hand-off folder with them has been
+  made or checked.
 - The Liberty has no power data, and the abstract has no antenna data. Current density is not judged.
 - The estimator settings rest on the reference model. The bench checks two automatic updates against the model bit
   for bit on each signal (``test=converge`` and ``make bench-qam``), but cannot run the 1.6 million cycles of the
