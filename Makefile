@@ -205,7 +205,7 @@ TRIBUTARY_SCAN_VIEWS := $(foreach view,slow typical fast,build/tributary/views/s
 
 define scan_views
 build/$(1)/scan_views.stamp: FORCE | build/$(1)/6_final.odb $(if $(filter deskew,$(2)),build/tributary/views/scan/checks.txt)
-	$$(PYTHON) flow/stamp.py $$@ build/$(1)/6_final.odb build/$(1)/6_final.spef flow/scan_views.tcl flow/open.tcl \
+	$$(PYTHON) flow/stamp.py $$@ build/$(1)/6_final.odb build/$(1)/6_final.spef flow/scan_views.tcl flow/views.tcl flow/open.tcl \
 	    flow/platform.tcl flow/settings/grid.tcl \
 	    $$(foreach stage,synth floorplan place route,flow/settings/$(2)/$$(stage).tcl) constraints/$(2).func.sdc \
 	    $(if $(filter deskew,$(2)),$(TRIBUTARY_SCAN_VIEWS))
