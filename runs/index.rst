@@ -364,6 +364,19 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - 40,254 (base eco1)
      - 5,106.35 (base eco1)
      - top 79,979.6
+   * - `029 <029-eco1-mends.rst>`_
+     - partition, top
+     - the eco1 mends of release 1.1's four RTL faults and their cases, each failing without its mend; views with
+       ``scan_en`` timed; the chain at the stage inputs of ``c578ae2``: the partition as in release 1.1 with
+       SIGNOFF PASS, the top routed and in its routed ECO
+     - +5.228 (partition), sign-off at SS
+     - 0
+     - +5.1 ps (partition)
+     - 0
+     - 0 router (partition and top)
+     - 48,206 (partition)
+     - 6,282.0 (partition)
+     - partition 12,811.3
 
 Layout pictures
 ---------------

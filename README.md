@@ -42,16 +42,38 @@ Release 1.0 (`943644f`, [runs/018](runs/018-release.rst)) lacked the reduced rev
 SIGNOFF OPEN on a die-area goal stated 0.31 um2 under its own outline, and its top's routed ECO swapped Vt before
 balancing the trunk ([runs/019](runs/019-eco-swap-order.rst)).
 
-After the release only the order of make's runs changed: a dry run of `make signoff` no longer writes verdicts
-and the reduced revision's cut waits for the base top's GDS, reports and views (`b0dd8c2`), and checks take the
-slots first come, first served (`079d670`). No database or figure of the release depends on them.
+Release 1.1 carries four faults of the top's RTL, which its frozen RTL keeps and the eco1 revisions mend
+(specification, Functional ECO eco1, Release 1.1):
+
+- A firmware write of `DELAY_*` taken after a sweep's `sweep_done` and before its processing ends does not stop
+  that processing from counting towards `SETTLE`, clearing `replace` and scheduling an update, so the update can
+  rewrite the firmware value from a residual measured at the old setting.
+- A sweep dropped by writing `ENABLE` 0 can still complete the sweep started when `ENABLE` rises again, if its
+  `sweep_done` reaches the top within 5 edges of the new `sweep_start`; the abandoned bank is then processed, its
+  zero bins replace the averages and, with `AUTO_K`, its `k` is written.
+- `cfg_req_ready` is 1 at edge 3 of a reset's start, so a word offered there completes its handshake as the link's
+  registers reset, and is lost.
+- `ESTIMATOR_TAPS` set in `deskew` does not reach the partitions, which keep their default of 2. At the delivered
+  value of 2 no netlist depends on it.
+
+The hand-off Liberty of release 1.1 as written in runs/022 had no check on `scan_en`. The views that make writes
+now carry its setup and hold for every revision, release 1.1's included (Hand-off).
+
+After the release the order of make's runs changed: a dry run of `make signoff` no longer writes verdicts and the
+reduced revision's cut waits for the base top's GDS, reports and views (`b0dd8c2`), and checks take the slots first
+come, first served (`079d670`). Synthesis takes make's `ESTIMATOR_TAPS` (`0ca418f`), with both netlists byte for
+byte the same at 2, and each level also writes the views with `scan_en` timed (`2648e63`), which feed no stage of the
+chain. No database or figure of the release depends on them: the build of runs/029, whose stage inputs are those of
+`c578ae2`, gave the partition's placement and final DEF, its sign-off figures and the top's placement of release
+1.1 again, and the top's routed ECO made the same repairs as in runs/028 up to the point reached.
 
 ## ECO eco1: the residual from the tone's phase
 
 The eco1 revisions, `deskew_eco1` and `deskew_reduced_eco1`, are the release 1.1 tops of both outlines with one
-functional change in the estimator (specification, Functional ECO eco1). Set, `EST_CONTROL.TONE_PHASE` (bit 3)
+functional change in the estimator and the mends of release 1.1's four RTL faults (specification, Functional ECO
+eco1). Set, `EST_CONTROL.TONE_PHASE` (bit 3)
 takes each pair's residual from the phase of its averaged cross-spectrum summed over the bins, in place of the phase
-slope. At reset the field is 0 and the block behaves as release 1.1. The partitions do not change.
+slope. At reset the field is 0 and the residuals are those of release 1.1. The partitions do not change.
 
 Firmware's settings for the new residual (integration notes): with `ENABLE` at 0, write the delays from the
 receiver's own skew calibration so that every pair is within half a symbol (1.13 samples at the reset
@@ -64,25 +86,28 @@ receiver's own skew calibration so that every pair is within half a symbol (1.13
   QAM runs settle, 20 of 20 with a carrier offset and 20 of 20 with a polarization rotation, worst `k` error
   22.1/1024);
   review findings E1 to E5 are in [doc/design_review.rst](doc/design_review.rst).
-- RTL and tests: `eco/eco1/rtl.patch` changes 8 registers and adds 16 (548 flops), the tone sums in a ring of
-  19-bit halves with a registered carry (review E2); the frozen RTL, bench and scripts are unchanged, so make
-  still rebuilds release 1.1. Three new bench cases (`tone_loop`, `tone_control`, `tone_capture`) pass bit for bit
-  with the model and fail on the release RTL; every case of `tests/cases` passes on the patched RTL; mutants 27 of
-  30 and coverage 99.72% of lines, 99.15% of branches on the patched RTL ([runs/025](runs/025-eco1-rtl.rst),
-  [runs/027](runs/027-eco1-second-pass.rst)).
+- RTL and tests: `eco/eco1/rtl.patch` changes 13 registers and adds 18 (552 flops). The tone's residual takes 8
+  changed and 16 new (548 flops), the tone sums in a ring of 19-bit halves with a registered carry (review E2). The
+  mends change `u_link.ready`, `u_sequencer.done_register`, `replace`, `update_pending` and `run_count`, and add
+  `u_sequencer.start_window` (3 flops) and `write_since_done` (1). The frozen RTL, bench and scripts are unchanged,
+  so make still rebuilds release 1.1. `eco/eco1/tb.patch` gives the eco1 bench its own copy of the bench, which
+  checks `cfg_req_ready` from edge 3 of a reset. Seven eco1 cases pass bit for bit with the model: `tone_loop`,
+  `tone_control` and `tone_capture` fail on the release RTL ([runs/025](runs/025-eco1-rtl.rst)), and
+  `delay_write_processing`, `enable_restart`, `reset_entry_ready` and `estimator_taps` (at four taps in
+  `make check-taps`) each fail on the eco1 RTL without its mend ([runs/029](runs/029-eco1-mends.rst)). Every case
+  of `tests/cases` passes on the patched RTL. On the mended RTL mutants catch 27 of 30 (one more proved
+  equivalent), and coverage is 99.86% of lines and 99.50% of branches (runs/029).
 - Layout: `make deskew_eco1` and `make deskew_reduced_eco1` run the ECO on each revision's release database
-  (specification, The ECO on the routed tops). The second pass of the ECO, on a copy of release 1.1's build,
-  passed 29 of 31 sign-off checks on both revisions, and every own check; `levels`
-  failed for want of the partition's own run on the partition's GDS in that build, and passed alone once release
-  1.1's GDS was back, and `record` failed until `--record` wrote the eco1 rows ([runs/027](runs/027-eco1-second-pass.rst)). In the first run of release 1.2
-  ([runs/028](runs/028-release-1.2-first-run.rst)) the base eco1 revision gave SIGNOFF PASS under `--record` (30
-  checks) and under `--release` (31 checks, `levels` and `record` among them), with the figures below; the reduced
-  eco1 revision's `--record` run failed `levels` alone, since it started while the partition's own run held its
-  report folder empty, and the machine was replaced with the build before it ran again. Release 1.2 is not declared
-  (Status).
+  (specification, The ECO on the routed tops). The mends go in by the same ECO stage with the amended patch, so no
+  script of the earlier pass is left unneeded; the patch without the mends is that of `4008fbb`. The layout with
+  the mends has not yet run to sign-off (Status, runs/029). Without the mends, the ECO's second pass on a copy of
+  release 1.1's build passed 29 of 31 sign-off checks on both revisions, and every own check
+  ([runs/027](runs/027-eco1-second-pass.rst)), and in the release 1.2 runs of `00c63b8` and `b475f39` both eco1
+  revisions gave SIGNOFF PASS under `--record` and the base one under `--release`
+  ([runs/028](runs/028-release-1.2-first-run.rst), Status). Those databases no longer ship.
 
-Figures of the ECO's second pass, from its sign-off runs on the build of runs/027 (flow of `24b81fd`, not a release),
-beside release 1.1's:
+Figures of the ECO's second pass without the mends, from its sign-off runs on the build of runs/027 (flow of
+`24b81fd`, not a release), beside release 1.1's:
 
 | figure | base, release 1.1 | base, eco1 | reduced, release 1.1 | reduced, eco1 |
 |---|---|---|---|---|
@@ -158,6 +183,20 @@ Closed:
   `bcc6710` it wrote `PASS` for every own check, since the verdict rule named `$(MAKE)`, which make runs even in a
   dry run.
 
+- The cases that the interface, the specification and the integration notes left open: read latency in cycles
+  (2 for the top's registers, at most 11 for `DELAY_*`, `K_*` and the windows, 15 for the cross averages), when
+  `cfg_req_ready` is 1, unmapped window offsets, reset values, `RUNNING`, `RUN_COUNT` and `UPDATE_COUNT`, the edge at
+  which sweep parameters and `EST_CONTROL` count, `ENABLE` written 0, `SPECTRUM_SHIFT` or `AVG_SHIFT` during a
+  processing, and when `AUTO_K` is taken. The documents now state each outcome as the RTL gives it.
+- The mends of release 1.1's four RTL faults in the eco1 RTL, and their rules in the specification and the
+  interface: each fault's case fails on the eco1 RTL without the mend and passes with it, and the whole eco1 bench,
+  its mutants and coverage pass on the mended RTL (runs/029). Release 1.1 keeps its frozen RTL and the faults.
+- Liberty with the setup and hold of `scan_en`: every level writes its views once more with the enable timed as
+  placement times it (a top's on the partition's), the hand-off folders deliver those, the tops' sign-off reads the
+  partition's, and `check_handoff.py` fails a view without the enable's checks or whose other arcs differ from the
+  functional view's. The partition's were written and checked in runs/029 (setup 313.1 ps and hold 133.5 ps on
+  `scan_en` at SS, every other arc equal at all three corners); no top's yet.
+
 Open:
 
 - The routed ECO's detailed route passes over the whole level. The router keeps every routed net in its first three
@@ -180,29 +219,22 @@ Open:
   independent I and Q streams are coherent only in the clock tone's bin, and firmware must keep
   `EST_CONTROL.AUTO_DELAY` off and set the delays itself. The eco1 revisions add the residual from the tone's phase,
   which settles in the model; they are not released yet (next items).
-- Release 1.2 is not declared, so neither eco1 revision is released. Its first run, `make -j32 signoff` of a clean
-  clone of `00c63b8` ([runs/028](runs/028-release-1.2-first-run.rst)), completed the chain of all five
-  configurations in two makes on one build (7 h 31 min of chain, 21 minutes of it a detailed route lost at the
-  first make's stop): both levels' placements and the final DEFs of all five equal those of release 1.1 and
-  runs/027. The partition's sign-off passed (29 checks) and so did six own checks; `deskew_eco1` gave SIGNOFF PASS
-  under `--record` and `--release`. The machine was then replaced, and the build with it, while make ran the top's
-  sign-off, before the reduced revision's and the eco1 revisions' verdicts; the reduced eco1 revision has no
-  passing run.
-- Release 1.2 runs again: `make -j32 signoff` of a clean clone of `b475f39` beside the project, which differs from
-  `00c63b8` in `runs/signoff.csv` (the base eco1 revision's power row from runs/028's `--record` run), the
-  Makefile's order of the verdicts and the docs, none of them an input of a stage. It started 2026-12-27 05:43:00, and
-  its chain ended at 11:06:23 (5 h 23 min; the top's sign-off held the reduced revision's cut for 28 min 45 s,
-  the slot hand-over mended in `03b4ed4`), with both levels' placements and the final DEFs of all five
-  configurations equal to those of runs/028. By 11:40 make had given SIGNOFF PASS for `tributary` (29 checks),
-  `deskew` (30) and `deskew_reduced` (31), and PASS for 15 own checks and `handoff`; beside it,
-  through `flow/slot.py chain`, `deskew_eco1 --release` gave SIGNOFF PASS (31 checks) and
-  `deskew_reduced_eco1 --record` SIGNOFF PASS (30 checks), whose row (193.8 mW) is committed at `6d7c68d`. The
-  eco1 revisions' verdicts from make had not run when the make was stopped. These are progress notes of a run that has not ended, not release figures. The release still needs
-  every verdict from one make on that build at the commit that holds both eco1 rows, and `--release` on the
-  reduced eco1 revision.
+- The eco1 revisions with the mends are not laid out or signed off, so release 1.2 is not declared and neither
+  eco1 revision is released. The build of runs/029, at the stage inputs of `c578ae2`, has the partition signed
+  off (SIGNOFF PASS, 29 checks) and the top routed; its routed ECO was running when this README was written, and a
+  make on that build resumes from the last saved stage. The runs of release 1.2 at `00c63b8` and `b475f39`
+  ([runs/028](runs/028-release-1.2-first-run.rst)) signed off the eco1 revisions without the mends: `deskew_eco1`
+  under `--record` and `--release`, `deskew_reduced_eco1` under `--record`; those databases no longer ship.
+- No top's views with `scan_en` timed have been written, so neither the hand-off check on them nor a top's sign-off
+  with the partition's timed views has run, and the shift-mode slack at the partitions' `scan_en` pins in the top
+  is not known. The top's placement and repair read the functional views, where the enable is held at 0.
+- The four new eco1 cases share one bench run with `tone_control`, since the sign-off bench takes twelve runs at
+  most; the bench stops at its first failure, so a failure early in that run hides the later cases' results.
+  `make check-taps` runs Verilator without the sign-off's `--x-initial unique`. No case brings `RUN_COUNT` to 15.
 - A clean `make signoff` of all five configurations does not fit eight hours: the chain alone took 7 h 10 min in
   runs/028, leaving out the lost route, and the verdicts of release 1.1's three configurations took 2 h 16 min
-  more in two slots ([runs/022](runs/022-release-1.1.rst)); those of five take longer. A make on
+  more in two slots ([runs/022](runs/022-release-1.1.rst)); those of five take longer. On the machine of runs/029
+  the partition's detailed route took 46.5 minutes and the top's 75, against 29.7 and 44.0 in runs/028. A make on
   the same build resumes it from its last saved stage, but a replaced machine loses the build.
 - A check may not take the chain's slot before the chain ends. Where a chain stage holds the check slot and no
   other stage waits, as after the second make of runs/028 restarted the chain in mid-stage, the chain's slot stands
@@ -232,7 +264,8 @@ Open:
 
 `make handoff` writes one folder for each revision, `build/handoff/deskew` and `build/handoff/deskew_reduced`.
 Each holds the GDS with the partitions merged in, the LEF abstract, Liberty at SS, TT and FF (each corner written
-in a session of its own, from an SDC without a driving cell on `clk`), the final netlist, SPEF at each corner (one
+in a session of its own, from an SDC without a driving cell on `clk`, with `scan_en` timed so that each view carries
+its setup and hold for mode `shift`, and every other arc that of the functional view), the final netlist, SPEF at each corner (one
 extraction, since ASAP7 has one rule set), the SDC of each mode and a pin list (name, direction, edge, layer, x, y,
 width, height). `make signoff` built and checked both folders in release 1.1 (runs/022).
 
@@ -247,12 +280,13 @@ Icarus, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platf
 | `make ci` | the test command: vectors, the test signal's check, the checks of `make signoff`'s dry run and slots, bench, coverage and mutants, the partition through global placement with its floorplan check, and `signoff --early` on both levels |
 | `make vectors` | the model's test vectors in `build/vectors/` |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | the flow through each stage (LEVEL is `tributary` or `deskew`) |
-| `make gds-LEVEL`, `make views-LEVEL` | the GDS and the hand-off views |
+| `make gds-LEVEL`, `make views-LEVEL` | the GDS and the views: the functional ones, which the top's flow reads, and those with `scan_en` timed in `views/scan`, with their checks |
 | `make check-LEVEL` | the floorplan and scan target checks on the placed level |
 | `make check-targets-LEVEL`, `make check-scan-shift-LEVEL`, `make check-four-state`, `make check-latency`, `make check-ir-sum`, `make check-flat-timing` | the own checks ([doc/checks.rst](doc/checks.rst)); targets, scan shift, summed IR and flat timing also have a `-deskew_reduced` form for the reduced revision |
 | `make check-signals`, `make bench-qam` | the check of the model's 16-QAM test signal (in `make ci`), and the bench run of the estimator on that signal against the model (outside `make ci`, [runs/021](runs/021-estimator-qam.rst)) |
 | `make reduced`, `make check-pins` | the reduced revision from the base top's final database, and the pin comparison of both revisions |
-| `make eco1-rtl`, `make eco1-vectors`, `make eco1-tests` | the eco1 RTL (the frozen RTL with `eco/eco1/rtl.patch`) in `build/eco1/rtl`, the vectors of `tests/cases/eco1`, and the eco1 bench, mutants and coverage |
+| `make eco1-rtl`, `make eco1-vectors`, `make eco1-tests` | the eco1 RTL (the frozen RTL with `eco/eco1/rtl.patch`) in `build/eco1/rtl` and its bench (with `eco/eco1/tb.patch`) in `build/eco1/tb`, the vectors of `tests/cases/eco1`, and the eco1 bench, mutants and coverage |
+| `make check-taps` | the eco1 bench and RTL at `ESTIMATOR_TAPS` 4 on vectors at four taps, every eco1 case but `tone_capture` |
 | `make deskew_eco1`, `make deskew_reduced_eco1` | the functional ECO on each revision's release database, to GDS, reports and views |
 | `make check-four-state-eco1`, `make check-latency-eco1`, `make check-pins-eco1`, `make check-frozen-eco1`, `make eco1-frozen` | the own checks on the patched RTL, the pins of both eco1 revisions against their releases and each other, and the sign-off's list of cells that the ECO removed and flops that it added (written by `make eco1-frozen`, compared by `check-frozen-eco1`); targets, scan shift, summed IR and flat timing have `-deskew_eco1` and `-deskew_reduced_eco1` forms |
 | `make signoff` | both levels, the reduced revision and both eco1 revisions to GDS and views, `signoff run` on each configuration, the own checks and the hand-off folders, a verdict file each in `build/verdicts/`. Run it with `make -j32 signoff`: every tool run takes one of two slots of 7 threads (`THREADS`, pinned), the chain's or the checks', so 14 of 15 cores stay busy; a stage of the chain takes either slot ahead of any check, and `build/slots/log` gives each run's wait, start and end |
