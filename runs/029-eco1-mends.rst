@@ -8,8 +8,8 @@ release databases. Release 1.1 keeps its frozen RTL and the faults (README, Rele
 every level, since they are written after the final database and feed no stage of the chain.
 
 This record covers the mends, their tests, the new views and the chain of the mended revisions on a build of
-the stage inputs of ``c578ae2``. The chain had reached the top's routed ECO when the record was written, and no
-eco1 revision had been laid out with the mends (below).
+the stage inputs of ``c578ae2``. The chain had built the partition and the top as in release 1.1 and started the base eco1 revision's
+detailed route when the record was written (below).
 
 The faults and the mends
 ------------------------
@@ -193,10 +193,26 @@ From ``build/slots/log``:
      - 21:14:26
      - 22:29:50
      - 75 minutes of detailed route (44.0 in runs/028), no router violation
-   * - top, routed ECO
+   * - top, routed ECO and final database
      - 22:29:50
-     - running when the record was written
-     - so far as in runs/028: 37 drivers upsized for slew, 495 hold buffers, 1,086 nets to route again
+     - 23:40:55
+     - as in runs/028: 37 drivers upsized for slew, 495 hold buffers, 1,086 nets routed again; ``6_final.def``
+       ``7ccc76fb…``, equal to release 1.1's
+   * - top, reports, GDS and functional views
+     - 23:41:11
+     - 23:46:03
+     - the reduced revision's cut started after them and was stopped, to leave a slot for the top's timing
+   * - base eco1 revision, the ECO's logic stage and incremental global route
+     - 23:42:22
+     - 23:44:43
+     - 4,610 cells added (554 flops, 223 SLVT cells), 899 removed (1 register, 898 dead gates), 222 register and 2
+       macro sinks rewired, the new flops on 8 top chains; its detailed route was running when the record was
+       written
+
+The base eco1 revision's detailed route took the check slot at 23:44:43, while the top's views held the chain's,
+so ``signoff run`` through ``flow/slot.py check`` found no slot it may take before the chain's end, as the README's
+open item on the idle chain slot says. The top's ``--only slack,constrained`` run was then started directly, in
+the cores that the stopped cut had freed.
 
 The eco1 patch description matches ``eco/eco1/changed_registers.txt``: the changed sinks lie in the registers that
 it lists (``u_link.ready`` 1, ``u_sequencer.done_register`` 4, ``replace`` 1, ``run_count`` 4,
@@ -206,12 +222,12 @@ different.
 Not run
 -------
 
-- The top's routed ECO had not ended, so the top's final database, views and sign-off, the reduced revision and
-  both eco1 revisions with the mends, their ECO figures, sign-off, own checks, pin comparisons and frozen lists
-  (``make eco1-frozen``) are still to run. A make on this build resumes from the last saved stage.
+- The reduced revision (its cut was stopped as it started, to free a slot), the rest of the base eco1 revision's
+  chain and the whole reduced eco1 revision, their ECO figures, sign-off, own checks, pin comparisons and frozen
+  lists (``make eco1-frozen``) are still to run. A make on this build resumes from the last saved stage.
 - No top's views with ``scan_en`` timed have been written, so the top's sign-off with the partition's timed views,
   the shift-mode slack at the partitions' ``scan_en`` pins and the hand-off check on a top's views have not run.
-- The sign-off verdicts of ``deskew`` and ``deskew_reduced`` were not run on this build.
+- The whole sign-off of ``deskew`` and ``deskew_reduced`` was not run on this build.
 - The read-latency bound of 11 cycles has no bench case. No case brings ``RUN_COUNT`` to 15. ``make check-taps``
   builds Verilator without ``--x-initial unique``.
 - ``signoff``'s ``levels`` check, which matches a hardened block to its own run, has not run on a top whose RTL

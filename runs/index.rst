@@ -368,7 +368,7 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - partition, top
      - the eco1 mends of release 1.1's four RTL faults and their cases, each failing without its mend; views with
        ``scan_en`` timed; the chain at the stage inputs of ``c578ae2``: the partition as in release 1.1 with
-       SIGNOFF PASS, the top routed and in its routed ECO
+       SIGNOFF PASS, the top's final DEF as in release 1.1, the base eco1 revision's ECO in detailed route
      - +5.228 (partition), sign-off at SS
      - 0
      - +5.1 ps (partition)

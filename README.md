@@ -65,7 +65,7 @@ come, first served (`079d670`). Synthesis takes make's `ESTIMATOR_TAPS` (`0ca418
 byte the same at 2, and each level also writes the views with `scan_en` timed (`2648e63`), which feed no stage of the
 chain. No database or figure of the release depends on them: the build of runs/029, whose stage inputs are those of
 `c578ae2`, gave the partition's placement and final DEF, its sign-off figures and the top's placement of release
-1.1 again, and the top's routed ECO made the same repairs as in runs/028 up to the point reached.
+1.1 again, and the top's final DEF too.
 
 ## ECO eco1: the residual from the tone's phase
 
@@ -221,8 +221,9 @@ Open:
   which settles in the model; they are not released yet (next items).
 - The eco1 revisions with the mends are not laid out or signed off, so release 1.2 is not declared and neither
   eco1 revision is released. The build of runs/029, at the stage inputs of `c578ae2`, has the partition signed
-  off (SIGNOFF PASS, 29 checks) and the top routed; its routed ECO was running when this README was written, and a
-  make on that build resumes from the last saved stage. The runs of release 1.2 at `00c63b8` and `b475f39`
+  off (SIGNOFF PASS, 29 checks) and the top's final database equal to release 1.1's; the base eco1 revision's ECO
+  was in its detailed route when this README was written, and a make on that build resumes from the last saved
+  stage. The runs of release 1.2 at `00c63b8` and `b475f39`
   ([runs/028](runs/028-release-1.2-first-run.rst)) signed off the eco1 revisions without the mends: `deskew_eco1`
   under `--record` and `--release`, `deskew_reduced_eco1` under `--record`; those databases no longer ship.
 - No top's views with `scan_en` timed have been written, so neither the hand-off check on them nor a top's sign-off
