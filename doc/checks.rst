@@ -621,8 +621,9 @@ gates fall inside them:
      - 252.6 / 292.2
      - 78.1 / 83.8
 
-No top's timed views have been written yet, so neither a top's ``checks.txt`` nor a hand-off folder with these
-views has been made or checked.
+The base top's timed views of ``runs/029`` passed both checks: ``scan_en`` setup 518.4 / 553.8 ps and hold
+305.9 / 314.0 ps at SS, and the 1,381 other timing groups equal to the functional view's at every corner. No
+hand-off folder with these views has been made or checked yet.
 
 On the base, from the databases of ``runs/011`` with the top's views written again without driving cells, every
 other check passes. The GDS has 246 cells, ``tributary`` is placed 4 times with 421,597 shapes and 203 child cells

@@ -468,8 +468,8 @@ Not run or not yet done:
 - The Liberty models were not timed against the layout in a chip-level run. Their ``min_clock_tree_path`` and
   ``max_clock_tree_path`` arcs read 362 and 231 ps (rise, SS) in the base's views, the wrong way round, and were
   not compared with the routed tree. Take the clock latency from the figure above.
-- No top's Liberty views with ``scan_en`` timed have been written yet, so no hand-off folder with them has been
-  made or checked.
+- Only the base top's Liberty views with ``scan_en`` timed have been written and checked (``runs/029``: setup 518.4
+  ps and hold 305.9 ps on ``scan_en`` at SS), and no hand-off folder with them has been made or checked.
 - The Liberty has no power data, and the abstract has no antenna data. Current density is not judged.
 - The estimator settings rest on the reference model. The bench checks two automatic updates against the model bit
   for bit on each signal (``test=converge`` and ``make bench-qam``), but cannot run the 1.6 million cycles of the

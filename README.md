@@ -195,7 +195,8 @@ Closed:
   placement times it (a top's on the partition's), the hand-off folders deliver those, the tops' sign-off reads the
   partition's, and `check_handoff.py` fails a view without the enable's checks or whose other arcs differ from the
   functional view's. The partition's were written and checked in runs/029 (setup 313.1 ps and hold 133.5 ps on
-  `scan_en` at SS, every other arc equal at all three corners); no top's yet.
+  `scan_en` at SS, every other arc equal at all three corners), and the top's `slack` check times the enable at
+  the partitions' pins with them.
 
 Open:
 
@@ -226,9 +227,12 @@ Open:
   stage. The runs of release 1.2 at `00c63b8` and `b475f39`
   ([runs/028](runs/028-release-1.2-first-run.rst)) signed off the eco1 revisions without the mends: `deskew_eco1`
   under `--record` and `--release`, `deskew_reduced_eco1` under `--record`; those databases no longer ship.
-- No top's views with `scan_en` timed have been written, so neither the hand-off check on them nor a top's sign-off
-  with the partition's timed views has run, and the shift-mode slack at the partitions' `scan_en` pins in the top
-  is not known. The top's placement and repair read the functional views, where the enable is held at 0.
+- With the partition's timed views, the top's `slack` and `constrained` checks pass on the build of runs/029, with
+  the four partitions' `scan_en` pins now timed (5.905 ns of setup slack in mode `shift` at SS, and setup and hold
+  as in release 1.1), but no top's whole sign-off with them has run. The top's own timed views were written and checked (`checks.txt`: `scan_en` setup 518.4 ps and hold 305.9 ps at
+  SS, and the 1,381 other timing groups equal to the functional view's at every corner), but no hand-off folder
+  with them has been built. The top's placement and repair read the
+  functional views, where the enable is held at 0.
 - The four new eco1 cases share one bench run with `tone_control`, since the sign-off bench takes twelve runs at
   most; the bench stops at its first failure, so a failure early in that run hides the later cases' results.
   `make check-taps` runs Verilator without the sign-off's `--x-initial unique`. No case brings `RUN_COUNT` to 15.
