@@ -548,8 +548,11 @@ and fails unless every line ends in ``BENCH PASS``. A case whose run stops witho
 so does a bench that does not build. On the eco1 RTL without the mends 13 of the 15 cases fail, ``estimator_taps``
 among them (above). On the mended eco1 RTL all 15 print ``BENCH PASS``.
 
-The bench is built by Verilator with plain flags, without the sign-off's ``--x-initial unique``, so at four taps
-the registers do not start from the values that the sign-off's runs give them.
+The bench is built with the sign-off bench's Verilator flags (``--x-initial unique``, ``--x-assign unique``,
+``FUNCTIONAL`` and ``UNIT_DELAY`` defined) and each case runs with ``+verilator+seed+1``, as the sign-off's runs do.
+With those flags all 15 cases print ``BENCH PASS`` on the mended eco1 RTL, and on the eco1 RTL without the mends
+(``eco/eco1/rtl.patch`` of ``4008fbb``) 13 of the 15 fail, ``estimator_taps`` and ``reset_entry_ready`` among them,
+as with Verilator's plain flags.
 
 Hand-off views
 --------------

@@ -33,8 +33,10 @@ eco1-tests: vectors eco1-vectors eco1-rtl
 
 # THE ECO1 BENCH AT FOUR TAPS
 # The eco1 RTL and bench elaborated with ESTIMATOR_TAPS 4, on vectors of that setting, in a folder of their own. The
-# sign-off's bench sets no parameter, so the bench takes the value from a define. tone_capture stays out, because
-# at four taps the tone's phase comes from the even bins alone and its loop does not pull every tributary in.
+# sign-off's bench sets no parameter, so the bench takes the value from a define; it is built and run with the
+# sign-off bench's flags (--x-initial unique, --x-assign unique, FUNCTIONAL, +verilator+seed+1), and built again
+# when this file changes. tone_capture stays out, because at four taps the tone's phase comes from the even bins
+# alone and its loop does not pull every tributary in.
 TAPS_CHECK := 4
 TAPS_DIR := build/eco1/taps$(TAPS_CHECK)
 TAPS_CASES := workload delay gaps estimator phase180 k_loop link reset converge tone_loop tone_control \
@@ -47,9 +49,11 @@ $(TAPS_DIR)/vectors/%/exp.hex: tests/cases/%.json $(MODEL_SOURCES)
 $(TAPS_DIR)/vectors/%/exp.hex: tests/cases/eco1/%.json $(MODEL_SOURCES)
 	$(PYTHON) model/make_vectors.py $< --taps $(TAPS_CHECK) --revision eco1 --out $(@D)
 
-$(TAPS_DIR)/bench/Vdeskew_tb: build/eco1/rtl.stamp build/eco1/tb.stamp
+$(TAPS_DIR)/bench/Vdeskew_tb: build/eco1/rtl.stamp build/eco1/tb.stamp flow/eco1_tests.mk
+	rm -rf $(TAPS_DIR)/bench
 	mkdir -p $(TAPS_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) -DESTIMATOR_TAPS=$(TAPS_CHECK) \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j $(THREADS) \
+	    --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= -DESTIMATOR_TAPS=$(TAPS_CHECK) \
 	    --top-module deskew_tb -Mdir $(TAPS_DIR)/bench $(ECO1_RTL_FILES) \
 	    $(TAPS_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TAPS_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	    $(ECO1_RTL)/sim/*.sv $(ECO1_TB)/deskew_tb.sv > $(TAPS_DIR)/build.log 2>&1 || (tail -n 20 $(TAPS_DIR)/build.log; exit 1)
@@ -59,7 +63,7 @@ $(TAPS_DIR)/bench/Vdeskew_tb: build/eco1/rtl.stamp build/eco1/tb.stamp
 check-taps: $(TAPS_DIR)/bench/Vdeskew_tb $(foreach case,$(TAPS_CASES),$(TAPS_DIR)/vectors/$(case)/exp.hex)
 	rm -f $(TAPS_DIR)/runs.txt
 	for case in $(TAPS_CASES); do \
-	    $(TAPS_DIR)/bench/Vdeskew_tb +test=$$case +vectors=$(TAPS_DIR)/vectors +period_ns=0.941 \
+	    $(TAPS_DIR)/bench/Vdeskew_tb +verilator+seed+1 +test=$$case +vectors=$(TAPS_DIR)/vectors +period_ns=0.941 \
 	        > $(TAPS_DIR)/$$case.log 2>&1; \
 	    echo "$$case: $$(grep -E '^BENCH (PASS|FAIL)' $(TAPS_DIR)/$$case.log | tail -n 1)" | tee -a $(TAPS_DIR)/runs.txt; \
 	done

@@ -235,7 +235,7 @@ Open:
   functional views, where the enable is held at 0.
 - The four new eco1 cases share one bench run with `tone_control`, since the sign-off bench takes twelve runs at
   most; the bench stops at its first failure, so a failure early in that run hides the later cases' results.
-  `make check-taps` runs Verilator without the sign-off's `--x-initial unique`. No case brings `RUN_COUNT` to 15.
+  No case brings `RUN_COUNT` to 15.
 - A clean `make signoff` of all five configurations does not fit eight hours: the chain alone took 7 h 10 min in
   runs/028, leaving out the lost route, and the verdicts of release 1.1's three configurations took 2 h 16 min
   more in two slots ([runs/022](runs/022-release-1.1.rst)); those of five take longer. On the machine of runs/029
