@@ -36,6 +36,10 @@ build/$(1)/5_1_grt.odb: build/$(1)/grt.stamp
 ECO_ENV_$(1) := HELD_CELLS=build/$(1)/reports/eco1_held_cells.txt
 ECO_INPUTS_$(1) := build/$(1)/reports/eco1_held_cells.txt
 
+# The final stage ends with the slew ECO on the extracted final database (flow/eco1_slew.tcl).
+FINAL_INPUTS_$(1) := flow/eco1_slew.tcl flow/settings/deskew/eco.tcl
+FINAL_AFTER_$(1) = DESIGN=deskew BUILD_DIR=build/$(1) $$(OPENROAD) -log build/$(1)/logs/6_slew.log flow/eco1_slew.tcl
+
 $$(eval $$(call revision_back_end,$(1)))
 endef
 

@@ -23,11 +23,13 @@ build/$(1)/5_3_eco.odb: build/$(1)/eco.stamp
 	    -log build/$(1)/logs/5_3_extract.log flow/extract.tcl
 	DESIGN=deskew BUILD_DIR=build/$(1) KEEP_LAYOUT=1 $$(ECO_ENV_$(1)) $$(OPENROAD) -log build/$(1)/logs/5_3_eco.log flow/eco.tcl
 
+# FINAL_INPUTS_$(1) and FINAL_AFTER_$(1) may add inputs and a step to a revision's final stage.
 build/$(1)/final.stamp: FORCE | build/$(1)/5_3_eco.odb
-	$$(PYTHON) flow/stamp.py $$@ build/$(1)/5_3_eco.odb $$(REVISION_INPUTS) flow/final.tcl
+	$$(PYTHON) flow/stamp.py $$@ build/$(1)/5_3_eco.odb $$(REVISION_INPUTS) flow/final.tcl $$(FINAL_INPUTS_$(1))
 
 build/$(1)/6_final.odb: build/$(1)/final.stamp
 	DESIGN=deskew BUILD_DIR=build/$(1) $$(OPENROAD) -log build/$(1)/logs/6_final.log flow/final.tcl
+	$$(FINAL_AFTER_$(1))
 
 build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/6_final.odb ;
 
