@@ -34,7 +34,8 @@ build/$(1)/5_1_grt.odb: build/$(1)/grt.stamp
 
 # The routed ECO keeps the places of the release's cells, which the sign-off's placement check follows.
 ECO_ENV_$(1) := HELD_CELLS=build/$(1)/reports/eco1_held_cells.txt
-ECO_INPUTS_$(1) := build/$(1)/reports/eco1_held_cells.txt
+ECO_INPUTS_$(1) := build/$(1)/reports/eco1_held_cells.txt flow/eco1_eco.tcl
+ECO_SCRIPT_$(1) := flow/eco1_eco.tcl
 
 # The final stage ends with the slew ECO on the extracted final database (flow/eco1_slew.tcl).
 FINAL_INPUTS_$(1) := flow/eco1_slew.tcl flow/settings/deskew/eco.tcl

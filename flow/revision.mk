@@ -21,9 +21,11 @@ build/$(1)/eco.stamp: FORCE | build/$(1)/5_2_route.odb
 build/$(1)/5_3_eco.odb: build/$(1)/eco.stamp
 	DESIGN=deskew BUILD_DIR=build/$(1) STAGE_DB=5_2_route SPEF=build/$(1)/5_2_route.spef $$(OPENROAD) \
 	    -log build/$(1)/logs/5_3_extract.log flow/extract.tcl
-	DESIGN=deskew BUILD_DIR=build/$(1) KEEP_LAYOUT=1 $$(ECO_ENV_$(1)) $$(OPENROAD) -log build/$(1)/logs/5_3_eco.log flow/eco.tcl
+	DESIGN=deskew BUILD_DIR=build/$(1) KEEP_LAYOUT=1 $$(ECO_ENV_$(1)) $$(OPENROAD) -log build/$(1)/logs/5_3_eco.log \
+	    $$(or $$(ECO_SCRIPT_$(1)),flow/eco.tcl)
 
-# FINAL_INPUTS_$(1) and FINAL_AFTER_$(1) may add inputs and a step to a revision's final stage.
+# ECO_SCRIPT_$(1) may replace flow/eco.tcl in a revision's routed ECO, and FINAL_INPUTS_$(1) and FINAL_AFTER_$(1)
+# may add inputs and a step to its final stage.
 build/$(1)/final.stamp: FORCE | build/$(1)/5_3_eco.odb
 	$$(PYTHON) flow/stamp.py $$@ build/$(1)/5_3_eco.odb $$(REVISION_INPUTS) flow/final.tcl $$(FINAL_INPUTS_$(1))
 
