@@ -377,6 +377,19 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - 48,206 (partition)
      - 6,282.0 (partition)
      - partition 12,811.3
+   * - `030 <030-eco1-layout-mends.rst>`_
+     - reduced, base eco1, reduced eco1
+     - the reduced revision's final DEF as in release 1.1; the base eco1 revision with the mends to sign-off, which
+       failed ``electrical`` alone on one net over its slew limit; a slew ECO at the end of the eco1 final stage;
+       the reduced eco1 revision's routed ECO stopped by ``DRT-1231``, and a retry in its detailed route
+     - +3.6 (base eco1), sign-off at SS
+     - 0
+     - +9.9 ps at FF (base eco1)
+     - 0
+     - 0 router; sign-off ``drc`` passes (base eco1)
+     - 40,380 (base eco1)
+     - 5,117.4 (base eco1)
+     - top 79,979.6
 
 Layout pictures
 ---------------

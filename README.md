@@ -99,8 +99,12 @@ receiver's own skew calibration so that every pair is within half a symbol (1.13
   equivalent), and coverage is 99.86% of lines and 99.50% of branches (runs/029).
 - Layout: `make deskew_eco1` and `make deskew_reduced_eco1` run the ECO on each revision's release database
   (specification, The ECO on the routed tops). The mends go in by the same ECO stage with the amended patch, so no
-  script of the earlier pass is left unneeded; the patch without the mends is that of `4008fbb`. The layout with
-  the mends has not yet run to sign-off (Status, runs/029). Without the mends, the ECO's second pass on a copy of
+  script of the earlier pass is left unneeded; the patch without the mends is that of `4008fbb`. The eco1
+  revisions' final stage ends with a slew ECO (`flow/eco1_slew.tcl`), and their routed ECO retries a detailed route
+  that stops on a pin without an access point (`flow/eco1_eco.tcl`); the base and reduced revisions' stages do not
+  change. With the mends, the base eco1 revision passed 30 of 31 sign-off checks before the slew ECO, and failed
+  `electrical` on one net 22 ps over its slew limit at SS, which the slew ECO mends
+  ([runs/030](runs/030-eco1-layout-mends.rst), Status). Without the mends, the ECO's second pass on a copy of
   release 1.1's build passed 29 of 31 sign-off checks on both revisions, and every own check
   ([runs/027](runs/027-eco1-second-pass.rst)), and in the release 1.2 runs of `00c63b8` and `b475f39` both eco1
   revisions gave SIGNOFF PASS under `--record` and the base one under `--release`
@@ -197,6 +201,9 @@ Closed:
   functional view's. The partition's were written and checked in runs/029 (setup 313.1 ps and hold 133.5 ps on
   `scan_en` at SS, every other arc equal at all three corners), and the top's `slack` check times the enable at
   the partitions' pins with them.
+- `make check-taps` builds and runs the eco1 bench at four taps with the sign-off bench's Verilator flags
+  (`--x-initial unique`, `--x-assign unique`, `+verilator+seed+1`): 15 of 15 cases pass on the mended eco1 RTL, and
+  13 of 15 fail on the eco1 RTL without the mends ([doc/checks.rst](doc/checks.rst), Eco1 bench at four taps).
 
 Open:
 
@@ -220,18 +227,24 @@ Open:
   independent I and Q streams are coherent only in the clock tone's bin, and firmware must keep
   `EST_CONTROL.AUTO_DELAY` off and set the delays itself. The eco1 revisions add the residual from the tone's phase,
   which settles in the model; they are not released yet (next items).
-- The eco1 revisions with the mends are not laid out or signed off, so release 1.2 is not declared and neither
-  eco1 revision is released. The build of runs/029, at the stage inputs of `c578ae2`, has the partition signed
-  off (SIGNOFF PASS, 29 checks) and the top's final database equal to release 1.1's; the base eco1 revision's ECO
-  was in its detailed route when this README was written, and a make on that build resumes from the last saved
-  stage. The runs of release 1.2 at `00c63b8` and `b475f39`
+- The eco1 revisions with the mends are not signed off, so release 1.2 is not declared and neither eco1 revision is
+  released. On the build of runs/029 and runs/030 (stage inputs of `a028d01`) the partition has SIGNOFF PASS (29
+  checks), and the top's and the reduced revision's final DEFs equal release 1.1's. The base eco1 revision's sign-off
+  failed `electrical` alone: `net12047`, a scan-enable net that the routed ECO's split copies overloaded, read 342.3
+  ps at SS against the limit of 320 at 14 pins. The slew ECO that now ends the eco1 final stage gave 23 of its 46
+  loads to a new buffer, and was routing when this README was written; its check of the slews on the new extraction
+  and the sign-off have not run. The reduced eco1 revision's routed ECO stopped in its detailed route with `DRT-1231`
+  on `u_estimator.u_divider.remainder[14]_reg/SE`, a pin on a net that it did not touch; its rerun with the retry of
+  `flow/eco1_eco.tcl` was in its detailed route when this README was written. A make on that build resumes from the
+  last saved stage. The runs of release 1.2 at `00c63b8` and `b475f39`
   ([runs/028](runs/028-release-1.2-first-run.rst)) signed off the eco1 revisions without the mends: `deskew_eco1`
   under `--record` and `--release`, `deskew_reduced_eco1` under `--record`; those databases no longer ship.
-- With the partition's timed views, the top's `slack` and `constrained` checks pass on the build of runs/029, with
-  the four partitions' `scan_en` pins now timed (5.905 ns of setup slack in mode `shift` at SS, and setup and hold
-  as in release 1.1), but no top's whole sign-off with them has run. The top's own timed views were written and checked (`checks.txt`: `scan_en` setup 518.4 ps and hold 305.9 ps at
-  SS, and the 1,381 other timing groups equal to the functional view's at every corner), but no hand-off folder
-  with them has been built. The top's placement and repair read the
+- With the partition's timed views, the base eco1 revision's whole sign-off times the four partitions' `scan_en`
+  pins (5.900 ns of setup slack in mode `shift` at SS, runs/030), and the top's `slack` and `constrained` checks
+  pass with them with setup and hold as in release 1.1 (runs/029). The top's own timed views were written and
+  checked (`checks.txt`: `scan_en` setup 518.4 ps and hold 305.9 ps at SS, and the 1,381 other timing groups equal
+  to the functional view's at every corner), but no hand-off folder with them has been built, and no whole sign-off
+  of `deskew` or `deskew_reduced` has run with the partition's timed views. The top's placement and repair read the
   functional views, where the enable is held at 0.
 - The four new eco1 cases share one bench run with `tone_control`, since the sign-off bench takes twelve runs at
   most; the bench stops at its first failure, so a failure early in that run hides the later cases' results.
@@ -252,6 +265,9 @@ Open:
 - The GDS rules follow file dates, not content. In runs/027 a make of the own checks streamed the partition's GDS
   again, the new file differed from release 1.1's from byte 16 on, and the top's `levels` check then found no
   sign-off run of the partition on it. A clean `make signoff` streams each GDS once, before its sign-off.
+- `flow/eco1_slew.tcl` repeats the final products' writes of `flow/final.tcl` and the route checks of
+  `flow/eco.tcl` (`duplicates`): moving them into a shared file would change the inputs of every level's final and
+  routed ECO stages, release 1.1's included, so it waits for a build that runs every stage anyway.
 - Mutant 22 of the eco1 draw survives: `start` stuck at 0 as the priority of the ring's clear over its write. It
   changes a register only in a cycle with both a processing's start and a ring write, which the schedule never
   gives (a processing ends within 2,900 cycles, a sweep lasts at least 3,072). It is taken as equivalent on that
