@@ -9,8 +9,10 @@ two slots of 7 threads through ``flow/slot.py``; three probes in OpenROAD, of 1 
 
 The base eco1 revision's sign-off failed one check, ``electrical``, on one net over its slew limit, and the reduced
 eco1 revision's routed ECO stopped in its detailed route with ``DRT-1231``. A step for each is now in the flow of the
-eco1 revisions alone (below), and both were running when this record was written, so neither eco1 revision has
-SIGNOFF PASS yet and the eco1 layout with the mends stays open (README, Status).
+eco1 revisions alone (below). On the base eco1 revision the slew ECO ended with every net within the limit, and
+sign-off's ``electrical``, ``slack``, ``frozen``, ``placement`` and ``routing`` pass on its result; the reduced eco1
+revision's routed ECO with the retry was still routing when this record was written. Neither eco1 revision has
+SIGNOFF PASS from a whole run yet, and the eco1 layout with the mends stays open (README, Status).
 
 The chain
 ---------
@@ -180,15 +182,28 @@ more). The eco1 revisions' routed ECO now runs ``flow/eco.tcl`` through ``flow/e
 ``detailed_route``, when it stops so, destroys the wires of the nets on the named pins and routes again, three
 times at most; a route that passes the first time is unchanged, and any other error still stops the stage.
 
-Running when this record was written
-------------------------------------
+After the mends of the flow
+--------------------------
 
-- The base eco1 revision's final stage with the slew ECO (``make -j32 deskew_eco1`` at ``6ba84b0``, from 04:42:55):
-  ``flow/final.tcl`` ran again (04:42:55 to 04:43:26), and ``flow/eco1_slew.tcl`` found 1 net over the limit,
-  ``net12047``, and gave 23 of its 46 loads to ``place12047_slew17947`` (BUFx5) at 404.811, 67.955 um, legalized
-  with no placement violation. Its detailed route's first pass ended at 05:15 with 82 violations after 27 minutes;
-  the later passes were running. Its own check of the slews on the new extraction, the views and the sign-off have
-  not run.
+- The base eco1 revision's final stage with the slew ECO (``make -j32 deskew_eco1`` at ``6ba84b0``): ``flow/final.tcl``
+  ran again (04:42:55 to 04:43:26), and ``flow/eco1_slew.tcl`` (04:43:26 to 05:50:10) found 1 net over the limit,
+  ``net12047``, and gave 23 of its 46 loads to ``place12047_slew17947`` (BUFx5) at 404.811, 67.955 um, legalized with
+  no placement violation. Its detailed route took 67 minutes with violations by pass 82, 26, 23, 4, 4, 0, 27 minutes
+  in the first pass, and the stage ended with ``FLW-0140 1 buffers added, every net within the slew limit at SS, TT
+  and FF``. The GDS was streamed again from 05:50:10 to 05:50:36, and the reports, clock reports and views followed.
+- ``signoff run signoff/deskew_eco1.toml --only electrical,slack,frozen,clocks,routing,placement -j 4 --out
+  build/signoff/deskew_eco1.slew`` on that database, from 05:50:54::
+
+      PASS  placement    4 of 4 items passed, 39 s
+      PASS  frozen       7 of 7 items passed, 138 s
+      PASS  electrical   13 of 13 items passed, 285 s
+      PASS  slack        36 of 36 items passed, 286 s
+      PASS  routing      6 of 6 items passed, 440 s
+
+  ``frozen`` notes 899 changes allowed in placement and 555 in the clock tree. From its reports: setup +3.6 ps at SS
+  in mode ``func`` and 5.900 ns in mode ``shift``, hold +10.1 ps at FF, the worst slew 304.2 ps at ``wire13427/A``
+  (15.8 ps under the limit). ``clocks`` was still running when this record was written. The whole sign-off has
+  not run on this database.
 - The reduced eco1 revision's routed ECO with the retry (``make -j32 build/deskew_reduced_eco1/5_3_eco.odb`` at
   ``a028d01``, from 04:44:34): as in the stopped run up to its detailed route (4 nets split and 6 drivers upsized
   for slew, 0 held cells given their masters back, 437 nets to route again), then in the detailed route. The retry
@@ -200,7 +215,7 @@ A probe of ``flow/eco1_slew.tcl`` on a copy of the final database, up to its leg
 Not run
 -------
 
-- Neither eco1 revision has a sign-off with its final flow. No own check of an eco1 revision ran on this build
+- Neither eco1 revision has a whole sign-off run with its final flow. No own check of an eco1 revision ran on this build
   (scan shift, targets, summed IR, flat timing, four-state, latency), nor ``check-pins-eco1``,
   ``check-frozen-eco1`` or the hand-off folders. ``signoff/deskew_reduced_eco1.frozen.toml`` is still that of the
   pass without the mends.

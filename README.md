@@ -103,7 +103,7 @@ receiver's own skew calibration so that every pair is within half a symbol (1.13
   revisions' final stage ends with a slew ECO (`flow/eco1_slew.tcl`), and their routed ECO retries a detailed route
   that stops on a pin without an access point (`flow/eco1_eco.tcl`); the base and reduced revisions' stages do not
   change. With the mends, the base eco1 revision passed 30 of 31 sign-off checks before the slew ECO, and failed
-  `electrical` on one net 22 ps over its slew limit at SS, which the slew ECO mends
+  `electrical` on one net 22 ps over its slew limit at SS; after the slew ECO `electrical` passes
   ([runs/030](runs/030-eco1-layout-mends.rst), Status). Without the mends, the ECO's second pass on a copy of
   release 1.1's build passed 29 of 31 sign-off checks on both revisions, and every own check
   ([runs/027](runs/027-eco1-second-pass.rst)), and in the release 1.2 runs of `00c63b8` and `b475f39` both eco1
@@ -232,8 +232,9 @@ Open:
   checks), and the top's and the reduced revision's final DEFs equal release 1.1's. The base eco1 revision's sign-off
   failed `electrical` alone: `net12047`, a scan-enable net that the routed ECO's split copies overloaded, read 342.3
   ps at SS against the limit of 320 at 14 pins. The slew ECO that now ends the eco1 final stage gave 23 of its 46
-  loads to a new buffer, and was routing when this README was written; its check of the slews on the new extraction
-  and the sign-off have not run. The reduced eco1 revision's routed ECO stopped in its detailed route with `DRT-1231`
+  loads to a new buffer and ended with every net within the limit; on its result sign-off's `electrical`, `slack`,
+  `frozen`, `placement` and `routing` pass (setup +3.6 ps at SS, hold +10.1 ps at FF, worst slew 304.2 ps), but no
+  whole sign-off has run on it. The reduced eco1 revision's routed ECO stopped in its detailed route with `DRT-1231`
   on `u_estimator.u_divider.remainder[14]_reg/SE`, a pin on a net that it did not touch; its rerun with the retry of
   `flow/eco1_eco.tcl` was in its detailed route when this README was written. A make on that build resumes from the
   last saved stage. The runs of release 1.2 at `00c63b8` and `b475f39`
