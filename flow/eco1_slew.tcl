@@ -57,7 +57,9 @@ read_final_spef
 set over [nets_over_limit]
 utl::info FLW 131 "[llength $over] nets over the slew limit on the final database: [join $over {, }]"
 if {![llength $over]} {
-    return
+    # A script that OpenROAD runs is no procedure, so the stage ends here by exit, not return.
+    utl::info FLW 149 "no net over the slew limit: the final products stand as flow/final.tcl wrote them"
+    exit 0
 }
 
 remove_fillers
