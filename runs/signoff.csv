@@ -17,18 +17,18 @@ deskew,wire_length_um,339169
 deskew_eco1,bench_cycles,3993
 deskew_eco1,bench_latency_cycles,12
 deskew_eco1,bench_samples_per_cycle,48
-deskew_eco1,cell_area_um2,5106.35
+deskew_eco1,cell_area_um2,5117.54
 deskew_eco1,core_area_um2,79979.6
 deskew_eco1,die_area_um2,81303.7
 deskew_eco1,excepted_endpoints,0
 deskew_eco1,exceptions,1
-deskew_eco1,hold_slack_ns,0.010012
+deskew_eco1,hold_slack_ns,0.010052
 deskew_eco1,period_ns,0.941
-deskew_eco1,power_mw,193.803
-deskew_eco1,setup_slack_ns,0.00313
-deskew_eco1,synth_cells,31461
-deskew_eco1,timed_endpoints,23360
-deskew_eco1,wire_length_um,364677
+deskew_eco1,power_mw,193.818
+deskew_eco1,setup_slack_ns,0.003605
+deskew_eco1,synth_cells,31230
+deskew_eco1,timed_endpoints,23384
+deskew_eco1,wire_length_um,365160
 deskew_reduced,bench_cycles,3993
 deskew_reduced,bench_latency_cycles,12
 deskew_reduced,bench_samples_per_cycle,48
@@ -47,18 +47,18 @@ deskew_reduced,wire_length_um,337838
 deskew_reduced_eco1,bench_cycles,3993
 deskew_reduced_eco1,bench_latency_cycles,12
 deskew_reduced_eco1,bench_samples_per_cycle,48
-deskew_reduced_eco1,cell_area_um2,5108.82
+deskew_reduced_eco1,cell_area_um2,5122.03
 deskew_reduced_eco1,core_area_um2,72254.3
 deskew_reduced_eco1,die_area_um2,73173.3
 deskew_reduced_eco1,excepted_endpoints,0
 deskew_reduced_eco1,exceptions,1
-deskew_reduced_eco1,hold_slack_ns,0.009681
+deskew_reduced_eco1,hold_slack_ns,0.011167
 deskew_reduced_eco1,period_ns,0.941
-deskew_reduced_eco1,power_mw,193.812
-deskew_reduced_eco1,setup_slack_ns,0.003616
-deskew_reduced_eco1,synth_cells,31461
-deskew_reduced_eco1,timed_endpoints,23360
-deskew_reduced_eco1,wire_length_um,363756
+deskew_reduced_eco1,power_mw,193.822
+deskew_reduced_eco1,setup_slack_ns,0.003084
+deskew_reduced_eco1,synth_cells,31230
+deskew_reduced_eco1,timed_endpoints,23384
+deskew_reduced_eco1,wire_length_um,364049
 tributary,bench_cycles,3993
 tributary,bench_latency_cycles,12
 tributary,bench_samples_per_cycle,48

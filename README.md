@@ -100,8 +100,8 @@ receiver's own skew calibration so that every pair is within half a symbol (1.13
 - Layout: `make deskew_eco1` and `make deskew_reduced_eco1` run the ECO on each revision's release database
   (specification, The ECO on the routed tops). The mends go in by the same ECO stage with the amended patch, so no
   script of the earlier pass is left unneeded; the patch without the mends is that of `4008fbb`. The eco1
-  revisions' final stage ends with a slew ECO (`flow/eco1_slew.tcl`), and their routed ECO retries a detailed route
-  that stops on a pin without an access point (`flow/eco1_eco.tcl`); the base and reduced revisions' stages do not
+  revisions' final stage ends with a slew ECO (`flow/eco1_slew.tcl`), and their routed ECO runs a detailed route that
+  stops on a pin without an access point again in a new session (`flow/eco1_eco.tcl`); the base and reduced revisions' stages do not
   change. With the mends, the base eco1 revision passed 30 of 31 sign-off checks before the slew ECO, and failed
   `electrical` on one net 22 ps over its slew limit at SS; after the slew ECO `electrical` passes
   ([runs/030](runs/030-eco1-layout-mends.rst), Status). Without the mends, the ECO's second pass on a copy of
@@ -110,6 +110,8 @@ receiver's own skew calibration so that every pair is within half a symbol (1.13
   revisions gave SIGNOFF PASS under `--record` and the base one under `--release`
   ([runs/028](runs/028-release-1.2-first-run.rst), Status). Those databases no longer ship.
 
+The figures of the eco1 revisions with the mends, which ship, are those of their sign-off runs in
+[runs/031](runs/031-eco1-signoff.rst) (flow of `072f98f`) and of the closed item in Status.
 Figures of the ECO's second pass without the mends, from its sign-off runs on the build of runs/027 (flow of
 `24b81fd`, not a release), beside release 1.1's:
 
@@ -205,6 +207,13 @@ Closed:
   (`--x-initial unique`, `--x-assign unique`, `+verilator+seed+1`): 15 of 15 cases pass on the mended eco1 RTL, and
   13 of 15 fail on the eco1 RTL without the mends ([doc/checks.rst](doc/checks.rst), Eco1 bench at four taps).
 
+- The eco1 revisions with the mends, laid out by the routed ECO on each release database with the flow of
+  `072f98f`: SIGNOFF PASS of `deskew_eco1` (30 checks, setup +3.6 ps at SS, hold +10.1 ps at FF) and of
+  `deskew_reduced_eco1` (30 checks, setup +3.1 ps, hold +11.2 ps), each under `--record`, with every own check of
+  both, `check-pins-eco1`, `check-frozen-eco1` and both hand-off folders passing
+  ([runs/031](runs/031-eco1-signoff.rst)). The routed ECO runs each attempt at its detailed route in a session of
+  its own, and the reduced revision's second attempt routed clean after `DRT-1231`.
+
 Open:
 
 - The routed ECO's detailed route passes over the whole level. The router keeps every routed net in its first three
@@ -227,19 +236,8 @@ Open:
   independent I and Q streams are coherent only in the clock tone's bin, and firmware must keep
   `EST_CONTROL.AUTO_DELAY` off and set the delays itself. The eco1 revisions add the residual from the tone's phase,
   which settles in the model; they are not released yet (next items).
-- The eco1 revisions with the mends are not signed off, so release 1.2 is not declared and neither eco1 revision is
-  released. On the build of runs/029 and runs/030 (stage inputs of `a028d01`) the partition has SIGNOFF PASS (29
-  checks), and the top's and the reduced revision's final DEFs equal release 1.1's. The base eco1 revision's sign-off
-  failed `electrical` alone: `net12047`, a scan-enable net that the routed ECO's split copies overloaded, read 342.3
-  ps at SS against the limit of 320 at 14 pins. The slew ECO that now ends the eco1 final stage gave 23 of its 46
-  loads to a new buffer and ended with every net within the limit; on its result sign-off's `electrical`, `slack`,
-  `frozen`, `placement` and `routing` pass (setup +3.6 ps at SS, hold +10.1 ps at FF, worst slew 304.2 ps), but no
-  whole sign-off has run on it. The reduced eco1 revision's routed ECO stopped in its detailed route with `DRT-1231`
-  on `u_estimator.u_divider.remainder[14]_reg/SE`, a pin on a net that it did not touch; its rerun with the retry of
-  `flow/eco1_eco.tcl` was in its detailed route when this README was written. A make on that build resumes from the
-  last saved stage. The runs of release 1.2 at `00c63b8` and `b475f39`
-  ([runs/028](runs/028-release-1.2-first-run.rst)) signed off the eco1 revisions without the mends: `deskew_eco1`
-  under `--record` and `--release`, `deskew_reduced_eco1` under `--record`; those databases no longer ship.
+- Release 1.2 is not declared: neither eco1 revision has a `--release` run, and no clean `make signoff` of all five
+  configurations has run (next items). Both eco1 revisions with the mends have SIGNOFF PASS (Closed).
 - With the partition's timed views, the base eco1 revision's whole sign-off times the four partitions' `scan_en`
   pins (5.900 ns of setup slack in mode `shift` at SS, runs/030), and the top's `slack` and `constrained` checks
   pass with them with setup and hold as in release 1.1 (runs/029). The top's own timed views were written and
