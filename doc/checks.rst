@@ -62,7 +62,7 @@ through ``flow/check_common.tcl``.
      - every wire segment, via and patch of every net, read with the wire decoder
 
 The plan gives the partition's 54% without a tolerance. The core is sized once, from the scan netlist, with a
-margin for the cells that the clock tree and repair add, and that growth is known only after routing. We take 2
+margin for the cells that the clock tree and repair add, and that growth is known only after routing. The check takes 2
 points either side of 54%, which is about 4% of cell growth, so the check fails when the margin was misjudged by
 more than that.
 
@@ -92,10 +92,10 @@ height, the 69 north pins all east of 360.0 um, no cell in the north strip, SLVT
 on M9 (38 shapes) in the south 90%, signal wires on M1 to M7 and M8 and M9 for power only.
 
 The target "cells in the north strip" counts every instance whose box reaches above 90% of the height, fill and
-taps included. We saw it fail on a copy of the top's final database with ``clk_trunk_stage_0`` moved to (400, 185)
+taps included. It failed on a copy of the top's final database with ``clk_trunk_stage_0`` moved to (400, 185)
 um: ``cells in the north strip 1 (clk_trunk_stage_0) ... FAIL``.
 
-We saw the check fail on a copy of the partition's final database with 29,484 more cells swapped to SLVT,
+The check failed on a copy of the partition's final database with 29,484 more cells swapped to SLVT,
 ``partner_in[7]`` moved 3 um east and an M6 stripe added to ``clk``: SLVT 79.2%, 1 partner bit misplaced and a
 signal wire on M6, four misses.
 
@@ -184,7 +184,7 @@ hold +15.6 ps at SS, and hold -3.8 ps at FF in both modes, on the scan input pat
 ``u_link.response_data[6]_reg/SI`` that misses by 3.2 ps in the top's sign-off. After the ECO of ``runs/015`` it
 passes: setup +5.2 ps and hold +28.1 ps at SS, hold +2.5 ps at FF, in both modes.
 
-We saw it fail on a bad input: the partition's SPEF with every second net left out
+It failed on a bad input: the partition's SPEF with every second net left out
 (``--partition-views`` pointing at such a copy) gave 96,268 drivers with loads and without parasitics in each
 session, and hold down to -26.9 ps. Judged on made-up session summaries it failed on a hold slack of -1.5 ps, on a
 session with no constrained path and on missing summaries.
@@ -255,7 +255,7 @@ Results:
 The top's final netlist was not there yet when this was written, so ``make check-scan-shift-deskew`` has not been
 run on it.
 
-We saw the check fail on these inputs:
+The check failed on these inputs:
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,7 @@ sensitive to the whole vector (``partition_csr``, ``sample_window``, ``config_li
 result. With 3 reset edges instead of 4, the valids, ``cfg_req_ready`` and the partitions' handshakes are X in the
 first checked cycle, so the minimum length is exact.
 
-We saw the check fail on these copies (``scripts/four_state.py --replace rtl/FILE=COPY``):
+The check failed on these copies (``scripts/four_state.py --replace rtl/FILE=COPY``):
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +409,7 @@ rule copies there. The reduced revision's sign-off report reads ``SIGNOFF FAIL``
 and ``record`` checks. The IR sum reads only its ``ir`` check, which passed. On the base, ``check-targets-deskew``
 and ``check-ir-sum`` were run again after the change and wrote the same results as before it.
 
-We saw each check fail on a bad input:
+Each check failed on a bad input:
 
 .. list-table::
    :header-rows: 1
@@ -624,9 +624,27 @@ gates fall inside them:
      - 252.6 / 292.2
      - 78.1 / 83.8
 
-The base top's timed views of ``runs/029`` passed both checks: ``scan_en`` setup 518.4 / 553.8 ps and hold
-305.9 / 314.0 ps at SS, and the 1,381 other timing groups equal to the functional view's at every corner. No
-hand-off folder with these views has been made or checked yet.
+Written and checked so far, each set passing both checks with the 1,381 other timing groups equal to the
+functional view's at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``scan_en`` at SS, setup and hold, rise / fall (ps)
+     - hand-off folder
+   * - ``deskew_eco1``
+     - 515.7 / 551.0, 307.9 / 316.0
+     - built and checked, ``runs/031``
+   * - ``deskew_reduced_eco1``
+     - 518.6 / 554.2, 304.9 / 312.7
+     - built and checked, ``runs/031``
+   * - ``deskew``, release 1.1
+     - 518.4 / 553.8, 305.9 / 314.0 (``runs/029``)
+     - not built with these views; last built in ``runs/022``, with no check on ``scan_en``
+   * - ``deskew_reduced``, release 1.1
+     - not written
+     - not built with timed views; last built in ``runs/022``, with no check on ``scan_en``
 
 On the base, from the databases of ``runs/011`` with the top's views written again without driving cells, every
 other check passes. The GDS has 246 cells, ``tributary`` is placed 4 times with 421,597 shapes and 203 child cells
@@ -637,7 +655,7 @@ edges, 69 on M5 on the north edge, 82 on M5 on the south edge and 19 M9 straps e
 written with the SDC's driving cell on every input had medians of 643.5, 486.1 and 393.6 ps and a mean register
 latency of 428.2 ps at SS, against 419.6 ps without it.
 
-We saw the checks fail on these inputs:
+Each check was run once on these inputs and failed:
 
 .. list-table::
    :header-rows: 1

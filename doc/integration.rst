@@ -45,6 +45,9 @@ Revisions and hand-off
 The eco1 revisions are the two release tops with ``EST_CONTROL.TONE_PHASE`` added by a functional ECO, which also
 mends four faults of release 1.1's top (the specification lists them, Functional ECO eco1, Release 1.1). Each keeps
 the pins, outline and partitions of the revision it comes from, so it drops into the same place in the chip.
+``deskew_eco1`` and ``deskew_reduced_eco1`` are the revisions that ship. Their folders were last built and checked
+in run 031, with ``scan_en`` timed in every Liberty view. The folders of ``deskew`` and ``deskew_reduced``, release
+1.1, were last built and checked in run 022, and their Liberty views have no check on ``scan_en``.
 Every revision carries the cell name ``deskew``. ``make handoff`` writes each folder from that revision's final
 database, and ``make handoff-deskew`` writes the base alone. Every folder holds the same views:
 
@@ -142,8 +145,9 @@ the top's own chains.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the ``clk`` pin. The
 chip's clock at the deserializers' and the equalizer's flops must therefore be balanced against that latency. In
-the base's views (release 1.1, run 022, views written without driving cells) the mean register latency is
-426.5 ps at SS, 336.2 ps at TT and 283.7 ps at FF. The reduced revision keeps the base's clock tree.
+the base eco1 revision's views (run 031, written without driving cells) the mean register latency is 432.9 ps at
+SS, 341.3 ps at TT and 288.0 ps at FF, and in the reduced eco1 revision's 432.8, 341.3 and 288.0 ps. Release 1.1's
+base reads 426.5, 336.2 and 283.7 ps (run 022). Each reduced revision keeps its base's clock tree.
 
 Reset
 -----
@@ -251,23 +255,23 @@ to those pins comes on top of the block's 3%.
    * - rail
      - share (partition + top)
      - partition, run 022
-     - top, base, run 022
-     - sum, base, run 022
-     - top and sum, reduced, run 022
+     - top and sum, base eco1, run 031
+     - top and sum, reduced eco1, run 031
+     - top and sum, base and reduced, release 1.1, run 022
    * - VDD
      - 1% + 2% = 3%
      - 0.648%
-     - 1.827%
-     - 2.475%
+     - 1.834%, 2.482%
+     - 1.834%, 2.482%
      - 1.827%, 2.475%
    * - VSS
      - 1% + 2% = 3%
      - 0.646%
-     - 1.850%
-     - 2.496%
+     - 1.854%, 2.500%
+     - 1.854%, 2.500%
      - 1.850%, 2.496%
 
-The partition database is frozen, so its figure holds for both revisions. All these figures are estimates, since
+The partition database is frozen, so its figure holds for every revision. All these figures are estimates, since
 they take the SRAMs at 2 mW (``fakeregfile_64x64``) and 4 mW (``fakeram_256x64``) each, as the specification states,
 and not from a characterized view.
 
@@ -323,7 +327,8 @@ revisions ship, and the reduced revision gives up the north 10% of the outline t
      - the same shapes
    * - pin comparison against the base
      -
-     - passes, run 022
+     - passes, run 022 (``make check-pins``); the eco1 revisions against their release revisions and each other,
+       run 031 (``make check-pins-eco1``)
 
 The reduced revision signs off against the same limits as the base.
 
@@ -412,46 +417,72 @@ units of 1/1024), because every 1/32 sample of remaining skew moves it by about 
 Figures and their runs
 ----------------------
 
-The figures below are those of release 1.1 (run 022), from whose final databases the hand-off views of the base and
-the reduced revision are written. Against release 1.0 (run 018), whose routed ECO swapped Vt before it balanced the
-top's trunk, the top reads 2.5 ps less setup at SS with 399 fewer SLVT cells, the reduced revision 1.3 ps more hold
-at FF, and every other figure is the same.
+The figures below are those of the shipping eco1 revisions, from their sign-off runs and own checks in run 031,
+beside those of release 1.1 (run 022). Against release 1.1 the eco1 tops read 4.4 ps (base) and 7.8 ps (reduced)
+less setup at SS, and 2.0 and 3.0 ps more hold at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base
-     - reduced
+     - base eco1
+     - reduced eco1
+     - base, release 1.1
+     - reduced, release 1.1
    * - sign-off of the top
+     - SIGNOFF PASS under ``--record``, run 031
+     - SIGNOFF PASS under ``--record``, run 031
      - SIGNOFF PASS, also under ``--release``, run 022
      - SIGNOFF PASS, also under ``--release``, run 022
    * - setup at SS, top
-     - +8.0 ps, run 022
-     - +10.9 ps, run 022
-   * - hold, top
-     - +8.1 ps at FF, run 022
-     - +8.2 ps at FF, run 022
-   * - port skew at SS, TT, FF, top
-     - 39.7, 40.1, 38.6 ps against 47.05 ps, run 022
-     - 39.7, 40.1, 38.5 ps, run 022
-   * - clock-pin slew at TT, top
-     - 54.8 ps against 60 ps, run 022
-     - 54.8 ps, run 022
-   * - flat timing of top and partitions
-     - setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF, both modes, run 022
-     - setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF, both modes, run 022
+     - +3.6 ps
+     - +3.1 ps
+     - +8.0 ps
+     - +10.9 ps
+   * - hold at FF, top
+     - +10.1 ps
+     - +11.2 ps
+     - +8.1 ps
+     - +8.2 ps
+   * - port skew at SS, TT, FF, top (limit 47.05 ps)
+     - 44.2, 43.6, 41.5 ps
+     - 44.2, 43.7, 41.5 ps
+     - 39.7, 40.1, 38.6 ps
+     - 39.7, 40.1, 38.5 ps
+   * - clock-pin slew at TT, top (limit 60 ps)
+     - 54.7 ps
+     - 55.4 ps
+     - 54.8 ps
+     - 54.8 ps
+   * - flat timing of top and partitions, both modes
+     - setup +3.6 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF
+     - setup +3.1 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF
+     - setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF
+     - setup +5.2 ps at SS, hold +29.2 ps at SS and +6.9 ps at FF
    * - DRC and LVS, top
-     - pass, run 022
-     - pass, run 022
+     - pass
+     - pass
+     - pass
+     - pass
    * - mean register latency at SS, TT, FF
-     - 426.5, 336.2, 283.7 ps, views of run 022
-     - 426.5, 336.1, 283.6 ps, views of run 022
+     - 432.9, 341.3, 288.0 ps
+     - 432.8, 341.3, 288.0 ps
+     - 426.5, 336.2, 283.7 ps
+     - 426.5, 336.1, 283.6 ps
+   * - ``scan_en`` at SS in the delivered Liberty, rise
+     - setup 515.7 ps, hold 307.9 ps
+     - setup 518.6 ps, hold 304.9 ps
+     - no check
+     - no check
    * - partition
-     - SIGNOFF PASS, also under ``--release``, setup +5.2 ps, hold +5.1 ps, run 022
+     - release 1.1's database: SIGNOFF PASS, also under ``--release``, setup +5.2 ps, hold +5.1 ps, run 022
+     - the same database
+     - the same database
      - the same database
    * - latency, pin to pin
-     - 12 cycles on every tributary, lane and setting, ``make check-latency`` on the RTL
+     - 12 cycles on every tributary, lane and setting, ``make check-latency-eco1`` on the eco1 RTL
+     - the same RTL
+     - 12 cycles, ``make check-latency`` on the release RTL
      - the same RTL
 
 Estimates and what was not run
@@ -466,10 +497,14 @@ GDS, so no check has seen inside them.
 Not run or not yet done:
 
 - The Liberty models were not timed against the layout in a chip-level run. Their ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` arcs read 362 and 231 ps (rise, SS) in the base's views, the wrong way round, and were
-  not compared with the routed tree. Take the clock latency from the figure above.
-- Only the base top's Liberty views with ``scan_en`` timed have been written and checked (``runs/029``: setup 518.4
-  ps and hold 305.9 ps on ``scan_en`` at SS), and no hand-off folder with them has been made or checked.
+  ``max_clock_tree_path`` arcs read 384.0 and 518.9 ps (rise, SS) in the base eco1 revision's views of run 031,
+  383.9 and 518.8 ps in the reduced eco1 revision's, and 382.0 and 516.9 ps in release 1.1's base views as the
+  build of run 029 wrote them. They were not compared with the routed tree. Take the clock latency from the mean
+  register latency above.
+- Liberty views with ``scan_en`` timed have been written and checked for both eco1 revisions, and delivered in
+  their hand-off folders, which were built and checked (run 031). For release 1.1 only the base top's timed views
+  have been written and checked (run 029: setup 518.4 ps and hold 305.9 ps on ``scan_en`` at SS), none of the
+  reduced revision's, and neither release 1.1 folder has been built with them.
 - The Liberty has no power data, and the abstract has no antenna data. Current density is not judged.
 - The estimator settings rest on the reference model. The bench checks two automatic updates against the model bit
   for bit on each signal (``test=converge`` and ``make bench-qam``), but cannot run the 1.6 million cycles of the

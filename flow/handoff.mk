@@ -1,6 +1,6 @@
 # HAND-OFF
 # Each revision gets a folder under build/handoff, filled from its final database, its GDS and its views. The base
-# takes them from the rules above, the reduced revision from its own stage. A view that is missing stops the
+# takes them from the rules above, every other revision from its own stage. A view that is missing stops the
 # target.
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift

@@ -1,7 +1,7 @@
 First synthesis and the estimator taps
 ======================================
 
-We synthesized ``tributary`` at ``ESTIMATOR_TAPS`` of 1, 2 and 4 with the flow's synthesis recipe (ASAP7 at SS,
+``tributary`` was synthesized at ``ESTIMATOR_TAPS`` of 1, 2 and 4 with the flow's synthesis recipe (ASAP7 at SS,
 Booth multipliers, Kogge-Stone adders, the delay-oriented ABC script at 941 ps), and ``deskew`` with the partitions
 as black boxes.
 

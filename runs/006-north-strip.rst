@@ -3,7 +3,7 @@ North strip kept free of cells (failed)
 
 The placed top of ``runs/004-deskew-place.rst`` has cells in the north 10% strip above ``u_yi``, and its north pins
 sit in the middle of the edge, over the partitions. In the reduced revision those pins would have no top rows under
-them (review case N2). We tried one run with three changes together:
+them (review case N2). One run tried three changes together:
 
 - the north pins centred over the east column, at a pitch of 0.768 um so that all 70 fit in its 64 um;
 - a hard placement blockage over the strip, across the core;

@@ -4,7 +4,7 @@
 The reduced revision (plan, reduced outline) was built in a clone at ``3e735d8`` from the base top and partition
 of the ``make signoff`` of ``runs/011``, at ``THREADS=4``. ``flow/reduce.tcl`` cut the base top's final database
 to the new outline and rerouted it. The ECO and final stages were not run on it. ``scripts/compare_pins.py`` then
-compared its pins with the base's, and we made it fail once on a copy with one pin moved.
+compared its pins with the base's, and it failed once on a copy with one pin moved.
 
 Reduce and route
 ----------------

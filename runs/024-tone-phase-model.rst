@@ -3,7 +3,7 @@
 
 The reference model now carries the eco1 revision of the specification (Functional ECO eco1). In it
 ``EST_CONTROL.TONE_PHASE`` is stored, and with the field at 1 the residuals come from the phase of each pair's
-cross-spectrum summed over the bins, as the specification gives it bit for bit. We ran the closed loop of run 021
+cross-spectrum summed over the bins, as the specification gives it bit for bit. The closed loop of run 021 ran
 again with that residual, and then on a carrier offset, a polarization rotation and starts at the edge of the
 capture range. Everything ran in the model at ``827e53d`` with these changes, ``ESTIMATOR_TAPS`` 2. The RTL was
 not touched.

@@ -47,9 +47,9 @@ Sign-off
    * - port skew at SS (limit 47.05 ps), clock-pin slew at TT (limit 60 ps)
      - 44.2 ps, 54.7 ps
      - 44.2 ps, 55.4 ps
-   * - worst slew (limit 320 ps)
+   * - worst slew at SS (limit 320 ps)
      - 304.2 ps
-     -
+     - 304.2 ps
    * - cells added, removed, resized; nets rerouted (``frozen``)
      - 4,949, 899, 188; 8,624
      - 4,964, 899, 147; 8,630
@@ -71,10 +71,49 @@ Each through ``flow/slot.py chain make -j1 CHAIN= TARGET``, all PASS: ``check-sc
 ``handoff-deskew_reduced_eco1``. ``check-scan-shift-deskew_eco1`` ran before the base eco1 revision's final stage
 ran again, on the same database content.
 
+Figures of the own checks and views
+-----------------------------------
+
+Read from the results of the own checks above (``build/checks/*/result.txt``), the views' latency files and
+``build/LEVEL/views/scan/checks.txt`` of the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base eco1
+     - reduced eco1
+   * - flat timing (``check-flat-timing``): setup at SS; hold at SS and FF; both modes
+     - +3.6 ps; +29.2 ps, +6.9 ps
+     - +3.1 ps; +29.2 ps, +6.9 ps
+   * - SLVT share (``check-targets``)
+     - 9.8% (3,975 of 40,381 cells)
+     - 9.8% (3,969 of 40,436)
+   * - summed IR drop, VDD and VSS (``check-ir-sum``; partition 0.648%, 0.646%)
+     - 2.482%, 2.500% (top 1.834%, 1.854%)
+     - 2.482%, 2.500% (top 1.834%, 1.854%)
+   * - mean register latency at SS, TT, FF (views)
+     - 432.9, 341.3, 288.0 ps
+     - 432.8, 341.3, 288.0 ps
+   * - ``scan_en`` at SS in the timed views, setup and hold, rise / fall
+     - 515.7 / 551.0 ps, 307.9 / 316.0 ps
+     - 518.6 / 554.2 ps, 304.9 / 312.7 ps
+   * - ``min_clock_tree_path``, ``max_clock_tree_path`` at SS, rise
+     - 384.0 ps, 518.9 ps
+     - 383.9 ps, 518.8 ps
+   * - scan shift (``check-scan-shift``)
+     - 18,372 scan flops on 40 chains, each shifted and compared
+     - 18,372 scan flops on 40 chains, each shifted and compared
+   * - hand-off folder (``handoff-REVISION``)
+     - 13 files
+     - 13 files
+
+The layout picture ``deskew_eco1_route.png`` was drawn again from the base eco1 revision's final DEF
+(``flow/picture.py``, the command of make's picture rule, run by hand on this build).
+
 Not run
 -------
 
 - No ``--release`` run of either eco1 revision, and no whole ``make signoff`` of a clean clone (release 1.2).
 - No sign-off of ``deskew`` or ``deskew_reduced`` on this build.
 - The base eco1 revision's sign-off did not read the GDS streamed after it (same database, new file).
-- The reduced eco1 revision's worst slew was not read out of its report for this record.

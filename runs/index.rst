@@ -434,6 +434,6 @@ The pictures are drawn from the build by ``make build/pictures/LEVEL_place.png``
      - the routed reduced revision
      - ``runs/018``; drawn again from release 1.1, byte for byte the same
    * - `deskew_eco1_route.png <deskew_eco1_route.png>`_
-     - the base revision after the eco1 ECO's second pass; its new cells lie in the east column, under the fill's
+     - the base eco1 revision with the mends, which ships; its new cells lie in the east column, under the fill's
        colour at this scale
-     - ``runs/027``, not released
+     - ``runs/031``, drawn by ``flow/picture.py`` from its final DEF

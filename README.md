@@ -110,19 +110,27 @@ receiver's own skew calibration so that every pair is within half a symbol (1.13
   revisions gave SIGNOFF PASS under `--record` and the base one under `--release`
   ([runs/028](runs/028-release-1.2-first-run.rst), Status). Those databases no longer ship.
 
-The figures of the eco1 revisions with the mends, which ship, are those of their sign-off runs in
-[runs/031](runs/031-eco1-signoff.rst) (flow of `072f98f`) and of the closed item in Status.
-Figures of the ECO's second pass without the mends, from its sign-off runs on the build of runs/027 (flow of
-`24b81fd`, not a release), beside release 1.1's:
+### Figures of the shipping revisions
 
-| figure | base, release 1.1 | base, eco1 | reduced, release 1.1 | reduced, eco1 |
-|---|---|---|---|---|
-| setup at SS | +8.0 ps | +3.1 ps | +10.9 ps | +3.6 ps |
-| hold at FF | +8.1 ps | +10.0 ps | +8.2 ps | +9.7 ps |
-| port skew (limit 47.05 ps), clock-pin slew at TT (limit 60 ps) | 40.1 ps, 54.8 ps | 44.1 ps, 54.8 ps | 40.1 ps, 54.8 ps | 43.9 ps, 54.8 ps |
-| SLVT share | 10.1% | 9.8% | 10.1% | 9.8% |
-| cells added, removed, resized, moved; nets rerouted | | 4,773, 850, 184, 0; 8,269 | | 4,765, 850, 165, 0; 8,199 |
-| summed IR drop, VDD and VSS | 2.475%, 2.496% | 2.437%, 2.425% | 2.475%, 2.496% | 2.436%, 2.425% |
+The eco1 revisions with the mends are the ones that ship. Their figures below come from the sign-off runs
+(`signoff run --record`) and the own checks of [runs/031](runs/031-eco1-signoff.rst), on the databases that the flow
+of `072f98f` built; release 1.1's come from runs/022. The ECO's earlier pass without the mends, whose databases no
+longer ship, has its figures in [runs/027](runs/027-eco1-second-pass.rst) alone.
+
+| figure | base, release 1.1 | base, eco1 | reduced, release 1.1 | reduced, eco1 | read from |
+|---|---|---|---|---|---|
+| setup at SS | +8.0 ps | +3.6 ps | +10.9 ps | +3.1 ps | sign-off `slack` |
+| hold at FF | +8.1 ps | +10.1 ps | +8.2 ps | +11.2 ps | sign-off `slack` |
+| flat timing, top with partitions: setup at SS; hold at SS and FF | +5.2 ps; +29.2 ps, +6.9 ps | +3.6 ps; +29.2 ps, +6.9 ps | +5.2 ps; +29.2 ps, +6.9 ps | +3.1 ps; +29.2 ps, +6.9 ps | `make check-flat-timing-REVISION` |
+| port skew at SS, TT, FF (limit 47.05 ps) | 39.7, 40.1, 38.6 ps | 44.2, 43.6, 41.5 ps | 39.7, 40.1, 38.5 ps | 44.2, 43.7, 41.5 ps | sign-off `clocks` |
+| clock-pin slew at TT (limit 60 ps) | 54.8 ps | 54.7 ps | 54.8 ps | 55.4 ps | sign-off `clocks` |
+| SLVT share | 10.1% | 9.8% (3,975 of 40,381 cells) | 10.1% | 9.8% (3,969 of 40,436) | `make check-targets-REVISION` |
+| eco1 ECO against the release database: cells added, removed, resized, moved; nets rerouted | – | 4,949, 899, 188, 0; 8,624 | – | 4,964, 899, 147, 0; 8,630 | sign-off `frozen` |
+| summed IR drop, VDD and VSS (limit 3%) | 2.475%, 2.496% | 2.482%, 2.500% | 2.475%, 2.496% | 2.482%, 2.500% | `make check-ir-sum-REVISION` |
+| mean register latency at SS, TT, FF | 426.5, 336.2, 283.7 ps | 432.9, 341.3, 288.0 ps | 426.5, 336.1, 283.6 ps | 432.8, 341.3, 288.0 ps | the views' `.latency` files |
+| `scan_en` setup and hold at SS, rise, in the delivered Liberty | no check on `scan_en` | 515.7 ps, 307.9 ps | no check on `scan_en` | 518.6 ps, 304.9 ps | `make handoff-REVISION` |
+
+Release 1.1's `scan_en` entry is that of its hand-off folders as run 022 built them.
 
 ## Targets
 
@@ -175,7 +183,7 @@ Closed:
   clock tree kept, signed off with its die-area goal of at most 73,173.4 um2, its own checks and the pin
   comparison (`make check-pins`, [runs/013](runs/013-pin-comparison.rst)
   shows it failing on a moved pin).
-- Hand-off views of both revisions (`make handoff`) and the integration notes
+- Hand-off folders of all four revisions (`make handoff`, Hand-off) and the integration notes
   ([doc/integration.rst](doc/integration.rst)).
 - Review finding N2: the north strip has no rows and no cells, the north pins sit over the east column.
 - `make -j32 signoff` runs every tool in one of two slots of 7 threads (`flow/slot.py`), the chain's or the checks',
@@ -200,9 +208,10 @@ Closed:
 - Liberty with the setup and hold of `scan_en`: every level writes its views once more with the enable timed as
   placement times it (a top's on the partition's), the hand-off folders deliver those, the tops' sign-off reads the
   partition's, and `check_handoff.py` fails a view without the enable's checks or whose other arcs differ from the
-  functional view's. The partition's were written and checked in runs/029 (setup 313.1 ps and hold 133.5 ps on
-  `scan_en` at SS, every other arc equal at all three corners), and the top's `slack` check times the enable at
-  the partitions' pins with them.
+  functional view's. Written and checked so far: the partition's (runs/029: setup 313.1 ps and hold 133.5 ps on
+  `scan_en` at SS, every other arc equal at all three corners), the base top's of release 1.1 (runs/029), and both
+  eco1 revisions', which their hand-off folders deliver (runs/031). With the partition's, the top's `slack` check
+  times the enable at the partitions' pins.
 - `make check-taps` builds and runs the eco1 bench at four taps with the sign-off bench's Verilator flags
   (`--x-initial unique`, `--x-assign unique`, `+verilator+seed+1`): 15 of 15 cases pass on the mended eco1 RTL, and
   13 of 15 fail on the eco1 RTL without the mends ([doc/checks.rst](doc/checks.rst), Eco1 bench at four taps).
@@ -238,13 +247,13 @@ Open:
   which settles in the model; they are not released yet (next items).
 - Release 1.2 is not declared: neither eco1 revision has a `--release` run, and no clean `make signoff` of all five
   configurations has run (next items). Both eco1 revisions with the mends have SIGNOFF PASS (Closed).
-- With the partition's timed views, the base eco1 revision's whole sign-off times the four partitions' `scan_en`
-  pins (5.900 ns of setup slack in mode `shift` at SS, runs/030), and the top's `slack` and `constrained` checks
-  pass with them with setup and hold as in release 1.1 (runs/029). The top's own timed views were written and
-  checked (`checks.txt`: `scan_en` setup 518.4 ps and hold 305.9 ps at SS, and the 1,381 other timing groups equal
-  to the functional view's at every corner), but no hand-off folder with them has been built, and no whole sign-off
-  of `deskew` or `deskew_reduced` has run with the partition's timed views. The top's placement and repair read the
-  functional views, where the enable is held at 0.
+- The release 1.1 revisions, `deskew` and `deskew_reduced`, have no hand-off folder with `scan_en` timed: their
+  folders were last built and checked in run 022, before the timed views. The base top's timed views were written
+  and checked in runs/029 (`scan_en` setup 518.4 ps and hold 305.9 ps at SS, the 1,381 other timing groups equal to
+  the functional view's at every corner), the reduced revision's have not been written, and no whole sign-off of
+  `deskew` or `deskew_reduced` has run with the partition's timed views. Both eco1 revisions' whole sign-offs ran
+  with them (runs/031: 5.900 ns of setup slack at SS in mode `shift` on the base eco1 revision). The tops' placement
+  and repair read the functional views, where the enable is held at 0.
 - The four new eco1 cases share one bench run with `tone_control`, since the sign-off bench takes twelve runs at
   most; the bench stops at its first failure, so a failure early in that run hides the later cases' results.
   No case brings `RUN_COUNT` to 15.
@@ -282,12 +291,16 @@ Open:
 
 ## Hand-off
 
-`make handoff` writes one folder for each revision, `build/handoff/deskew` and `build/handoff/deskew_reduced`.
-Each holds the GDS with the partitions merged in, the LEF abstract, Liberty at SS, TT and FF (each corner written
-in a session of its own, from an SDC without a driving cell on `clk`, with `scan_en` timed so that each view carries
-its setup and hold for mode `shift`, and every other arc that of the functional view), the final netlist, SPEF at each corner (one
-extraction, since ASAP7 has one rule set), the SDC of each mode and a pin list (name, direction, edge, layer, x, y,
-width, height). `make signoff` built and checked both folders in release 1.1 (runs/022).
+`make handoff` writes one folder for each of the four revisions: `build/handoff/deskew_eco1` and
+`build/handoff/deskew_reduced_eco1`, which hold the shipping revisions, and `build/handoff/deskew` and
+`build/handoff/deskew_reduced`, which hold release 1.1. Each holds the GDS with the partitions merged in, the LEF
+abstract, Liberty at SS, TT and FF (each corner written in a session of its own, from an SDC without a driving cell
+on `clk`, with `scan_en` timed so that each view carries its setup and hold for mode `shift`, and every other arc
+that of the functional view), the final netlist, SPEF at each corner (one extraction, since ASAP7 has one rule set),
+the SDC of each mode and a pin list (name, direction, edge, layer, x, y, width, height). The eco1 folders were last
+built and checked, with `scan_en` timed in every Liberty view, in [runs/031](runs/031-eco1-signoff.rst)
+(`make handoff-deskew_eco1`, `make handoff-deskew_reduced_eco1`); release 1.1's by `make signoff` in
+[runs/022](runs/022-release-1.1.rst), before the views carried `scan_en`'s checks.
 
 ## Use
 
@@ -310,6 +323,6 @@ Icarus, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platf
 | `make deskew_eco1`, `make deskew_reduced_eco1` | the functional ECO on each revision's release database, to GDS, reports and views |
 | `make check-four-state-eco1`, `make check-latency-eco1`, `make check-pins-eco1`, `make check-frozen-eco1`, `make eco1-frozen` | the own checks on the patched RTL, the pins of both eco1 revisions against their releases and each other, and the sign-off's list of cells that the ECO removed and flops that it added (written by `make eco1-frozen`, compared by `check-frozen-eco1`); targets, scan shift, summed IR and flat timing have `-deskew_eco1` and `-deskew_reduced_eco1` forms |
 | `make signoff` | both levels, the reduced revision and both eco1 revisions to GDS and views, `signoff run` on each configuration, the own checks and the hand-off folders, a verdict file each in `build/verdicts/`. Run it with `make -j32 signoff`: every tool run takes one of two slots of 7 threads (`THREADS`, pinned), the chain's or the checks', so 14 of 15 cores stay busy; a stage of the chain takes either slot ahead of any check, and `build/slots/log` gives each run's wait, start and end |
-| `make handoff`, `make handoff-deskew` | the hand-off folders of both revisions in `build/handoff/`, or of the base alone, with their views checked |
+| `make handoff`, `make handoff-REVISION` | the hand-off folders of all four revisions in `build/handoff/` (`deskew_eco1` and `deskew_reduced_eco1`, which ship, and release 1.1's `deskew` and `deskew_reduced`), or of one, with their views checked |
 
 `build/` holds every generated file. It is not committed.
