@@ -430,8 +430,8 @@ less setup at SS, and 2.0 and 3.0 ps more hold at FF.
      - base, release 1.1
      - reduced, release 1.1
    * - sign-off of the top
-     - SIGNOFF PASS under ``--record``, run 031
-     - SIGNOFF PASS under ``--record``, run 031
+     - SIGNOFF PASS, also under ``--release``, run 031
+     - SIGNOFF PASS, also under ``--release``, run 031
      - SIGNOFF PASS, also under ``--release``, run 022
      - SIGNOFF PASS, also under ``--release``, run 022
    * - setup at SS, top

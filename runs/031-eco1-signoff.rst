@@ -71,6 +71,20 @@ Each through ``flow/slot.py chain make -j1 CHAIN= TARGET``, all PASS: ``check-sc
 ``handoff-deskew_reduced_eco1``. ``check-scan-shift-deskew_eco1`` ran before the base eco1 revision's final stage
 ran again, on the same database content.
 
+Release bars
+------------
+
+``signoff run signoff/REVISION.toml -j 7 --release --out build/signoff/REVISION.release``, both at once through
+``flow/slot.py chain`` on the clone at ``64f4e03`` (15:23 to 16:28), on the same databases, the base eco1
+revision's GDS being the one streamed at 11:47 after its ``--record`` run:
+
+- ``SIGNOFF PASS deskew_eco1: 31 passed; not applicable: antenna, rebuilt, faults``
+- ``SIGNOFF PASS deskew_reduced_eco1: 31 passed; not applicable: antenna, rebuilt, faults``
+
+``lock`` found none of the 2 locked files changed, and ``record`` found every recorded figure within its bound of
+``runs/signoff.csv``. Every figure of both report.json files equals that of the ``--record`` run but the RTL
+simulation's time.
+
 Figures of the own checks and views
 -----------------------------------
 
@@ -114,6 +128,5 @@ The layout picture ``deskew_eco1_route.png`` was drawn again from the base eco1 
 Not run
 -------
 
-- No ``--release`` run of either eco1 revision, and no whole ``make signoff`` of a clean clone (release 1.2).
+- No whole ``make signoff`` of a clean clone (release 1.2).
 - No sign-off of ``deskew`` or ``deskew_reduced`` on this build.
-- The base eco1 revision's sign-off did not read the GDS streamed after it (same database, new file).

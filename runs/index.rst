@@ -394,7 +394,8 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
    * - `031 <031-eco1-signoff.rst>`_
      - base eco1, reduced eco1
      - each attempt at the eco1 routed ECO's detailed route in a session of its own; the slew ECO's exit with no
-       net over the limit; SIGNOFF PASS of both eco1 revisions with the mends, every own check and pin comparison
+       net over the limit; SIGNOFF PASS of both eco1 revisions with the mends, under ``--record`` and under
+       ``--release``, every own check and pin comparison
      - +3.6 (base eco1), +3.1 (reduced eco1), sign-off at SS
      - 0
      - +10.1 ps, +11.2 ps at FF

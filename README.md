@@ -113,7 +113,7 @@ receiver's own skew calibration so that every pair is within half a symbol (1.13
 ### Figures of the shipping revisions
 
 The eco1 revisions with the mends are the ones that ship. Their figures below come from the sign-off runs
-(`signoff run --record`) and the own checks of [runs/031](runs/031-eco1-signoff.rst), on the databases that the flow
+(`signoff run --record`, and the same figures again under `--release`) and the own checks of [runs/031](runs/031-eco1-signoff.rst), on the databases that the flow
 of `072f98f` built; release 1.1's come from runs/022. The ECO's earlier pass without the mends, whose databases no
 longer ship, has its figures in [runs/027](runs/027-eco1-second-pass.rst) alone.
 
@@ -215,13 +215,13 @@ Closed:
 - `make check-taps` builds and runs the eco1 bench at four taps with the sign-off bench's Verilator flags
   (`--x-initial unique`, `--x-assign unique`, `+verilator+seed+1`): 15 of 15 cases pass on the mended eco1 RTL, and
   13 of 15 fail on the eco1 RTL without the mends ([doc/checks.rst](doc/checks.rst), Eco1 bench at four taps).
-
 - The eco1 revisions with the mends, laid out by the routed ECO on each release database with the flow of
   `072f98f`: SIGNOFF PASS of `deskew_eco1` (30 checks, setup +3.6 ps at SS, hold +10.1 ps at FF) and of
-  `deskew_reduced_eco1` (30 checks, setup +3.1 ps, hold +11.2 ps), each under `--record`, with every own check of
-  both, `check-pins-eco1`, `check-frozen-eco1` and both hand-off folders passing
-  ([runs/031](runs/031-eco1-signoff.rst)). The routed ECO runs each attempt at its detailed route in a session of
-  its own, and the reduced revision's second attempt routed clean after `DRT-1231`.
+  `deskew_reduced_eco1` (30 checks, setup +3.1 ps, hold +11.2 ps), each under `--record` and again under
+  `--release` (31 checks, `record` now among them), with every own check of both, `check-pins-eco1`,
+  `check-frozen-eco1` and both hand-off folders passing ([runs/031](runs/031-eco1-signoff.rst)). The routed ECO
+  runs each attempt at its detailed route in a session of its own, and the reduced revision's second attempt routed
+  clean after `DRT-1231`.
 
 Open:
 
@@ -245,8 +245,8 @@ Open:
   independent I and Q streams are coherent only in the clock tone's bin, and firmware must keep
   `EST_CONTROL.AUTO_DELAY` off and set the delays itself. The eco1 revisions add the residual from the tone's phase,
   which settles in the model; they are not released yet (next items).
-- Release 1.2 is not declared: neither eco1 revision has a `--release` run, and no clean `make signoff` of all five
-  configurations has run (next items). Both eco1 revisions with the mends have SIGNOFF PASS (Closed).
+- Release 1.2 is not declared: no clean `make signoff` of all five configurations has run (next items). Both eco1
+  revisions with the mends have SIGNOFF PASS under `--record` and under `--release` (Closed).
 - The release 1.1 revisions, `deskew` and `deskew_reduced`, have no hand-off folder with `scan_en` timed: their
   folders were last built and checked in run 022, before the timed views. The base top's timed views were written
   and checked in runs/029 (`scan_en` setup 518.4 ps and hold 305.9 ps at SS, the 1,381 other timing groups equal to
