@@ -300,10 +300,10 @@ check-slots:
 	$(PYTHON) flow/test_slot.py
 
 # The test command of the README. The bench reads the model's vectors, so they come first. CI runs nothing
-# beside it, so it takes 14 threads.
+# beside it, so it takes 14 threads. faults plants the top's [[fault]] patches and wants each caught by the bench.
 ci: THREADS := 14
 ci: vectors check-signals check-dry-run check-slots ci-flow build/deskew/1_synth.v
-	signoff run signoff/deskew.toml --only lock,design,bench
+	signoff run signoff/deskew.toml --only lock,design,bench,faults
 	signoff run signoff/tributary.toml --only lock,design,bench --out build/signoff/tributary.bench
 	signoff run signoff/deskew.toml --only mutants,coverage -j $(THREADS) --out build/signoff/deskew.mutants
 	signoff run signoff/tributary.toml --early build/tributary/3_1_place_gp.odb

@@ -332,7 +332,9 @@ def _update_reads(b, averages=True):
         b.read(dm.A_DELAY + t)
     b.read(dm.A_K)
     if averages:
-        b.read64(dm.A_AUTO + 2 * (64 * 1 + 32))
+        # Every tributary's power average: each has its own address and read slot in the schedule.
+        for t in range(4):
+            b.read64(dm.A_AUTO + 2 * (64 * t + 32))
         b.read64(dm.A_CROSS + 2 * (64 * 0 + 40))
 
 

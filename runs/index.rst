@@ -404,6 +404,18 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - 40,381 and 40,436
      - 5,117.5 (base eco1)
      - top 79,979.6
+   * - `032 <032-power-average-fault.rst>`_
+     - deskew, deskew_eco1
+     - bench and planted fault: the estimator case reads every tributary's power average, and ``faults`` sees the
+       fault of ``tests/faults/power_average_read.patch`` caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no netlist
+     - no netlist
+     - no floorplan
 
 Layout pictures
 ---------------

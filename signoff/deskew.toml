@@ -85,3 +85,10 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# A one-line fault in the estimator's schedule of average reads: each power average keeps its right old value
+# except partition 0's, so only a read of that average after a processing with replace clear shows it, as the
+# estimator case's last update reads do.
+[[fault]]
+patch = "tests/faults/power_average_read.patch"
+fails = "bench:run/test=estimator"

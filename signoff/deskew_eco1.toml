@@ -97,3 +97,9 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The same fault as in the release 1.1 top's configuration, planted in rtl/ and carried into the patched RTL
+[[fault]]
+patch = "tests/faults/power_average_read.patch"
+build = "make eco1-rtl"
+fails = "bench:run/test=estimator"

@@ -212,6 +212,14 @@ Closed:
   `scan_en` at SS, every other arc equal at all three corners), the base top's of release 1.1 (runs/029), and both
   eco1 revisions', which their hand-off folders deliver (runs/031). With the partition's, the top's `slack` check
   times the enable at the partitions' pins.
+- The `estimator` case reads every tributary's power average (bin 32 of `A_AUTO`) and pair 0's cross average after
+  each of its automatic updates; the last follows two processings with `replace` clear at `AVG_SHIFT` 2. The fault
+  of `tests/faults/power_average_read.patch` reads the auto-spectrum memory for every product kind but the power.
+  The cross and differential reads that come before each power product in the schedule then fetch the right old
+  average for partitions 1 to 3, and partition 0 takes partition 1's, so only a read of partition 0's average
+  after a processing with `replace` clear shows the fault. Sign-off's `faults` check plants it in `deskew` (in
+  `make ci`) and in `deskew_eco1`, and the estimator run fails at `READ 0x1040` in both
+  ([runs/032](runs/032-power-average-fault.rst)).
 - `make check-taps` builds and runs the eco1 bench at four taps with the sign-off bench's Verilator flags
   (`--x-initial unique`, `--x-assign unique`, `+verilator+seed+1`): 15 of 15 cases pass on the mended eco1 RTL, and
   13 of 15 fail on the eco1 RTL without the mends ([doc/checks.rst](doc/checks.rst), Eco1 bench at four taps).
@@ -310,7 +318,7 @@ Icarus, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platf
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: vectors, the test signal's check, the checks of `make signoff`'s dry run and slots, bench, coverage and mutants, the partition through global placement with its floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command: vectors, the test signal's check, the checks of `make signoff`'s dry run and slots, bench, the planted faults of the top's configuration, coverage and mutants, the partition through global placement with its floorplan check, and `signoff --early` on both levels |
 | `make vectors` | the model's test vectors in `build/vectors/` |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | the flow through each stage (LEVEL is `tributary` or `deskew`) |
 | `make gds-LEVEL`, `make views-LEVEL` | the GDS and the views: the functional ones, which the top's flow reads, and those with `scan_en` timed in `views/scan`, with their checks |
