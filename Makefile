@@ -299,10 +299,24 @@ check-dry-run:
 check-slots:
 	$(PYTHON) flow/test_slot.py
 
+# make signoff's summary passes a set of passing verdicts, and fails on tests/cases/verdicts/failing, naming each of
+# its four bad verdicts (a failed sign-off and own check, a sign-off line on a check, another level's sign-off)
+# and the one whose file is missing.
+.PHONY: check-verdict-summary
+check-verdict-summary:
+	mkdir -p build/checks/verdicts
+	$(PYTHON) flow/verdict_summary.py build/checks/verdicts/passing.txt \
+	    $(wildcard tests/cases/verdicts/passing/*)
+	if $(PYTHON) flow/verdict_summary.py build/checks/verdicts/failing.txt $(wildcard tests/cases/verdicts/failing/*) \
+	    tests/cases/verdicts/failing/handoff.check > build/checks/verdicts/failing.log; then \
+	    echo "VERDICT SUMMARY FA""IL: the failing set passed"; exit 1; fi
+	test "$$(grep -c '^not passed: ' build/checks/verdicts/failing.log)" -eq 5
+	echo "VERDICT SUMMARY PASS"
+
 # The test command of the README. The bench reads the model's vectors, so they come first. CI runs nothing
 # beside it, so it takes 14 threads. faults plants the top's [[fault]] patches and wants each caught by the bench.
 ci: THREADS := 14
-ci: vectors check-signals check-dry-run check-slots ci-flow build/deskew/1_synth.v
+ci: vectors check-signals check-dry-run check-slots check-verdict-summary ci-flow build/deskew/1_synth.v
 	signoff run signoff/deskew.toml --only lock,design,bench,faults
 	signoff run signoff/tributary.toml --only lock,design,bench --out build/signoff/tributary.bench
 	signoff run signoff/deskew.toml --only mutants,coverage -j $(THREADS) --out build/signoff/deskew.mutants
@@ -332,15 +346,17 @@ VERDICTS := $(foreach config,$(CONFIGS),build/verdicts/$(config).signoff) \
 build/verdicts/%.signoff: FORCE
 	mkdir -p build/verdicts
 	$(CHECK) signoff run signoff/$*.toml -j $(THREADS) > build/verdicts/$*.log 2>&1; \
-	echo "$*: $$(tail -n 1 build/verdicts/$*.log)" > $@
+	echo "$*: $$(tail -n 1 build/verdicts/$*.log)" > $@; \
+	echo "verdict $$(cat $@)"
 
+# Each verdict prints its line as it is written. make prints every check's recipe, so the recipe holds no literal
+# FAIL (FA""IL is the shell's FAIL): a search of make's output for FAIL finds only verdicts that failed.
 build/verdicts/%.check: FORCE
 	mkdir -p build/verdicts
 	if $(CHECK) $(SUBMAKE) -j1 --no-print-directory CHAIN= $* > build/verdicts/$*.log 2>&1; then \
-	    echo "$*: PASS" > $@; \
-	else \
-	    echo "$*: FAIL" > $@; \
-	fi
+	    result=PASS; else result=FA""IL; fi; \
+	echo "$*: $$result" > $@; \
+	echo "verdict $$(cat $@)"
 
 # What each verdict reads, so that the check's own make finds it built.
 TRIBUTARY_RESULTS := $(filter build/tributary/%,$(LEVEL_RESULTS))
@@ -387,11 +403,10 @@ build/slots/chain.done: $(LEVEL_RESULTS)
 	mkdir -p build/slots
 	touch $@
 
+# The summary lists every verdict, then names each that did not pass with its log, and then fails.
 .PHONY: signoff
 signoff: build/slots/chain.done $(VERDICTS)
-	cat $(VERDICTS) > build/verdicts/summary.txt
-	cat build/verdicts/summary.txt
-	! grep -qv -e ': PASS$$' -e '^[a-z_]*: SIGNOFF PASS [a-z_]*: ' build/verdicts/summary.txt
+	$(PYTHON) flow/verdict_summary.py build/verdicts/summary.txt $(VERDICTS)
 
 # OWN CHECKS
 .PHONY: check-latency ir-sources check-ir-sum check-flat-timing

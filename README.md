@@ -255,6 +255,12 @@ Open:
   which settles in the model; they are not released yet (next items).
 - Release 1.2 is not declared: no clean `make signoff` of all five configurations has run (next items). Both eco1
   revisions with the mends have SIGNOFF PASS under `--record` and under `--release` (Closed).
+- A `make -j32 signoff` of `b6e3583` on two other machines exits with 2 at the summary, and the verdict that failed
+  there is not known: the output quoted from it shows only recipe lines, which make prints for every check. The
+  make of [runs/033](runs/033-make-signoff-b6e3583.rst) at that commit, on a new machine, reproduced the partition's
+  sign-off figures, the top's clock tree byte for byte, and the figures of the top and the reduced revision in sign-off
+  runs without `drc`, `gatesim` and the bench; the stop ended it before the tops' verdicts. From `runs/033` on, each
+  verdict prints its line and the summary names each one that did not pass, with its log.
 - The release 1.1 revisions, `deskew` and `deskew_reduced`, have no hand-off folder with `scan_en` timed: their
   folders were last built and checked in run 022, before the timed views. The base top's timed views were written
   and checked in runs/029 (`scan_en` setup 518.4 ps and hold 305.9 ps at SS, the 1,381 other timing groups equal to
@@ -318,7 +324,7 @@ Icarus, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platf
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: vectors, the test signal's check, the checks of `make signoff`'s dry run and slots, bench, the planted faults of the top's configuration, coverage and mutants, the partition through global placement with its floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command: vectors, the test signal's check, the checks of `make signoff`'s dry run, slots and verdict summary, bench, the planted faults of the top's configuration, coverage and mutants, the partition through global placement with its floorplan check, and `signoff --early` on both levels |
 | `make vectors` | the model's test vectors in `build/vectors/` |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | the flow through each stage (LEVEL is `tributary` or `deskew`) |
 | `make gds-LEVEL`, `make views-LEVEL` | the GDS and the views: the functional ones, which the top's flow reads, and those with `scan_en` timed in `views/scan`, with their checks |
@@ -330,7 +336,7 @@ Icarus, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platf
 | `make check-taps` | the eco1 bench and RTL at `ESTIMATOR_TAPS` 4 on vectors at four taps, every eco1 case but `tone_capture` |
 | `make deskew_eco1`, `make deskew_reduced_eco1` | the functional ECO on each revision's release database, to GDS, reports and views |
 | `make check-four-state-eco1`, `make check-latency-eco1`, `make check-pins-eco1`, `make check-frozen-eco1`, `make eco1-frozen` | the own checks on the patched RTL, the pins of both eco1 revisions against their releases and each other, and the sign-off's list of cells that the ECO removed and flops that it added (written by `make eco1-frozen`, compared by `check-frozen-eco1`); targets, scan shift, summed IR and flat timing have `-deskew_eco1` and `-deskew_reduced_eco1` forms |
-| `make signoff` | both levels, the reduced revision and both eco1 revisions to GDS and views, `signoff run` on each configuration, the own checks and the hand-off folders, a verdict file each in `build/verdicts/`. Run it with `make -j32 signoff`: every tool run takes one of two slots of 7 threads (`THREADS`, pinned), the chain's or the checks', so 14 of 15 cores stay busy; a stage of the chain takes either slot ahead of any check, and `build/slots/log` gives each run's wait, start and end |
+| `make signoff` | both levels, the reduced revision and both eco1 revisions to GDS and views, `signoff run` on each configuration, the own checks and the hand-off folders, a verdict file each in `build/verdicts/`. Run it with `make -j32 signoff`: every tool run takes one of two slots of 7 threads (`THREADS`, pinned), the chain's or the checks', so 14 of 15 cores stay busy; a stage of the chain takes either slot ahead of any check, and `build/slots/log` gives each run's wait, start and end. Each verdict prints its line as it is written, and the summary (`flow/verdict_summary.py`) names every verdict that did not pass, with its log, before make fails |
 | `make handoff`, `make handoff-REVISION` | the hand-off folders of all four revisions in `build/handoff/` (`deskew_eco1` and `deskew_reduced_eco1`, which ship, and release 1.1's `deskew` and `deskew_reduced`), or of one, with their views checked |
 
 `build/` holds every generated file. It is not committed.
