@@ -10,7 +10,7 @@ folders of their own under ``build/signoff`` and ``/tmp``.
 A reported ``make -j32 signoff`` of ``b6e3583`` on two machines exits with 2 at its last line, the summary's
 ``grep``. The lines quoted from its output are recipe lines of the own checks' verdict rule, which make prints for
 every check, passing or not, since the recipe holds both ``echo "NAME: PASS"`` and ``echo "NAME: FAIL"``. They do not
-say which verdict failed, and this run has not reached that verdict yet (below).
+say which verdict failed. No verdict of this run had failed by 19:58, when this record was written (below).
 
 The chain
 ---------
@@ -47,21 +47,23 @@ The chain
      - 33.9
      - 33.2
      - 35.0
-     - from 18:36, in its second attempt at 19:20
+     - 44.8 (two attempts: the first stopped by ``DRT-1231``)
    * - slew ECO of the final stage
      - 
      - 
      - 
      - 31.8 (``FLW-0140``, 1 buffer)
-     - not reached at 19:20
+     - 0.9 (``FLW-0149``, no net over the limit)
    * - last view written
      - 15:10
      - 16:39
      - 18:04
      - 18:44
-     - not reached at 19:20
+     - 19:28
 
-The partition took 52 minutes from synthesis to its views, against 1 h 15 min in runs/028.
+The partition took 52 minutes from synthesis to its views, against 1 h 15 min in runs/028, and the chain ended
+with the reduced eco1 revision's last view at 19:28:39, 5 h 11 min after the start (7 h 10 min in runs/028 without
+its lost route).
 
 Reproduced
 ----------
@@ -86,25 +88,40 @@ Reproduced
   them, with the figures of runs/031 (setup +3.605 ps, hold +10.052 ps, 5,117.5 um2, 23,384 timed endpoints,
   193.82 mW).
 - The reduced eco1 revision's routed ECO stopped in its first attempt with ``DRT-1231`` on
-  ``u_estimator.u_divider.remainder[14]_reg/SE``, the pin of runs/031, and went on to its second attempt.
+  ``u_estimator.u_divider.remainder[14]_reg/SE``, the pin of runs/031, and its second attempt routed with 0
+  violations. Its frozen list, written from this build's databases as above: byte for byte
+  ``signoff/deskew_reduced_eco1.frozen.toml``.
 
 Order of the verdicts
 ---------------------
 
-The top's sign-off and checks waited in the check slot from 16:40, when the top's views were written, while the
-reduced revision and the base eco1 revision took both slots, and then the reduced eco1 revision and the base eco1
-revision's views. A check takes no slot that a chain stage waits for, so every top's verdict runs after the chain.
-By 19:20 make had written 8 verdicts, each passing: the partition's sign-off, ``check-four-state``,
-``check-latency`` and their eco1 forms, ``check-taps``, and the partition's targets and scan shift. From 18:44,
-when the base eco1 revision's last view was written, only the reduced eco1 revision's stages ran, one at a time, and the
-waiting checks did not start: those stages held the check slot (the log puts its detailed route there), and no
-check may take the chain's slot before the chain ends (README, Open), so that slot stood idle. The five top verdicts and the other own checks had not started at the stop.
+make starts a level's verdicts once all its results are built, the views with ``scan_en`` timed among them: the
+top's at 17:54, when its last such view was written (its TT and FF sessions had waited in the queue behind the
+reduced and base eco1 revisions' routes from 16:37 to 17:51), the reduced revision's at 18:04 and the eco1
+revisions' at 19:28:41, when the chain ended. A check takes no slot that a chain stage waits for, and none takes
+the chain's slot before the chain ends, so from 18:44, when the base eco1 revision's last view was written, to
+19:21, only the reduced eco1 revision's routed ECO ran, in the check slot, and the chain's slot stood idle (README,
+Open). The top's sign-off run started at 19:21:43.
+
+By 19:58 make had written 16 verdicts, each passing:
+
+- ``tributary: SIGNOFF PASS tributary: 29 passed`` (15:11 to 15:23);
+- ``deskew: SIGNOFF PASS deskew: 30 passed; not applicable: frozen, antenna, rebuilt, faults`` (19:21 to 19:49),
+  the first whole sign-off of the release 1.1 top with the partition's views that time ``scan_en``: setup +8.044
+  ps, hold +8.099 ps, 339,169 um, 4,573.47 um2, 192.74 mW, 20,619 timed endpoints;
+- ``check-four-state``, ``check-latency``, ``check-four-state-eco1``, ``check-latency-eco1``, ``check-taps``;
+- ``check-targets`` and ``check-scan-shift`` of the partition, the top and the reduced revision,
+  ``check-flat-timing`` of the top and the reduced revision, and ``check-pins``.
+
+The reduced revision's and both eco1 revisions' sign-off runs, ``check-ir-sum`` of each top, the eco1 revisions'
+own checks, ``check-pins-eco1``, ``check-frozen-eco1`` and ``handoff`` were running or waiting at 19:58. The
+stop ends them; this record has no verdict of theirs.
 
 Memory
 ------
 
-Sampled every 10 s (``free -m``) from 18:01: at most 31,024 MiB in use, with two chain stages (up to 15.4 GB
-for the base eco1 revision's routed ECO) and runs by hand beside them.
+Sampled every 10 s (``free -m``) from 18:01 to 19:58: at most 31,024 MiB in use (18:11), with two chain stages
+(one openroad process at up to 15,383 MiB, the base eco1 revision's routed ECO) and runs by hand beside them.
 
 The verdict summary
 -------------------

@@ -258,14 +258,17 @@ Open:
 - A `make -j32 signoff` of `b6e3583` on two other machines exits with 2 at the summary, and the verdict that failed
   there is not known: the output quoted from it shows only recipe lines, which make prints for every check. The
   make of [runs/033](runs/033-make-signoff-b6e3583.rst) at that commit, on a new machine, reproduced the partition's
-  sign-off figures, the top's clock tree byte for byte, and the figures of the top and the reduced revision in sign-off
-  runs without `drc`, `gatesim` and the bench; the stop ended it before the tops' verdicts. From `runs/033` on, each
-  verdict prints its line and the summary names each one that did not pass, with its log.
+  sign-off figures, the top's clock tree byte for byte, both eco1 frozen lists, the recorded figures of the top, the
+  reduced revision and the base eco1 revision, and SIGNOFF PASS of the release 1.1 top (30 checks) with the
+  partition's views that time `scan_en`; all 16 verdicts written by the stop passed, and the reduced and eco1
+  revisions' sign-off runs, the summed IR checks, the eco1 own checks and the hand-off were still running. From
+  `runs/033` on, each verdict prints its line and the summary names each one that did not pass, with its log.
 - The release 1.1 revisions, `deskew` and `deskew_reduced`, have no hand-off folder with `scan_en` timed: their
   folders were last built and checked in run 022, before the timed views. The base top's timed views were written
   and checked in runs/029 (`scan_en` setup 518.4 ps and hold 305.9 ps at SS, the 1,381 other timing groups equal to
-  the functional view's at every corner), the reduced revision's have not been written, and no whole sign-off of
-  `deskew` or `deskew_reduced` has run with the partition's timed views. Both eco1 revisions' whole sign-offs ran
+  the functional view's at every corner), the reduced revision's were written and checked by the make of runs/033
+  (`scan_en` setup 518.4 ps and hold 305.9 ps at SS), and there the release 1.1 top's whole sign-off passed with the
+  partition's timed views; no whole sign-off of `deskew_reduced` has run with them. Both eco1 revisions' whole sign-offs ran
   with them (runs/031: 5.900 ns of setup slack at SS in mode `shift` on the base eco1 revision). The tops' placement
   and repair read the functional views, where the enable is held at 0.
 - The four new eco1 cases share one bench run with `tone_control`, since the sign-off bench takes twelve runs at
