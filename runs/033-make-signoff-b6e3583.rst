@@ -10,7 +10,7 @@ folders of their own under ``build/signoff`` and ``/tmp``.
 A reported ``make -j32 signoff`` of ``b6e3583`` on two machines exits with 2 at its last line, the summary's
 ``grep``. The lines quoted from its output are recipe lines of the own checks' verdict rule, which make prints for
 every check, passing or not, since the recipe holds both ``echo "NAME: PASS"`` and ``echo "NAME: FAIL"``. They do not
-say which verdict failed. No verdict of this run had failed by 19:58, when this record was written (below).
+say which verdict failed. No verdict of this run had failed by 20:48, when this record was written (below).
 
 The chain
 ---------
@@ -103,24 +103,26 @@ the chain's slot before the chain ends, so from 18:44, when the base eco1 revisi
 19:21, only the reduced eco1 revision's routed ECO ran, in the check slot, and the chain's slot stood idle (README,
 Open). The top's sign-off run started at 19:21:43.
 
-By 19:58 make had written 16 verdicts, each passing:
+By 20:48 make had written 30 of its 32 verdicts, each passing:
 
 - ``tributary: SIGNOFF PASS tributary: 29 passed`` (15:11 to 15:23);
 - ``deskew: SIGNOFF PASS deskew: 30 passed; not applicable: frozen, antenna, rebuilt, faults`` (19:21 to 19:49),
   the first whole sign-off of the release 1.1 top with the partition's views that time ``scan_en``: setup +8.044
   ps, hold +8.099 ps, 339,169 um, 4,573.47 um2, 192.74 mW, 20,619 timed endpoints;
-- ``check-four-state``, ``check-latency``, ``check-four-state-eco1``, ``check-latency-eco1``, ``check-taps``;
-- ``check-targets`` and ``check-scan-shift`` of the partition, the top and the reduced revision,
-  ``check-flat-timing`` of the top and the reduced revision, and ``check-pins``.
+- ``deskew_eco1: SIGNOFF PASS deskew_eco1: 31 passed`` (19:49 to 20:19) and ``deskew_reduced_eco1: SIGNOFF PASS
+  deskew_reduced_eco1: 31 passed`` (20:04 to 20:35), ``record`` among their checks;
+- all 26 own checks but ``check-ir-sum-deskew_reduced``: four-state, latency and their eco1 forms, ``check-taps``,
+  targets and scan shift of all five configurations, flat timing and summed IR of the top and both eco1
+  revisions, flat timing of the reduced revision, ``check-pins``, ``check-pins-eco1``, ``check-frozen-eco1`` and
+  ``handoff``.
 
-The reduced revision's and both eco1 revisions' sign-off runs, ``check-ir-sum`` of each top, the eco1 revisions'
-own checks, ``check-pins-eco1``, ``check-frozen-eco1`` and ``handoff`` were running or waiting at 19:58. The
-stop ends them; this record has no verdict of theirs.
+The reduced revision's sign-off run started at 20:35 and was still running at 20:48, and
+``check-ir-sum-deskew_reduced`` waits for it. The stop ends both; this record has no verdict of theirs.
 
 Memory
 ------
 
-Sampled every 10 s (``free -m``) from 18:01 to 19:58: at most 31,024 MiB in use (18:11), with two chain stages
+Sampled every 10 s (``free -m``) from 18:01 to 20:48: at most 31,024 MiB in use (18:11), with two chain stages
 (one openroad process at up to 15,383 MiB, the base eco1 revision's routed ECO) and runs by hand beside them.
 
 The verdict summary

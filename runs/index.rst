@@ -418,9 +418,9 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - no floorplan
    * - `033 <033-make-signoff-b6e3583.rst>`_
      - all five configurations
-     - ``make -j32 signoff`` of ``b6e3583`` on a new machine: the chain to its end, SIGNOFF PASS of the partition
-       and the top, 14 own checks passing; the reduced revision and the base eco1 revision in sign-off runs without
-       ``drc``, ``gatesim`` and the bench, with their recorded figures; the rest of the verdicts cut off
+     - ``make -j32 signoff`` of ``b6e3583`` on a new machine: the chain to its end, SIGNOFF PASS of the partition,
+       the top and both eco1 revisions, 26 own checks passing; the reduced revision's sign-off and its summed IR
+       check cut off
      - +5.228 (partition), +8.044 (top), +3.605 (base eco1), sign-off at SS
      - 0
      - +5.1, +8.099, +10.052 ps

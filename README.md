@@ -260,8 +260,9 @@ Open:
   make of [runs/033](runs/033-make-signoff-b6e3583.rst) at that commit, on a new machine, reproduced the partition's
   sign-off figures, the top's clock tree byte for byte, both eco1 frozen lists, the recorded figures of the top, the
   reduced revision and the base eco1 revision, and SIGNOFF PASS of the release 1.1 top (30 checks) with the
-  partition's views that time `scan_en`; all 16 verdicts written by the stop passed, and the reduced and eco1
-  revisions' sign-off runs, the summed IR checks, the eco1 own checks and the hand-off were still running. From
+  partition's views that time `scan_en`; all 30 verdicts written by 20:48 passed, both eco1 revisions' sign-off
+  runs, `check-frozen-eco1` and `handoff` among them, and the reduced revision's sign-off run and its summed IR
+  check were still to end. From
   `runs/033` on, each verdict prints its line and the summary names each one that did not pass, with its log.
 - The release 1.1 revisions, `deskew` and `deskew_reduced`, have no hand-off folder with `scan_en` timed: their
   folders were last built and checked in run 022, before the timed views. The base top's timed views were written
