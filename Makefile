@@ -299,7 +299,8 @@ check-dry-run:
 check-slots:
 	$(PYTHON) flow/test_slot.py
 
-# make signoff's summary passes a set of passing verdicts, and fails on tests/cases/verdicts/failing, naming each of
+# make signoff's summary passes a set of passing verdicts, an eco1 revision's sign-off among them (a name with a
+# digit, which the summary's grep up to runs/033 took for a failure), and fails on tests/cases/verdicts/failing, naming each of
 # its four bad verdicts (a failed sign-off and own check, a sign-off line on a check, another level's sign-off)
 # and the one whose file is missing.
 .PHONY: check-verdict-summary

@@ -10,7 +10,14 @@ folders of their own under ``build/signoff`` and ``/tmp``.
 A reported ``make -j32 signoff`` of ``b6e3583`` on two machines exits with 2 at its last line, the summary's
 ``grep``. The lines quoted from its output are recipe lines of the own checks' verdict rule, which make prints for
 every check, passing or not, since the recipe holds both ``echo "NAME: PASS"`` and ``echo "NAME: FAIL"``. They do not
-say which verdict failed. No verdict of this run had failed by 20:48, when this record was written (below).
+say which verdict failed.
+
+This run ended the same way: at 21:08:45 every one of its 32 verdicts had passed, and make exited with 2 at the
+same line. The summary's ``grep`` took a sign-off line as passing only where the configuration's name matched
+``[a-z_]*``, and the eco1 revisions' names hold a digit: ``deskew_eco1: SIGNOFF PASS deskew_eco1: 31 passed`` and
+``deskew_reduced_eco1: SIGNOFF PASS ...`` were the two lines that it reported. That is the failure of the report,
+on any machine, once both eco1 revisions pass. ``flow/verdict_summary.py`` (below) matches each verdict's own name,
+and on this run's 32 verdict files gives ``make signoff: 32 of 32 verdicts pass`` with exit 0.
 
 The chain
 ---------
@@ -103,7 +110,7 @@ the chain's slot before the chain ends, so from 18:44, when the base eco1 revisi
 19:21, only the reduced eco1 revision's routed ECO ran, in the check slot, and the chain's slot stood idle (README,
 Open). The top's sign-off run started at 19:21:43.
 
-By 20:48 make had written 30 of its 32 verdicts, each passing:
+By 21:08:40 make had written all 32 verdicts, each passing:
 
 - ``tributary: SIGNOFF PASS tributary: 29 passed`` (15:11 to 15:23);
 - ``deskew: SIGNOFF PASS deskew: 30 passed; not applicable: frozen, antenna, rebuilt, faults`` (19:21 to 19:49),
@@ -111,13 +118,12 @@ By 20:48 make had written 30 of its 32 verdicts, each passing:
   ps, hold +8.099 ps, 339,169 um, 4,573.47 um2, 192.74 mW, 20,619 timed endpoints;
 - ``deskew_eco1: SIGNOFF PASS deskew_eco1: 31 passed`` (19:49 to 20:19) and ``deskew_reduced_eco1: SIGNOFF PASS
   deskew_reduced_eco1: 31 passed`` (20:04 to 20:35), ``record`` among their checks;
-- all 26 own checks but ``check-ir-sum-deskew_reduced``: four-state, latency and their eco1 forms, ``check-taps``,
+- 26 of the 27 own checks: four-state, latency and their eco1 forms, ``check-taps``,
   targets and scan shift of all five configurations, flat timing and summed IR of the top and both eco1
   revisions, flat timing of the reduced revision, ``check-pins``, ``check-pins-eco1``, ``check-frozen-eco1`` and
   ``handoff``.
 
-The reduced revision's sign-off run started at 20:35 and was still running at 20:48, and
-``check-ir-sum-deskew_reduced`` waits for it. The stop ends both; this record has no verdict of theirs.
+- ``deskew_reduced: SIGNOFF PASS deskew_reduced: 31 passed`` (20:40 to 21:08) and ``check-ir-sum-deskew_reduced``.
 
 Memory
 ------
@@ -131,7 +137,8 @@ The verdict summary
 From this record on, each verdict prints its own line as make writes it (``verdict NAME: PASS``), the own checks'
 recipe holds no literal ``FAIL``, and ``flow/verdict_summary.py`` writes the summary, counts the verdicts that pass
 and names each other one with its log before it fails. ``make check-verdict-summary`` (in ``make ci``) runs it on
-``tests/cases/verdicts``: the passing set passes, and the failing set fails with its five bad verdicts named (a
+``tests/cases/verdicts``: the passing set passes (an eco1 sign-off line among it, on which the old ``grep``
+exits with 1), and the failing set fails with its five bad verdicts named (a
 failed sign-off, a failed own check, a sign-off line in a check's file, another configuration's line, a missing
 file). With the script made to pass everything, that check failed: ``VERDICT SUMMARY FAIL: the failing set
 passed``. ``make check-dry-run`` passes, and ``make ci`` passed with both changes.

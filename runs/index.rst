@@ -418,9 +418,9 @@ Each figure comes from the run's own record, and "not recorded" marks one that t
      - no floorplan
    * - `033 <033-make-signoff-b6e3583.rst>`_
      - all five configurations
-     - ``make -j32 signoff`` of ``b6e3583`` on a new machine: the chain to its end, SIGNOFF PASS of the partition,
-       the top and both eco1 revisions, 26 own checks passing; the reduced revision's sign-off and its summed IR
-       check cut off
+     - ``make -j32 signoff`` of ``b6e3583`` on a new machine: the chain to its end and all 32 verdicts passing,
+       SIGNOFF PASS of all five configurations; make exited with 2 at the summary's ``grep``, which took the eco1
+       revisions' names for failures
      - +5.228 (partition), +8.044 (top), +3.605 (base eco1), sign-off at SS
      - 0
      - +5.1, +8.099, +10.052 ps

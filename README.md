@@ -255,15 +255,11 @@ Open:
   which settles in the model; they are not released yet (next items).
 - Release 1.2 is not declared: no clean `make signoff` of all five configurations has run (next items). Both eco1
   revisions with the mends have SIGNOFF PASS under `--record` and under `--release` (Closed).
-- A `make -j32 signoff` of `b6e3583` on two other machines exits with 2 at the summary, and the verdict that failed
-  there is not known: the output quoted from it shows only recipe lines, which make prints for every check. The
-  make of [runs/033](runs/033-make-signoff-b6e3583.rst) at that commit, on a new machine, reproduced the partition's
-  sign-off figures, the top's clock tree byte for byte, both eco1 frozen lists, the recorded figures of the top, the
-  reduced revision and the base eco1 revision, and SIGNOFF PASS of the release 1.1 top (30 checks) with the
-  partition's views that time `scan_en`; all 30 verdicts written by 20:48 passed, both eco1 revisions' sign-off
-  runs, `check-frozen-eco1` and `handoff` among them, and the reduced revision's sign-off run and its summed IR
-  check were still to end. From
-  `runs/033` on, each verdict prints its line and the summary names each one that did not pass, with its log.
+- Release 1.2's candidate: the make of [runs/033](runs/033-make-signoff-b6e3583.rst), a clean `make -j32 signoff`
+  of `b6e3583`, wrote all 32 verdicts passing (SIGNOFF PASS of all five configurations, every own check and the
+  hand-off) and still exited with 2, as it did on two other machines: the summary's `grep` took the eco1 revisions'
+  passing sign-off lines for failures, since their names hold a digit. `flow/verdict_summary.py` now matches each
+  verdict's own name (32 of 32 on that run's files, exit 0); no make of the commit with it has run to its end.
 - The release 1.1 revisions, `deskew` and `deskew_reduced`, have no hand-off folder with `scan_en` timed: their
   folders were last built and checked in run 022, before the timed views. The base top's timed views were written
   and checked in runs/029 (`scan_en` setup 518.4 ps and hold 305.9 ps at SS, the 1,381 other timing groups equal to
